@@ -215,6 +215,14 @@ acknowledge is raised for it, and the next rise of the request is a new
 transfer (design review, R6). The core side copies the hold registers because
 the AHB side can reload them once its request has fallen.
 
+The AHB side's copy of the core reset is taken from a core register that
+samples ``rst_n`` on every ``clk`` edge, not from the port itself. The
+crossing then starts at a register, and its bound of one core period does not
+have to hold the port's input budget as well: timed from the port, the budget
+of 425 ps counted from the mean clock arrival (about 540 ps after the tree)
+left no room in 941 ps. The AHB side sees a core reset one ``clk`` cycle
+later than it would from the port.
+
 The synchronisers reset as follows. The core side's copy of the request, the
 AHB side's copy of the acknowledge and the AHB side's copy of the core reset
 all reset to 1. Neither side then mistakes a synchroniser that is still

@@ -297,6 +297,15 @@ module sge
     .verdict_taken        (verdict_taken)
   );
 
+  // Register the core reset before it crosses to the AHB-Lite side. The
+  // crossing then starts at a core register, and its bound of one core period
+  // no longer has to hold the reset port's input budget as well.
+  logic core_reset_crossing;
+
+  always_ff @(posedge clk) begin
+    core_reset_crossing <= rst_n;
+  end
+
   // AHB-Lite slave
   sge_ahb u_ahb (
     .hclk              (hclk),
@@ -312,7 +321,7 @@ module sge
     .hreadyout         (hreadyout),
     .hresp             (hresp),
     .hrdata            (hrdata),
-    .core_rst_n        (rst_n),
+    .core_rst_n        (core_reset_crossing),
     .request           (handshake_request),
     .request_address   (handshake_address),
     .request_write     (handshake_write),

@@ -47,6 +47,31 @@ stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched after synthesis"
 
 # Core reset, on the request interface's budget
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave decodes only htrans[1], because it treats NONSEQ like SEQ and BUSY like IDLE"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_handshake.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_crossing"]
+reason = "the core reset, registered on clk, into the AHB-Lite side's two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
+reason = "held by the AHB-Lite side while its request is high, and copied by the core once the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.acknowledge_data", "u_handshake.acknowledge_abort"]
+reason = "held by the core while its acknowledge is high, and loaded by the AHB-Lite side once the synchronised acknowledge rises"
+
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

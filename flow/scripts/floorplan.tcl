@@ -171,9 +171,10 @@ foreach {low high centre} [list \
 }
 
 # Put the protocol vectors in the south arm near the inner corner
-# A pin channel is left between it and the notch for the verdict wiring.
+# A pin channel is left between it and the notch for the verdict wiring, and
+# one between it and engine 2's memories, which end a halo short of the notch.
 set protocol [memory protocol_vector]
-set protocol_x [expr {$notch_x + 2 * $halo}]
+set protocol_x [expr {$notch_x - $halo + [dict get $memories inner_channel_um]}]
 place_memory $protocol $protocol_x [expr {$notch_y - $margin - $channel - [height_of $protocol]}] R0
 
 # Line engine 0 along the notch's south edge, its two memories facing each other

@@ -55,6 +55,10 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Strap the memories on M5 over their M4 supply pins
+# The memory straps reach M8 only through the core grid's M6 straps. Stacked
+# vias from each of them to M8, at 2.16 um, had left M6 no horizontal track in
+# half of the routing cells over the memories, the only free horizontal layer
+# there, and global routing overflowed.
 set memories {}
 foreach inst [macro_instances] {
   lappend memories [[$inst getMaster] getName]
@@ -64,7 +68,6 @@ define_pdn_grid -name memories -macro -cells [lsort -unique $memories] -halo {2.
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 
