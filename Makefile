@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-steps cases check-cases model-test bench mutants coverage bump-map check-bump-map check-bump-map-bad signoff-early check-floorplan clean
+.PHONY: all signoff ci ci-steps cases check-cases model-test bench mutants coverage bump-map check-bump-map check-bump-map-bad signoff-early check-floorplan clean
 
 all: ci
 
@@ -34,6 +34,8 @@ coverage:
 	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) --only coverage --out build/signoff/coverage
 
 -include flow/flow.mk
+-include flow/views.mk
+-include flow/checks.mk
 
 # Bump map and the sign-off feed points
 BUMP_ODB ?= build/flow/sge/3_pdn.odb
@@ -50,8 +52,32 @@ check-bump-map-bad: $(BUMP_ODB)
 	! $(BUMP_MAP) --settings tests/cases/bump_map_bad.yaml > build/bump_map_bad.log 2>&1
 	grep 'FAIL  straps under pads' build/bump_map_bad.log
 
+# Whole sign-off of the routed level, then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad check-bump-map check-bump-map-bad \
+  $(CHECK_STEPS) check-lef check-lef-bad
+
+signoff: $(FLOW_RESULTS)/final.gds views
+	@start=$$(date +%s); status=0; \
+	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) --out build/signoff/sge || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
 # Continuous integration, one step a target
-CI_STEPS = model-test check-cases bench mutants coverage detail_place check-floorplan check-floorplan-bad check-bump-map check-bump-map-bad signoff-early
+# The own checks run on the placed database here, because CI builds no clock tree.
+CI_CHECK_ODB = CHECKS_ODB=$(FLOW_RESULTS)/6_detail_place.odb VIEWS_ODB=$(FLOW_RESULTS)/6_detail_place.odb
+CI_STEPS = model-test check-cases bench mutants coverage detail_place check-floorplan check-floorplan-bad \
+  check-bump-map check-bump-map-bad signoff-early ci-check-utilization ci-check-slvt ci-check-reset-x ci-check-scan-shift \
+  ci-check-lef-bad
+
+ci-check-%:
+	$(MAKE) --no-print-directory $(CI_CHECK_ODB) check-$* check-$*-bad
+
+ci-check-lef-bad:
+	$(MAKE) --no-print-directory $(CI_CHECK_ODB) check-lef-bad
 
 ci-steps:
 	@echo $(CI_STEPS)

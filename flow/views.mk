@@ -1,0 +1,87 @@
+# Salzwedel-SGE hand-off views
+
+VIEWS_ODB ?= $(FLOW_RESULTS)/final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/final.gds
+VIEWS_DIR ?= build/views
+VIEWS_THREADS ?= 3
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+
+# Typical corner, primary threshold voltage first
+TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT, \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+  $(abspath $(MACRO_LIBS))
+
+VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) \
+  VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_ODB=$(VIEWS_ODB) \
+  VIEWS_SPEF=$(VIEWS_DIR)/sge.spef
+
+# Run one views session, keeping its log and run time
+define run_views
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "== views $(1)"
+	@start=$$(date +%s); \
+	$(VIEWS_ENV) $(2) $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) \
+	  -log $(VIEWS_LOGS)/$(1).log -exit flow/scripts/$(3).tcl; \
+	status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/$(1).time; \
+	exit $$status
+endef
+
+VIEWS_PHYSICAL = $(addprefix $(VIEWS_DIR)/,sge.v sge_pg.v sge.spef sge.sdc sge_abstract.lef)
+VIEWS_TIMING = $(addprefix $(VIEWS_DIR)/,sge_ss.lib sge_tt.lib sge_ff.lib)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,sge.gds sge.lef sge.v sge_pg.v sge.spef sge.sdc) $(VIEWS_TIMING)
+
+.PHONY: views check-lef check-lef-bad
+
+views: $(VIEWS_FILES) check-lef
+	@ls -l $(VIEWS_FILES)
+
+# Write the netlists, parasitics, interface constraints and raw abstract
+$(VIEWS_PHYSICAL) &: $(VIEWS_ODB) flow/scripts/views_physical.tcl flow/scripts/common.tcl \
+    constraints/sge_func.sdc $(MACRO_LIBS)
+	$(call run_views,physical,SGE_SDC=$(CURDIR)/constraints/sge_func.sdc SGE_LIBS='$(strip $(SLOW_LIBS))',views_physical)
+
+# Write each corner's timing view in a session of its own
+$(VIEWS_DIR)/sge_ss.lib: VIEWS_CORNER = SS
+$(VIEWS_DIR)/sge_ss.lib: VIEWS_LIBS = $(SLOW_LIBS)
+$(VIEWS_DIR)/sge_tt.lib: VIEWS_CORNER = TT
+$(VIEWS_DIR)/sge_tt.lib: VIEWS_LIBS = $(TYPICAL_LIBS)
+$(VIEWS_DIR)/sge_ff.lib: VIEWS_CORNER = FF
+$(VIEWS_DIR)/sge_ff.lib: VIEWS_LIBS = $(FAST_LIBS)
+
+$(VIEWS_TIMING): $(VIEWS_DIR)/sge_%.lib: $(VIEWS_DIR)/sge.spef flow/scripts/views_timing.tcl \
+    constraints/sge_views.sdc constraints/sge_func.sdc
+	$(call run_views,timing_$*,SGE_SDC=$(CURDIR)/constraints/sge_views.sdc VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_LIBS='$(strip $(VIEWS_LIBS))',views_timing)
+
+# Give the abstract the L-shaped outline
+$(VIEWS_DIR)/sge.lef: $(VIEWS_DIR)/sge_abstract.lef scripts/lef_outline.py $(FLOW_SETTINGS)
+	$(OPENROAD) -python -no_init -no_splash -exit scripts/lef_outline.py \
+	  --odb $(VIEWS_ODB) --abstract $< --settings $(FLOW_SETTINGS) --out $@
+
+# Copy the GDS of the same database
+$(VIEWS_DIR)/sge.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Hold the abstract to the database's outline, ports and notch
+check-lef: $(VIEWS_DIR)/sge.lef
+	@$(OPENROAD) -python -no_init -no_splash -exit scripts/check_lef.py \
+	  --odb $(VIEWS_ODB) --lef $< --settings $(FLOW_SETTINGS)
+
+# Show that the check rejects a rectangular abstract that blocks the notch
+check-lef-bad: $(VIEWS_ODB)
+	@mkdir -p $(VIEWS_LOGS)
+	@$(OPENROAD) -python -no_init -no_splash -exit scripts/check_lef.py \
+	  --odb $(VIEWS_ODB) --lef tests/cases/lef_bad.lef --settings $(FLOW_SETTINGS) \
+	  > $(VIEWS_LOGS)/check_lef_bad.log 2>&1 || true
+	@cat $(VIEWS_LOGS)/check_lef_bad.log
+	@for item in outline 'signal pins' notch; do \
+	  grep -q "^FAIL  $$item:" $(VIEWS_LOGS)/check_lef_bad.log \
+	    || { echo "check_lef did not find the $$item fault of tests/cases/lef_bad.lef"; exit 1; }; \
+	done
+	@echo "check_lef rejects tests/cases/lef_bad.lef on its outline, pins and notch, as it must"
