@@ -758,9 +758,10 @@ size of its scan twin, because the scan swap follows, and multiplies the
 standard-cell area by 1.04, the growth from the scan netlist to the placed
 cells and taps measured in the first placement.
 
-#. Standard cells at synthesis: 4,858.9 µm². With each flop at its scan
-   twin's size: 5,419.3 µm². After the growth of 1.04: 5,636.1 µm².
-#. Needed L-shaped core at 53%: (5,636.1 + 13,235.6) / 0.53 = 35,607 µm².
+#. Standard cells at synthesis of the frozen RTL: 4,874.5 µm². With each
+   flop at its scan twin's size: 5,434.9 µm². After the growth of 1.04:
+   5,652.3 µm².
+#. Needed L-shaped core at 53%: (5,652.3 + 13,235.6) / 0.53 = 35,637 µm².
 #. The die is a 4:3 rectangle without its northeast corner, which takes 40%
    of the width and 45% of the height. The core is inset by 2.16 µm (eight
    rows) on all edges, the notch edges included. The L core is therefore
@@ -785,8 +786,10 @@ Macro placement
 Data flows from the west edge east and toward the inner corner of the notch.
 The macros stand upright in R0 or MY, because their pins lie on one vertical
 edge on M4 (west in R0, east in MY). The macros block M1 to M4, so signals
-cross them on M5 to M7. Each macro has a halo of 2.16 µm, and the macros of
-a vector pair have a pin channel of 12 µm between them. The positions below
+cross them on M5 to M7, and M6 is the only horizontal layer over them. Each
+macro has a halo of 2.16 µm, and the macros of a vector pair have a pin
+channel of 12 µm between them, as do engine 2's memories and the protocol
+memory, whose pins face that channel. The positions below
 are the lower-left corners as placed with E = 3.
 
 .. list-table::
@@ -820,12 +823,12 @@ are the lower-left corners as placed with E = 3.
      - MY
    * - Protocol vectors
      - fakeram7_64x256
-     - (152.7, 40.8)
+     - (158.3, 40.8)
      - South arm beside the inner corner, 12 µm below the notch
      - R0
    * - Engine 0
      - fakeram_256x64, fakeregfile_128x64
-     - (190.3, 57.6), (236.8, 66.0)
+     - (195.8, 57.6), (236.8, 66.0)
      - South arm along the notch's south edge, pins facing each other
      - MY, R0
    * - Engine 1
@@ -909,7 +912,11 @@ reads about twice the drop (design review, R11). The feed points for the IR
 run are generated from the bump map. M8 straps are 1.6 µm wide at a pitch of
 10.8 µm. Standard-cell rails are on M1 and M2 and the lower straps on M5 and
 M6 at a pitch of 5.4 µm. The memories' supply pins are M4 stripes across
-each macro, reached by M5 straps at a pitch of 2.16 µm over it.
+each macro, reached by M5 straps at a pitch of 2.16 µm over it. These
+straps join the M6 straps, which carry the current to M8 through via stacks
+beside the memories. Stacks from every memory strap to M8 left M6 without a
+free horizontal track in half the routing cells over the memories, and the
+first global route overflowed there.
 
 Limit and power figures
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -28,9 +28,79 @@ foreach inst [macro_instances] {
 puts "memory clock pins taken off the clock: [llength [concat {*}[dict values $memory_pins]]]"
 
 # Build the trees
+# Clusters of at most 10 registers within 20 um halved the hold buffers
+# against the default clusters (2,140 against 4,743).
 clock_tree_synthesis -buf_list [dict get $closure clock_buffers] \
   -root_buf [dict get $closure clock_root_buffer] \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  -sink_clustering_size [dict get $closure clock_cluster_size] \
+  -sink_clustering_max_diameter [dict get $closure clock_cluster_diameter_um]
+
+# Split the wide leaf nets
+# The tree builder gives a gated net with few registers an H-tree whose leaves
+# can each drive registers far apart. The reorder entries' registers lie along
+# the verdict pins, and such leaves spanned 150 um and had 724 ps of slew at
+# global route. The global router keeps only nets without registers on the
+# clock layers, so such leaves ran 120 um on M2 and 170 um on M3. Each group
+# of loads within a radius on a leaf net (one that drives a register, gate or
+# memory) gets a buffer of its own, which leaves the wide net to buffers alone.
+set limit [dict get $closure clock_leaf_span_um]
+set radius [dict get $closure clock_leaf_radius_um]
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [um $x] [um $y] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < $limit} {
+    continue
+  }
+  set remaining [lsort -real -index 0 $loads]
+  set group 0
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] seed_x seed_y
+    set members {}
+    set others {}
+    foreach load $remaining {
+      if {abs([lindex $load 0] - $seed_x) + abs([lindex $load 1] - $seed_y) <= $radius} {
+        lappend members $load
+      } else {
+        lappend others $load
+      }
+    }
+    set remaining $others
+    set centre_x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]]] / [llength $members]}]
+    set centre_y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]]] / [llength $members]}]
+    insert_buffer -buffer_cell [dict get $closure clock_leaf_buffer] \
+      -load_pins [get_pins [lmap m $members {lindex $m 2}]] -location [list $centre_x $centre_y] \
+      -buffer_name clock_split_${split}_$group -net_name clock_split_${split}_$group
+    incr group
+  }
+  puts [format "clock net %s: %d loads split into %d groups" [$net getName] [llength $loads] $group]
+  incr split
+}
+puts "clock tree: $split wide leaf nets split"
+detailed_placement
+estimate_parasitics -placement
 
 # Find the buffers that drive register clock pins, below each root net
 proc tree_leaves {root} {
@@ -230,6 +300,29 @@ foreach clock [all_clocks] {
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# Report the widest clock nets
+set spans {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] > 1} {
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    lappend spans [list $span [$net getName] [expr {[llength $xs] - 1}]]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $spans] 0 4] {
+  puts [format "clock net %s: %d loads over %.1f um of half perimeter" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+}
 
 # Report the trees
 report_clock_arrivals

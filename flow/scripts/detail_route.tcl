@@ -7,11 +7,9 @@ load_corners $::env(SGE_RESULTS)/8_global_route.odb
 set closure [dict get [settings] closure]
 set reports $::env(SGE_RESULTS)/reports
 file mkdir $reports
-set top_layer [lindex [dict get [settings] routing signal_layers] end]
 
-# Route
-set route_options [list -output_drc $reports/route_drc.rpt -top_routing_layer $top_layer \
-  -drc_report_iter_step 5 -verbose 1]
+# Route within the layers that load_corners set
+set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
 
 # Repair antennas and route again
