@@ -28,8 +28,8 @@ foreach inst [macro_instances] {
 puts "memory clock pins taken off the clock: [llength [concat {*}[dict values $memory_pins]]]"
 
 # Build the trees
-# Clusters of at most 10 registers within 20 um halved the hold buffers
-# against the default clusters (2,140 against 4,743).
+# Sinks are clustered by at most 10 registers within 20 um. Against the
+# default clusters this left the hold cells about the same (4,690 against 4,743).
 clock_tree_synthesis -buf_list [dict get $closure clock_buffers] \
   -root_buf [dict get $closure clock_root_buffer] \
   -sink_clustering_enable \
