@@ -113,4 +113,65 @@ Moving a leaf buffer to its registers, where they form one group, would
 avoid the extra level, and was not tried.
 
 route-f5 was taken to detailed routing as the first full pass, because its
-global route was nearest to met timing. groute-f6 stays at global route.
+global route was nearest to met timing. groute-f6 stays at global route, and
+its version of the clock-tree stage was committed after the run.
+
+Detailed routing
+----------------
+
+route-f5 was routed on 8 threads in 116 minutes, with other runs beside it.
+The router's violations fell from 18,427 after the first pass to none in
+seven iterations, and check_antennas found nothing, so no diode was needed.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18427.
+   [INFO DRT-0199]   Number of violations = 2982.
+   [INFO DRT-0199]   Number of violations = 2025.
+   [INFO DRT-0199]   Number of violations = 84.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   detailed route: 0 router violations, 0 antenna violations
+   Total wire length = 503666 um.
+   Total number of vias = 543000.
+
+The finishing stage filled every row and wrote the database, the DEF and
+the GDS with the platform's layer map. The memories have no layout and stay
+empty cells in the GDS. With the routing extracted, the flow's own report
+gave:
+
+.. code-block:: text
+
+   final: 43610 cells, 6513.0 um2 of standard cells
+   clock clk: 7558 registers, insertion delay 427.3 to 630.2 ps, mean 497.0 ps, spread 203.0 ps
+   clock hclk: 129 registers, insertion delay 145.0 to 156.3 ps, mean 149.6 ps, spread 11.4 ps
+   final: setup at slow corner, worst slack -56.4 ps, total negative slack -415.7 ps
+   final: hold at slow corner, worst slack -5.9 ps, total negative slack -5.9 ps
+   final: hold at fast corner, worst slack -26.4 ps, total negative slack -35.3 ps
+
+Setup lost 57 ps from global route to the extracted routing, and the spread
+of ``clk`` doubled, because the reorder entries' wide leaves, which route-f5
+left unsplit, were routed on M2 and M3. The stage times were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - Synthesis
+     - 94
+   * - Floorplan, power grid, scan
+     - 72
+   * - Global and detailed placement
+     - 154
+   * - Clock trees
+     - 394
+   * - Global route and repair
+     - 947
+   * - Detailed route
+     - 6,964
+   * - Fill, final database and GDS
+     - 115
+   * - Total
+     - 8,740 (2 h 26 min)

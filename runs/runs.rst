@@ -88,6 +88,61 @@ the figure.
      - 43,213
      - 6,483
      - clock_tree.rst
+   * - groute-f1
+     - 90600ea
+     - global route with 0.25 kept free on every layer, stopped after 32 congestion iterations
+     - +1.0 after the tree
+     - 
+     - +5.4 at FF after the tree
+     - 155 after three iterations (trial)
+     - 
+     - 43,084 after the tree
+     - 
+     - routing.rst
+   * - groute-f2
+     - 2cf17bd
+     - global route, 0.05 kept free on M6 and M7
+     - -15.2
+     - -22.6
+     - -34.0 at FF, +12.1 at SS
+     - 0
+     - 
+     - 44,235
+     - 6,589
+     - routing.rst
+   * - groute-f4
+     - not committed at run time
+     - global route, 18 clock leaves split
+     - -19.4
+     - -48.9
+     - -37.6 at FF, -8.4 at SS
+     - 0
+     - 
+     - 43,618
+     - 6,512
+     - routing.rst
+   * - route-f5
+     - 790752f
+     - detailed route, fill, GDS and the first whole sign-off run
+     - -56.4 (+0.3 at global route)
+     - -415.7
+     - -26.4 at FF, -5.9 at SS
+     - 0
+     - 0 router violations; 281 deck markers in the grid's stacked vias
+     - 43,610
+     - 6,513
+     - routing.rst, signoff_route_f5.rst
+   * - groute-f6
+     - not committed at run time
+     - global route, 49 clock leaves split with 115 buffers
+     - -18.3
+     - -307.0
+     - -27.5 at FF, +3.5 at SS
+     - 0
+     - 
+     - 43,650
+     - 6,516
+     - routing.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

@@ -26,6 +26,15 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+  # Read the extraction back as SPEF
+  # Arrivals taken straight after extract_parasitics were up to 280 ps short of
+  # sign-off's on the routed block, as if the wires were not annotated.
+  set folder [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+  set spef [file join $folder check_clocks_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   puts "parasitics: extracted from the routing"
 } else {
   set_wire_rc -clock -layer $::env(CHECK_CLOCK_LAYER)

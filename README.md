@@ -11,32 +11,39 @@ clock. The block is one flat level, `sge`, in ASAP7 at a 1.0625 GHz core
 clock (941 ps), with three enumeration engines and 13 SRAMs, on an L-shaped
 outline.
 
-![sge after detailed placement](runs/placed.png)
+![sge after detailed routing](runs/routed.png)
 
-The picture is the placed database of run place-e3 (commit 28a064b): the
-notch is shaded, SRAMs are blue, and standard cells are coloured by unit.
+The picture is the routed and filled database of run route-f5 (commit
+790752f): the notch is shaded, SRAMs are blue, and standard cells are
+coloured by unit.
 
 ## Targets and results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-locked uncertainty, hold also at the fast corner. Nothing below is signed
-off: the design has been placed and given clock trees, but not routed.
+locked uncertainty, hold also at the fast corner, from the first whole
+sign-off run on route-f5 (runs/signoff_route_f5.rst). That run ended SIGNOFF
+FAIL on five checks, each of which stands in signoff/pending with its figure,
+so nothing is signed off yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps | WNS +19.9 ps after detailed placement, ideal clocks | place-e3, 28a064b |
-| Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, 28a064b |
-| Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, 28a064b |
+| Core clock, setup (func) | 941 ps, no violation | -56.4 ps on 18 endpoints | route-f5, 790752f |
+| Hold (func) | no violation | -5.9 ps at SS, -26.4 ps at FF | route-f5 |
+| Shift mode setup | 10 ns, no violation | -6.04 ns from `scan_enable`, which has no buffer tree | route-f5 |
+| Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, route-f5 run |
+| Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, route-f5 run |
 | Engines | 1 to 3 | 3 | runs/synthesis_engines.rst |
-| Cells | about 48,000 (ceiling 96,000) | 35,196 at synthesis, 35,639 placed | synth-e3, place-e3 |
-| Utilization over the L core | 53% | 53.0% | place-e3, `make check-floorplan` |
-| SLVT share | at most 25% | 9.2% at synthesis, 5.0% placed | synth-e3, place-e3 |
-| Mutants caught | 85% over all, 70% in control logic | 90% and 90% | runs/mutants.rst |
-| RTL coverage | 90% of lines and branches | 99.4% and 98.8% | `make coverage`, ac1343c |
-| Setup and hold after the clock trees, placement parasitics | no violation | setup -216.3 ps (the `rst_n` crossing into the AHB-Lite side), hold +13.8 ps at SS and +3.6 ps at FF | cts-e3, runs/clock_tree.rst |
-| Setup and hold at SS and FF, routed | no violation | not run | |
-| Static IR drop at the virus load | at most 2.4% | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Cells | about 48,000 (ceiling 96,000) | 35,408 at synthesis, 43,610 routed | route-f5 |
+| Utilization over the L core | 53% | 53.0% placed, 55.7% routed | `make check-floorplan`, `make check-utilization` |
+| SLVT share | at most 25% | 4.7% of cells routed | `make check-slvt` |
+| Mutants caught | 85% over all, 70% in control logic | 90% and 90% | route-f5 run |
+| RTL coverage | 90% of lines and branches | 99.4% and 98.8% | route-f5 run, and CI |
+| Clock-pin slew at TT | at most 60 ps | 465 ps on the reorder entries' leaves, 326 of 7,687 pins over | route-f5 |
+| `clk` insertion and spread at SS | 470.5 ps and 94.1 ps (the project's own) | 427 to 630 ps, spread 203 ps | `make check-clocks` |
+| Power at the virus load | | 34.2 mW at TT | route-f5 run |
+| Static IR drop at the virus load | at most 2.4% | VDD 3.85%, VSS 2.96%, both beside the notch | route-f5 run |
+| Routing, antennas, LVS | clean | clean (no antenna rules in asap7; LVS traces metal to pins) | route-f5 run |
+| DRC | clean | 281 markers in the power grid's stacked vias (M6.W.2, V7.M7.EN.1) | route-f5 run |
 
 runs/runs.rst holds the table of every run and links to its record.
 
@@ -44,27 +51,57 @@ runs/runs.rst holds the table of every run and links to its record.
 
 Closed: the specification, the interface specification and the design review
 table (doc/), the reference model and its cases (model/, tests/cases/), the
-full RTL (rtl/), the self-checking testbench (tb/), the constraints by mode
-(constraints/), and the flow from synthesis to detailed placement (flow/),
-with the floorplan check.
+full RTL, frozen (rtl/), the self-checking testbench (tb/), the constraints by
+mode (constraints/), the flow from synthesis to GDS (flow/), the hand-off
+views (`make views`), the project's own checks (`make check-*`), and a first
+whole sign-off run of the routed block in both modes at SS, TT and FF.
 
-Open: the `rst_n` crossing that misses its bound after the clock trees,
-routing (the first global route ended with 108 overflows in the channel west
-of engine 2's memories), the power and IR
-runs, the ECO level `sge_eco`, hand-off views and a whole sign-off run. The
-stages for clock trees, routing, fill and the GDS are written (`make cts`,
-`global_route`, `detail_route`, `final`, `gds`), and only the first has been
-run to its end. The checks run so far (lock, design,
-bench, coverage, mutants, and the early run on the placed database) pass, so
-signoff/pending has no row yet. Each miss of a later run will stand there with
-its figure.
+Open (signoff/pending holds each with its figure):
+
+- Setup, hold, pulse width and the slew checks, all caused by the reorder
+  entries' wide clock leaves, which route-f5 left unsplit. The clock-tree
+  stage now splits them (run groute-f6), but that run stopped at global route
+  with -18.3 ps of setup, because each split adds a buffer level.
+- Shift-mode setup: the flow never builds a buffer tree for `scan_enable`.
+- Static IR drop above 2.4% beside the notch, and DRC markers in the power
+  grid's stacked vias from M5 to M8. Both call for a rework of the grid above
+  M6.
+- The ECO level `sge_eco` and the last fixes by ECO on the routed database.
+
+## RTL freeze
+
+The RTL is frozen at commit 90600ea. Its last change registers `rst_n` on
+`clk` before the AHB-Lite side synchronises it, because the crossing timed
+from the port missed its 941 ps bound by 216 ps after the clock trees (run
+record Routing the full-size block). Changes after the freeze come only from
+a failing test or a sign-off report, and each needs its own record.
+
+The outline follows from the areas measured on the frozen RTL's synthesis
+(the floorplan stage's log, run route-f5):
+
+| Figure | Value |
+|---|---|
+| Standard cells at synthesis | 4,874.5 um2, 35,408 cells with the memories |
+| With every flop at its scan twin's size | 5,434.9 um2 |
+| After the measured growth of 1.04 to placement | 5,652.3 um2 |
+| Memories (13, from their LEF sizes) | 13,235.6 um2 |
+| L core needed at 53% | 35,637 um2 |
+| Die | 247.32 x 185.49 um, 4:3 |
+| Notch (northeast) | 98.928 x 83.700 um, inner corner at (148.392, 101.790) um |
+| Core inset | 2.16 um on every edge, the notch edges included |
+| L core area | 35,767 um2 |
+| L die area | 37,595 um2 |
+
+The outline is to be fixed at these figures. The floorplan stage derives it
+from the netlist each time it runs, so a change of the figures shows in its
+log.
 
 ## Using the repository
 
 You need the tools that this machine has installed: the `signoff` command
 (the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`,
 default /opt/orfs/flow) with the ASAP7 platform, Yosys with read_slang,
-Verilator and Python 3 with pytest.
+Verilator, Icarus Verilog, KLayout and Python 3 with pytest and PyYAML.
 
 The test command, which CI runs, is:
 
@@ -73,27 +110,47 @@ make ci
 ```
 
 It runs the model's tests, checks that the committed cases are the model's,
-runs `signoff run signoff/sge.toml --only lock,design,bench` and the mutants,
-takes the design from synthesis to detailed placement, holds the placed
-database to the floorplan and scan targets (`make check-floorplan`, and
-`make check-floorplan-bad`, which must reject a bad floorplan), and runs
-`signoff run --early` on the placed database. Each step is a make target of
-its own. A clean run took 43 minutes on this machine, most of it the
-Verilator C++ build of the bench, which bench, mutants and coverage each do. Stage databases are written to build/flow/sge/, one a stage, and a
-stage reruns only when its inputs change.
+runs `signoff run signoff/sge.toml --only lock,design,bench`, the mutants and
+the coverage (at least 90% of lines and branches, from RTL freeze on), takes
+the design from synthesis to detailed placement, holds the placed database
+to the floorplan and scan targets, runs `signoff run --early` on it, and runs
+the own checks on it (utilization, SLVT share, the four-state reset run, the
+scan shift through every chain, and the LEF check's bad input), each check
+also on a bad input that it must reject. Each step is a make target of its
+own. A clean clone passed all 16 steps in about 55 minutes on this machine,
+most of it the Verilator C++ builds of the bench. The clock check and the
+views need a clock tree or a routed database, so CI does not run them.
+
+Stage databases are written to build/flow/sge/, one a stage. make reruns a
+stage when one of its inputs is newer than its database: it compares dates,
+not contents, so a checkout that touches a settings file reruns the flow from
+the first stage that reads it.
 
 | Target | Result |
 |---|---|
 | `make bench` | the bench's runs under `signoff` |
 | `make synth` | synthesis in OpenROAD-flow-scripts |
 | `make floorplan`, `pdn`, `scan`, `global_place`, `detail_place` | the project's own stages |
-| `make cts`, `global_route`, `detail_route`, `final`, `gds` | clock trees to GDS (only `cts` has been run to its end) |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
-| `make check-bump-map` | the bump map against the committed sign-off feed points |
+| `make cts`, `global_route`, `detail_route`, `final`, `gds` | clock trees to GDS |
+| `make views` | GDS, LEF with the L outline, Liberty at SS, TT and FF, netlists, SPEF and SDC in build/views/ |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/sge.toml` whole, and every own check |
+| `make check-floorplan`, `check-bump-map` | the floorplan, scan and bump-map checks |
+| `make check-utilization`, `check-slvt`, `check-clocks`, `check-reset-x`, `check-scan-shift`, `check-lef` | the own checks on build/flow/sge/final.odb, each with a `-bad` twin |
 | `make signoff-early` | `signoff run --early` on the placed database |
 
+`make signoff` was not yet run in one go from a clean checkout. Its parts took
+2 h 26 min for the flow (run route-f5, 8 threads, with other runs beside it),
+4 minutes for the views, about 50 minutes for the sign-off run and about
+5 minutes for the own checks.
+
+`signoff` is the project's sign-off: only its SIGNOFF PASS signs the block
+off. The own checks cover what it does not measure, and none of them stands
+in for one of its checks.
+
 The layout picture is made by
-`openroad -python -no_init -exit scripts/layout_picture.py --odb DB --out PNG`.
+`openroad -python -no_init -exit scripts/layout_picture.py --odb DB --out PNG`,
+and the worst IR drops per rail by
+`python3 scripts/ir_worst.py --ir build/signoff/sge/ir`.
 
 ## Documents
 
