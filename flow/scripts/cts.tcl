@@ -40,10 +40,12 @@ clock_tree_synthesis -buf_list [dict get $closure clock_buffers] \
 # The tree builder gives a gated net with few registers an H-tree whose leaves
 # can each drive registers far apart. The reorder entries' registers lie along
 # the verdict pins, and such leaves spanned 150 um and had 724 ps of slew at
-# global route. The global router keeps only nets without registers on the
-# clock layers, so such leaves ran 120 um on M2 and 170 um on M3. Each group
-# of loads within a radius on a leaf net (one that drives a register, gate or
-# memory) gets a buffer of its own, which leaves the wide net to buffers alone.
+# global route. Some leaf buffers also stand 100 um from all of their
+# registers. The global router keeps only nets without registers on the clock
+# layers, so such leaves ran 120 um on M2 and 170 um on M3. On a leaf net (one
+# that drives a register, gate or memory) that spans more than the limit with
+# its driver, each group of loads within a radius gets a buffer of its own, so
+# the wide net drives buffers alone.
 set limit [dict get $closure clock_leaf_span_um]
 set radius [dict get $closure clock_leaf_radius_um]
 set split 0
@@ -65,11 +67,12 @@ foreach net [[ord::get_db_block] getNets] {
       lappend loads [list [um $x] [um $y] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} {
+  if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
+  set origin [$driver getLocation]
+  set xs [concat [um [lindex $origin 0]] [lmap load $loads {lindex $load 0}]]
+  set ys [concat [um [lindex $origin 1]] [lmap load $loads {lindex $load 1}]]
   if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < $limit} {
     continue
@@ -90,12 +93,16 @@ foreach net [[ord::get_db_block] getNets] {
     set remaining $others
     set centre_x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]]] / [llength $members]}]
     set centre_y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]]] / [llength $members]}]
+    set pins [lmap m $members {get_pins [lindex $m 2]}]
     insert_buffer -buffer_cell [dict get $closure clock_leaf_buffer] \
-      -load_pins [get_pins [lmap m $members {lindex $m 2}]] -location [list $centre_x $centre_y] \
+      -load_pins $pins -location [list $centre_x $centre_y] \
       -buffer_name clock_split_${split}_$group -net_name clock_split_${split}_$group
     incr group
   }
   puts [format "clock net %s: %d loads split into %d groups" [$net getName] [llength $loads] $group]
+  if {[llength [$net getITerms]] != $group + 1} {
+    utl::error FLW 62 "[$net getName] still has [expr {[llength [$net getITerms]] - 1}] loads after the split"
+  }
   incr split
 }
 puts "clock tree: $split wide leaf nets split"
