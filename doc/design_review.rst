@@ -66,8 +66,10 @@ passed on the RTL with three engines. No run has been made on a netlist yet.
      - The pending register is cleared on reset through its load path, and
        the next-vector, empty, active and done flags are reset.
      - ``+test=latency``: a core reset while four lookups of 40 rules
-       enumerate, then five lone lookups held to 14 + m. The testbench on the
-       netlists and the four-state simulation are not run yet.
+       enumerate, then five lone lookups held to 14 + m. The testbench passes
+       on the synthesised and the final netlist (sign-off's gatesim, run
+       route-f5), and the four-state reset run passes
+       (``make check-reset-x``).
    * - R5
      - A lookup for a disabled set, whose tables held arbitrary contents,
        carried its vector into an engine, read arbitrary actions and

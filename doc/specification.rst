@@ -662,8 +662,10 @@ are disabled after a core reset, so a lookup sent before software writes
 ``SET_ENABLE`` returns code 3 and touches no table or counter (design review,
 R5). A four-state simulation (Icarus) is to show that no control output
 (``request_ready``, ``verdict_valid``, ``hreadyout``, ``hresp``) is unknown
-after reset. It has not been run yet. ``verdict_data`` can be unknown until
-the first verdict.
+after reset (``make check-reset-x``, on the netlist of the routed database
+of run route-f5, where it passed). ``verdict_data`` can be unknown until the
+first verdict, and ``scan_out`` shows the last flop of its chain, which may
+have no reset.
 
 Modes, clock gating and scan
 ----------------------------

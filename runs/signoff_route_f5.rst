@@ -3,7 +3,7 @@ First whole sign-off run
 
 ``signoff run signoff/sge.toml -j 8 --record`` was run on the routed database
 of run route-f5 (commit 790752f, RTL frozen at 90600ea), in both modes (func
-and shift) at SS, TT and FF. It took 47 minutes on 8 jobs, with the hand-off
+and shift) at SS, TT and FF. It took about 49 minutes on 8 jobs, with the hand-off
 views and the project's own checks built beside it. The verdict was:
 
 .. code-block:: text
