@@ -12,7 +12,8 @@ views and the project's own checks built beside it. The verdict was:
    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every failing item stands in signoff/pending with its figure, so the same
-run now ends SIGNOFF OPEN. runs/signoff.csv holds the run's figures, as
+run now ends SIGNOFF OPEN, except shift setup, which the corrected shift
+constraints meet. runs/signoff.csv holds the run's figures, as
 written by ``--record``.
 
 .. image:: routed.png
@@ -62,7 +63,8 @@ Results by check
      - fail
      - func: setup -56.4 ps at SS (18 endpoints), hold -26.4 ps at FF
        (11 endpoints), pulse width -5.4 ps at SS; shift: setup -6.04 ns
-       from ``scan_enable``
+       from ``scan_enable`` (met after the shift constraints were corrected,
+       see Timing), hold -26.4 ps at FF
    * - clocks
      - fail
      - clock-pin slew 465 ps at TT against 60 ps, 326 of 7,687 pins
@@ -92,11 +94,18 @@ hold misses on scan links, the pulse-width misses and every slew failure of
 clocks and electrical. The clock-tree stage now splits such leaves (run
 groute-f6 in routing.rst), which has not been routed yet.
 
-In shift mode ``scan_enable`` reaches the scan enables of 7,687 flops and
-the test enables of the clock gates without a buffer tree. The flow times
-functional mode only, where ``scan_enable`` is held at 0 by case analysis,
-so no stage repairs its net, and it arrives 6 ns late at a 10 ns shift
-period. A buffer tree for the net is the next fix of the flow.
+In shift mode the run timed ``scan_enable`` as data against both clocks,
+with a budget of 5 ns each. Against ``hclk`` it reached the core flops'
+scan enables through the crossing bound of 941 ps, and against ``clk`` the
+``hclk`` flops', so 7,840 enables missed setup by up to 6.04 ns. The net
+itself has a buffer tree (1.75 ns from the port to the furthest enable). The
+shift constraints now hold ``scan_enable`` at 1 by case analysis, as the
+specification's mode table states, and a rerun of slack, constrained,
+exceptions and sdc on the same database then passed shift setup; shift hold
+fails by the same scan links as in func (-26.4 ps at FF). A first attempt
+with two false paths through the port removed the setup misses but failed
+constrained (crossings without a bound) and exceptions (paths matched in no
+mode), and was dropped.
 
 Static IR drop
 --------------
