@@ -94,3 +94,10 @@ max = 3
 [[goal]]
 figure = "bench_latency_base_cycles"
 max = 14
+
+# L outline at 53% utilization over the frozen RTL's measured areas:
+# a 247.32 x 185.49 um bounding box, one width step either side
+[[goal]]
+figure = "die_area_um2"
+min = 45400
+max = 46350
