@@ -43,19 +43,36 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) \
   SGE_LIBS='$(strip $(SLOW_LIBS))' \
   SGE_DONT_USE='$(FLOW_DONT_USE)'
 
-# Run one stage, keeping its log and run time
-define run_stage
-	@mkdir -p $(FLOW_LOGS)
-	@echo "== $(1)"
-	@start=$$(date +%s); \
-	$(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -log $(FLOW_LOGS)/$(1).log -exit flow/scripts/$(2).tcl; \
-	status=$$?; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time; \
-	exit $$status
+# Rerun a recipe only when its inputs change
+# The recipe $(1) runs when an output is missing, or when a prerequisite or one
+# of the make variables named in $(2) hashes differently from the stamp beside
+# the first output ($(3), or else the target). The stamp is written after the
+# recipe succeeds. Dates are never compared, and FORCE hands every stamped
+# target to the check.
+STAMP = $(PYTHON) scripts/stamp.py
+stamp_arguments = $(addprefix --output ,$(or $(2),$@)) $(filter-out FORCE,$^) \
+  $(foreach name,$(1),"--value=$(name)=$($(name))")
+
+define when_changed
+	@$(STAMP) check $(call stamp_arguments,$(2),$(3)) || { \
+	  rm -f $(firstword $(or $(3),$@)).inputs; \
+	  ( $(1) ) && $(STAMP) write $(call stamp_arguments,$(2),$(3)); }
 endef
 
-FLOW_COMMON = flow/scripts/common.tcl $(FLOW_SETTINGS) constraints/sge_func.sdc
+.PHONY: FORCE
+FORCE:
+
+# Run one stage, keeping its log and run time
+stage_command = mkdir -p $(FLOW_LOGS); echo "== $(1)"; start=$$(date +%s); \
+  $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+    -log $(FLOW_LOGS)/$(1).log -exit flow/scripts/$(2).tcl; \
+  status=$$?; \
+  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time; \
+  exit $$status
+
+run_stage = $(call when_changed,$(call stage_command,$(1),$(2)),OPENROAD FLOW_THREADS FLOW_ENV)
+
+FLOW_COMMON = flow/scripts/common.tcl $(FLOW_SETTINGS) constraints/sge_func.sdc $(MACRO_LIBS)
 
 .PHONY: synth floorplan pdn scan global_place detail_place check-floorplan check-floorplan-bad signoff-early
 
@@ -66,32 +83,32 @@ scan: $(FLOW_RESULTS)/4_scan.odb
 global_place: $(FLOW_RESULTS)/5_global_place.odb
 detail_place: $(FLOW_RESULTS)/6_detail_place.odb
 
-$(FLOW_DIR)/lib/%.lib: $(ASAP7_LIB)/%.lib flow/macro_liberty.py
-	$(PYTHON) flow/macro_liberty.py --out $(FLOW_DIR)/lib $<
+$(FLOW_DIR)/lib/%.lib: $(ASAP7_LIB)/%.lib flow/macro_liberty.py FORCE
+	$(call when_changed,$(PYTHON) flow/macro_liberty.py --out $(FLOW_DIR)/lib $<)
 
-$(SYNTH_ODB): $(FLOW_RTL) constraints/sge_func.sdc flow/config.mk $(MACRO_LIBS)
-	@mkdir -p $(FLOW_LOGS)
-	@echo "== 1_synth"
-	@start=$$(date +%s); \
-	$(ORFS) clean_synth >/dev/null && $(ORFS) synth && \
-	cp $(ORFS_WORK)/results/asap7/sge/base/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v; \
-	status=$$?; \
-	echo "1_synth: $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/1_synth.time; \
-	exit $$status
+synth_command = mkdir -p $(FLOW_LOGS); echo "== 1_synth"; start=$$(date +%s); \
+  $(ORFS) clean_synth >/dev/null && $(ORFS) synth && \
+  cp $(ORFS_WORK)/results/asap7/sge/base/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v; \
+  status=$$?; \
+  echo "1_synth: $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/1_synth.time; \
+  exit $$status
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(SYNTH_ODB) flow/scripts/floorplan.tcl $(FLOW_COMMON)
+$(SYNTH_ODB): $(FLOW_RTL) constraints/sge_func.sdc flow/config.mk $(MACRO_LIBS) FORCE
+	$(call when_changed,$(synth_command),FLOW_HOME FLOW_THREADS FLOW_DONT_USE,$(SYNTH_ODB) $(FLOW_RESULTS)/1_synth.v)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(SYNTH_ODB) flow/scripts/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,2_floorplan,floorplan)
 
-$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/pdn.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scripts/pdn.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,3_pdn,pdn)
 
-$(FLOW_RESULTS)/4_scan.odb: $(FLOW_RESULTS)/3_pdn.odb flow/scripts/scan.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/4_scan.odb: $(FLOW_RESULTS)/3_pdn.odb flow/scripts/scan.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,4_scan,scan)
 
-$(FLOW_RESULTS)/5_global_place.odb: $(FLOW_RESULTS)/4_scan.odb flow/scripts/global_place.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/5_global_place.odb: $(FLOW_RESULTS)/4_scan.odb flow/scripts/global_place.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,5_global_place,global_place)
 
-$(FLOW_RESULTS)/6_detail_place.odb: $(FLOW_RESULTS)/5_global_place.odb flow/scripts/detail_place.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/6_detail_place.odb: $(FLOW_RESULTS)/5_global_place.odb flow/scripts/detail_place.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,6_detail_place,detail_place)
 
 # Hold the placed design to the floorplan and scan targets
@@ -123,7 +140,9 @@ FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(abspath $(MACRO_LIBS))
 
 CLOSURE_STAGES = $(addprefix $(FLOW_RESULTS)/,7_cts.odb 8_global_route.odb 9_detail_route.odb final.odb)
-$(CLOSURE_STAGES): FLOW_ENV += SGE_FAST_LIBS='$(strip $(FAST_LIBS))'
+# Keep the fast corner to these stages, because their prerequisites would
+# otherwise inherit it and see a different environment in their stamps.
+$(CLOSURE_STAGES): private FLOW_ENV += SGE_FAST_LIBS='$(strip $(FAST_LIBS))'
 
 .PHONY: cts global_route detail_route final gds
 
@@ -133,16 +152,16 @@ detail_route: $(FLOW_RESULTS)/9_detail_route.odb
 final: $(FLOW_RESULTS)/final.odb
 gds: $(FLOW_RESULTS)/final.gds
 
-$(FLOW_RESULTS)/7_cts.odb: $(FLOW_RESULTS)/6_detail_place.odb flow/scripts/cts.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/7_cts.odb: $(FLOW_RESULTS)/6_detail_place.odb flow/scripts/cts.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,7_cts,cts)
 
-$(FLOW_RESULTS)/8_global_route.odb: $(FLOW_RESULTS)/7_cts.odb flow/scripts/global_route.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/8_global_route.odb: $(FLOW_RESULTS)/7_cts.odb flow/scripts/global_route.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,8_global_route,global_route)
 
-$(FLOW_RESULTS)/9_detail_route.odb: $(FLOW_RESULTS)/8_global_route.odb flow/scripts/detail_route.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/9_detail_route.odb: $(FLOW_RESULTS)/8_global_route.odb flow/scripts/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,9_detail_route,detail_route)
 
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/9_detail_route.odb flow/scripts/finish.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/9_detail_route.odb flow/scripts/finish.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,final,finish)
 
 $(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/final.odb
@@ -156,15 +175,15 @@ GDS_LEFS = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(FLOW_MACROS),$(ASAP7_PLATFORM)/lef/$(macro).lef)
 GDS_CELLS = $(foreach vt,L R SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.def flow/scripts/gds.py
-	@mkdir -p $(FLOW_LOGS)
-	@echo "== final_gds"
-	@start=$$(date +%s); \
-	klayout -zz -rd design=sge -rd in_def=$< -rd out_gds=$@ \
-	  -rd technology_file=$(ASAP7_PLATFORM)/KLayout/asap7.lyt \
-	  -rd lefs='$(GDS_LEFS)' -rd cells='$(GDS_CELLS)' -rd allow_empty='fake.*' \
-	  -r flow/scripts/gds.py > $(FLOW_LOGS)/final_gds.log 2>&1; \
-	status=$$?; \
-	cat $(FLOW_LOGS)/final_gds.log; \
-	echo "final_gds: $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/final_gds.time; \
-	exit $$status
+gds_command = mkdir -p $(FLOW_LOGS); echo "== final_gds"; start=$$(date +%s); \
+  klayout -zz -rd design=sge -rd in_def=$< -rd out_gds=$@ \
+    -rd technology_file=$(ASAP7_PLATFORM)/KLayout/asap7.lyt \
+    -rd lefs='$(GDS_LEFS)' -rd cells='$(GDS_CELLS)' -rd allow_empty='fake.*' \
+    -r flow/scripts/gds.py > $(FLOW_LOGS)/final_gds.log 2>&1; \
+  status=$$?; \
+  cat $(FLOW_LOGS)/final_gds.log; \
+  echo "final_gds: $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/final_gds.time; \
+  exit $$status
+
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.def flow/scripts/gds.py FORCE
+	$(call when_changed,$(gds_command),GDS_LEFS GDS_CELLS)
