@@ -21,16 +21,14 @@ VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) \
   VIEWS_SPEF=$(VIEWS_DIR)/sge.spef
 
 # Run one views session, keeping its log and run time
-define run_views
-	@mkdir -p $(VIEWS_LOGS)
-	@echo "== views $(1)"
-	@start=$$(date +%s); \
-	$(VIEWS_ENV) $(2) $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) \
-	  -log $(VIEWS_LOGS)/$(1).log -exit flow/scripts/$(3).tcl; \
-	status=$$?; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/$(1).time; \
-	exit $$status
-endef
+views_command = mkdir -p $(VIEWS_LOGS); echo "== views $(1)"; start=$$(date +%s); \
+  $(VIEWS_ENV) $(2) $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) \
+    -log $(VIEWS_LOGS)/$(1).log -exit flow/scripts/$(3).tcl; \
+  status=$$?; \
+  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/$(1).time; \
+  exit $$status
+
+run_views = $(call when_changed,$(call views_command,$(1),$(2),$(3)),OPENROAD VIEWS_THREADS VIEWS_ENV $(4),$(5))
 
 VIEWS_PHYSICAL = $(addprefix $(VIEWS_DIR)/,sge.v sge_pg.v sge.spef sge.sdc sge_abstract.lef)
 VIEWS_TIMING = $(addprefix $(VIEWS_DIR)/,sge_ss.lib sge_tt.lib sge_ff.lib)
@@ -43,8 +41,8 @@ views: $(VIEWS_FILES) check-lef
 
 # Write the netlists, parasitics, interface constraints and raw abstract
 $(VIEWS_PHYSICAL) &: $(VIEWS_ODB) flow/scripts/views_physical.tcl flow/scripts/common.tcl \
-    constraints/sge_func.sdc $(MACRO_LIBS)
-	$(call run_views,physical,SGE_SDC=$(CURDIR)/constraints/sge_func.sdc SGE_LIBS='$(strip $(SLOW_LIBS))',views_physical)
+    constraints/sge_func.sdc $(MACRO_LIBS) FORCE
+	$(call run_views,physical,SGE_SDC=$(CURDIR)/constraints/sge_func.sdc SGE_LIBS='$(strip $(SLOW_LIBS))',views_physical,SLOW_LIBS,$(VIEWS_PHYSICAL))
 
 # Write each corner's timing view in a session of its own
 $(VIEWS_DIR)/sge_ss.lib: VIEWS_CORNER = SS
@@ -54,19 +52,18 @@ $(VIEWS_DIR)/sge_tt.lib: VIEWS_LIBS = $(TYPICAL_LIBS)
 $(VIEWS_DIR)/sge_ff.lib: VIEWS_CORNER = FF
 $(VIEWS_DIR)/sge_ff.lib: VIEWS_LIBS = $(FAST_LIBS)
 
-$(VIEWS_TIMING): $(VIEWS_DIR)/sge_%.lib: $(VIEWS_DIR)/sge.spef flow/scripts/views_timing.tcl \
-    constraints/sge_views.sdc constraints/sge_func.sdc
-	$(call run_views,timing_$*,SGE_SDC=$(CURDIR)/constraints/sge_views.sdc VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_LIBS='$(strip $(VIEWS_LIBS))',views_timing)
+$(VIEWS_TIMING): $(VIEWS_DIR)/sge_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/sge.spef flow/scripts/views_timing.tcl \
+    flow/scripts/common.tcl constraints/sge_views.sdc constraints/sge_func.sdc $(MACRO_LIBS) FORCE
+	$(call run_views,timing_$*,SGE_SDC=$(CURDIR)/constraints/sge_views.sdc VIEWS_CORNER=$(VIEWS_CORNER) VIEWS_LIBS='$(strip $(VIEWS_LIBS))',views_timing,VIEWS_CORNER VIEWS_LIBS)
 
 # Give the abstract the L-shaped outline
-$(VIEWS_DIR)/sge.lef: $(VIEWS_DIR)/sge_abstract.lef scripts/lef_outline.py $(FLOW_SETTINGS)
-	$(OPENROAD) -python -no_init -no_splash -exit scripts/lef_outline.py \
-	  --odb $(VIEWS_ODB) --abstract $< --settings $(FLOW_SETTINGS) --out $@
+$(VIEWS_DIR)/sge.lef: $(VIEWS_DIR)/sge_abstract.lef $(VIEWS_ODB) scripts/lef_outline.py $(FLOW_SETTINGS) FORCE
+	$(call when_changed,$(OPENROAD) -python -no_init -no_splash -exit scripts/lef_outline.py \
+	  --odb $(VIEWS_ODB) --abstract $< --settings $(FLOW_SETTINGS) --out $@,OPENROAD)
 
 # Copy the GDS of the same database
-$(VIEWS_DIR)/sge.gds: $(VIEWS_GDS)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+$(VIEWS_DIR)/sge.gds: $(VIEWS_GDS) FORCE
+	$(call when_changed,mkdir -p $(VIEWS_DIR) && cp $< $@)
 
 # Hold the abstract to the database's outline, ports and notch
 check-lef: $(VIEWS_DIR)/sge.lef
