@@ -47,8 +47,8 @@ CHECKS_FAST_LIBS = $(filter-out $(abspath $(MACRO_LIBS)),$(FAST_LIBS)) $(abspath
 CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --openroad $(OPENROAD) --settings $(FLOW_SETTINGS) \
   --sdc constraints/sge_func.sdc --slow-libs '$(strip $(CHECKS_SLOW_LIBS))' --fast-libs '$(strip $(CHECKS_FAST_LIBS))'
 
-$(CHECKS_DIR)/lib/%.lib: $(ASAP7_LIB)/%.lib flow/macro_liberty.py
-	$(PYTHON) flow/macro_liberty.py --out $(CHECKS_DIR)/lib $<
+$(CHECKS_DIR)/lib/%.lib: $(ASAP7_LIB)/%.lib flow/macro_liberty.py FORCE
+	$(call when_changed,$(PYTHON) flow/macro_liberty.py --out $(CHECKS_DIR)/lib $<)
 
 check-clocks: $(CHECKS_ODB) $(CHECKS_MACRO_LIBS)
 	@FLOW_HOME=$(FLOW_HOME) $(CHECK_CLOCKS) --odb $(CHECKS_ODB) --work $(CHECKS_DIR)/clocks
@@ -60,9 +60,9 @@ check-clocks-bad: $(CHECKS_ODB) $(CHECKS_MACRO_LIBS)
 	$(call expect_failure,FLOW_HOME=$(FLOW_HOME) $(CHECK_CLOCKS) --odb $(CHECKS_DIR)/clock_bad.odb --work $(CHECKS_DIR)/clocks_bad,clocks_bad,clk slow memory offset)
 
 # Gate netlist of the database
-$(CHECKS_NETLIST): $(CHECKS_ODB) tb/gate/write_netlist.tcl
-	@mkdir -p $(dir $@)
-	GATE_ODB=$(CHECKS_ODB) GATE_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit tb/gate/write_netlist.tcl
+$(CHECKS_NETLIST): $(CHECKS_ODB) tb/gate/write_netlist.tcl FORCE
+	$(call when_changed,mkdir -p $(dir $@) && \
+	  GATE_ODB=$(CHECKS_ODB) GATE_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit tb/gate/write_netlist.tcl,OPENROAD)
 
 # Four-state reset in Icarus
 check-reset-x: $(RESET_X_NETLIST)
