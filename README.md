@@ -120,10 +120,13 @@ own. A clean clone passed all 16 steps in about 55 minutes on this machine,
 most of it the Verilator C++ builds of the bench. The clock check and the
 views need a clock tree or a routed database, so CI does not run them.
 
-Stage databases are written to build/flow/sge/, one a stage. make reruns a
-stage when one of its inputs is newer than its database: it compares dates,
-not contents, so a checkout that touches a settings file reruns the flow from
-the first stage that reads it.
+Stage databases are written to build/flow/sge/, one a stage. Beside each
+database a stamp (`NAME.inputs`) holds the hashes of the stage's inputs and
+of the make variables it reads, the thread count among them. make reruns a
+stage only when that content changes, so a fresh checkout over a kept build/
+or a touched but unchanged settings file reruns nothing (runs/rebuilds.rst).
+Keep `FLOW_THREADS` the same for every target of one build, or every stage
+reruns. A new tool or kit version is not seen: remove the stamps by hand.
 
 | Target | Result |
 |---|---|
