@@ -36,6 +36,7 @@ coverage:
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/checks.mk
+-include flow/drc_region.mk
 
 # Bump map and the sign-off feed points
 BUMP_ODB ?= build/flow/sge/3_pdn.odb
