@@ -171,6 +171,22 @@ module sge_tb;
   int          phase = 0;
   int          most_outstanding = 0;
 
+  // Bus agent commands
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] write_data;
+    logic [2:0]  size;
+    int          reset_after;
+    int          reset_cycles;
+    bit          start_now;
+  } bus_command_t;
+
+  typedef struct {
+    logic [31:0] read_data;
+    response_t   response;
+  } bus_answer_t;
+
   // Bus state
   semaphore    bus_lock = new(1);
   bit          bus_data_phase = 1'b0;
@@ -493,8 +509,8 @@ module sge_tb;
     #(DRIVE_DELAY);
   endtask
 
-  // One AHB-Lite transfer
-  task automatic bus_transfer(
+  // One AHB-Lite transfer, run by the bus agent
+  task automatic agent_transfer(
     input  bit          write,
     input  logic [15:0] address,
     input  logic [31:0] write_data,
@@ -600,6 +616,58 @@ module sge_tb;
 
     bus_free_time = $realtime;
     bus_lock.put(1);
+  endtask
+
+  // Run every transfer in one process. The simulator inlines a task at each
+  // call, and the transfer is long, so it is compiled once here.
+  bus_command_t bus_commands[$];
+  bus_answer_t  bus_answers[int];
+  int           bus_tickets_issued = 0;
+  int           bus_tickets_served = 0;
+  event         bus_command_queued;
+  event         bus_command_served;
+
+  initial begin : bus_agent
+    forever begin
+      bus_command_t command;
+      bus_answer_t  answer;
+
+      while (bus_commands.size() == 0) begin
+        @(bus_command_queued);
+      end
+      command = bus_commands.pop_front();
+      agent_transfer(command.write, command.address, command.write_data, command.size, answer.read_data, answer.response,
+                     command.reset_after, command.reset_cycles, command.start_now);
+      bus_answers[bus_tickets_served] = answer;
+      bus_tickets_served++;
+      ->bus_command_served;
+    end
+  end
+
+  // Hand a transfer to the agent and wait for its answer
+  task automatic bus_transfer(
+    input  bit          write,
+    input  logic [15:0] address,
+    input  logic [31:0] write_data,
+    input  logic [2:0]  size,
+    output logic [31:0] read_data,
+    output response_t   response,
+    input  int          reset_after = -1,
+    input  int          reset_cycles = 0,
+    input  bit          start_now = 1'b0
+  );
+    int ticket;
+
+    ticket = bus_tickets_issued;
+    bus_tickets_issued++;
+    bus_commands.push_back('{write, address, write_data, size, reset_after, reset_cycles, start_now});
+    ->bus_command_queued;
+    while (bus_tickets_served <= ticket) begin
+      @(bus_command_served);
+    end
+    read_data = bus_answers[ticket].read_data;
+    response = bus_answers[ticket].response;
+    bus_answers.delete(ticket);
   endtask
 
   // Release an AHB-Lite reset
@@ -1798,40 +1866,114 @@ module sge_tb;
   endtask
 
   // Main sequence
+  bit bench_up = 1'b0;
+  bit run_done = 1'b0;
+
   initial begin : main
     rst_n = 1'b0;
     hresetn = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "directed";
     end
-    bring_up();
-
-    if (test_name == "directed") begin
-      run_directed();
-    end else if (test_name == "random") begin
-      run_random();
-    end else if (test_name == "throughput") begin
-      run_throughput();
-    end else if (test_name == "latency") begin
-      run_latency();
-    end else if (test_name == "virus") begin
-      run_virus();
-    end else if (test_name == "backpressure") begin
-      run_backpressure();
-    end else if (test_name == "ahb") begin
-      run_ahb();
-    end else if (test_name == "collision") begin
-      run_collision();
-    end else if (test_name == "core_reset") begin
-      run_core_reset();
-    end else if (test_name == "ahb_reset") begin
-      run_ahb_reset();
-    end else if (test_name == "dispatch") begin
-      run_dispatch();
-    end else begin
+    if (!(test_name inside {"directed", "random", "throughput", "latency", "virus", "backpressure",
+                            "ahb", "collision", "core_reset", "ahb_reset", "dispatch"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
+    bring_up();
+    bench_up = 1'b1;
+    wait (run_done);
     finish_run();
+  end
+
+  // Start each run from an initial block of its own. The simulator builds one
+  // function for each block with every task inlined, and a single block for
+  // all runs took ten minutes to compile.
+  initial begin : directed_run
+    wait (bench_up);
+    if (test_name == "directed") begin
+      run_directed();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : random_run
+    wait (bench_up);
+    if (test_name == "random") begin
+      run_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : throughput_run
+    wait (bench_up);
+    if (test_name == "throughput") begin
+      run_throughput();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : latency_run
+    wait (bench_up);
+    if (test_name == "latency") begin
+      run_latency();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : virus_run
+    wait (bench_up);
+    if (test_name == "virus") begin
+      run_virus();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : backpressure_run
+    wait (bench_up);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : ahb_run
+    wait (bench_up);
+    if (test_name == "ahb") begin
+      run_ahb();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : collision_run
+    wait (bench_up);
+    if (test_name == "collision") begin
+      run_collision();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : core_reset_run
+    wait (bench_up);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : ahb_reset_run
+    wait (bench_up);
+    if (test_name == "ahb_reset") begin
+      run_ahb_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : dispatch_run
+    wait (bench_up);
+    if (test_name == "dispatch") begin
+      run_dispatch();
+      run_done = 1'b1;
+    end
   end
 
 endmodule
