@@ -958,20 +958,81 @@ def collision():
     for item in new:
         case.lookup(item)
 
-    # Read SET_BUSY while one and then two long lookups of set 1 are in flight
-    case.comment("SET_BUSY with one and two lookups of set 1 in flight")
-    long_interval = [item for item in range(sge.INTERVALS) if item not in (interval_30, interval_33)][0]
-    plan.tables["address_vector"][64 + long_interval] = vector_of(pool)
-    long_lookups = [request(1, long_interval, 0) for _ in range(3)]
-    case.load(long_lookups)
-    for count in (1, 2):
-        for item in long_lookups[:count]:
-            case.lookup(item)
-        case.wait(12)
-        case.emit(READ, sge.SET_BUSY, 0x2 << 32 | 0x2)
-        case.transfers += 1
-        case.drain()
-        case.read(sge.SET_BUSY, 0x2)
+    # Give every rule an action. The new words keep sets 0 and 1 at 0, so the
+    # staging register holds their slice 0 from the first word on.
+    high_counters = [40, 41, 42]
+    missing = [rule for rule in range(sge.RULES) if actions[rule] is None]
+    high_rules = sorted(rng.sample(missing, 48))
+    for rule in missing:
+        word = 0
+        for rule_set in (2, 3):
+            word = sge.set_action(word, rule_set, random_action(rng, [0], deny=0.25, log=0.4, count=0.0))
+        actions[rule] = word
+    for position, rule in enumerate(high_rules):
+        action = sge.make_action(log=position % 7 == 0, count=True, counter=high_counters[position % 3])
+        actions[rule] = sge.set_action(actions[rule], 3, action)
+    high_values = (0x3FFFFFF8, 0x7FFFFFF8, 0xBFFFFFF8)
+    for counter, value in zip(high_counters, high_values):
+        plan.counter[counter] = value
+
+    # Open one interval of each set to every rule, and one of set 3 to the counting rules
+    address[3] = sorted_boundaries(rng, "address")
+    port[3] = sorted_boundaries(rng, "port")
+    install_field(plan, 3, "address", address[3])
+    install_field(plan, 3, "port", port[3])
+    fill_protocols(plan, rng, 3, [6])
+    wide = {}
+    for rule_set in range(sge.SETS):
+        wide[rule_set] = (rng.choice([item for item in range(sge.INTERVALS) if item not in (interval_30, interval_33)]),
+                          rng.randrange(sge.INTERVALS))
+        plan.tables["address_vector"][rule_set * 64 + wide[rule_set][0]] = ONES
+        plan.tables["port_vector"][rule_set * 64 + wide[rule_set][1]] = ONES
+        plan.tables["protocol_vector"][rule_set * 16 + plan.protocol_index(rule_set, 6)] = ONES
+    plan.tables["address_vector"][3 * 64 + wide[3][0]] = ONES & ~vector_of(high_rules)
+    counting_interval = rng.choice([item for item in range(sge.INTERVALS) if item != wide[3][0]])
+    plan.tables["address_vector"][3 * 64 + counting_interval] = vector_of(high_rules)
+    long_lookup = lambda rule_set: request(rule_set, *wide[rule_set])
+    counting_lookup = lambda: request(3, counting_interval, wide[3][1])
+
+    # Read SET_BUSY while one and then two long lookups of each set are in flight
+    case.comment("SET_BUSY with one and two lookups of each set in flight")
+    case.load([long_lookup(rule_set) for rule_set in range(sge.SETS)] + [counting_lookup()])
+    case.enable(0xF)
+    for rule_set in range(sge.SETS):
+        pair = [long_lookup(rule_set) for _ in range(2)]
+        for count in (1, 2):
+            for item in pair[:count]:
+                case.lookup(item)
+            case.wait(12)
+            case.emit(READ, sge.SET_BUSY, 0xF << 32 | 1 << rule_set)
+            case.transfers += 1
+            case.drain()
+            case.read(sge.SET_BUSY, 0xF)
+
+    # Read counters while every engine walks the 208 rules of set 3. The testbench
+    # times these reads from mark 4 to the next DRAIN.
+    case.comment("counter reads while every engine walks 208 rules")
+    case.mark(4)
+    for _ in range(9):
+        case.lookup(long_lookup(3))
+    case.wait(20)
+    for counter in (20, 30, 33, 21, 31, 22):
+        case.read(sge.counter_address(counter))
+    case.drain()
+
+    # Count across bits 30 and 31 in each engine. Long lookups ahead of the
+    # counting one keep the lower engines busy, so it goes to the next engine.
+    # A counter write zeroes the banks of engines 1 and 2, so there only the
+    # sum of the banks crosses those bits.
+    for engine in range(3):
+        case.comment("counters 40 to 42 across bits 30 and 31, counted in engine %d" % engine)
+        for counter, value in zip(high_counters, high_values):
+            case.write(sge.counter_address(counter), value)
+        for _ in range(engine):
+            case.lookup(long_lookup(3))
+        case.lookup(counting_lookup())
+        case.check_counters(high_counters)
+    counters += high_counters
 
     case.check_counters(counters)
     case.finish()

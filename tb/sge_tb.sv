@@ -34,6 +34,7 @@ module sge_tb;
   localparam int TRANSFER_LIMIT = 100;
   localparam int READY_AFTER_RESET = 4;
   localparam int BUS_AFTER_CORE_RESET = 4;
+  localparam int STALL_WAIT = 16;
   localparam int MATCH_SATURATION = 31;
 
   // Bench limits
@@ -237,6 +238,13 @@ module sge_tb;
   int          polls = 0;
   bit          traffic_running = 1'b0;
   int          full_stalls = 0;
+
+  // Counter reads timed against the engine stall
+  bit          stall_timing = 1'b0;
+  int          idle_counter_waits = 0;
+  int          stall_allowance = 0;
+  int          timed_reads = 0;
+  int          slowest_timed_read = 0;
 
   // Report helpers
   function automatic void note(input string text);
@@ -890,6 +898,10 @@ module sge_tb;
     return address >= TABLE_BASE && address < COUNTER_BASE;
   endfunction
 
+  function automatic bit is_counter(input logic [15:0] address);
+    return address >= COUNTER_BASE && address < COUNTER_BASE + 16'h0400;
+  endfunction
+
   // Spare counter
   function automatic logic [15:0] spare_counter(input int rank);
     int found;
@@ -948,6 +960,9 @@ module sge_tb;
       end
       if ((data & payload[63:32]) == payload[31:0]) begin
         reads_checked++;
+        if (stall_timing && is_counter(address)) begin
+          check_stall_bound(address);
+        end
         break;
       end
       tries++;
@@ -1017,7 +1032,10 @@ module sge_tb;
           expected_queue.push_back(payload);
           compare_verdicts();
         end
-        COMMAND_DRAIN: drain();
+        COMMAND_DRAIN: begin
+          drain();
+          stall_timing = 1'b0;
+        end
         COMMAND_WAIT: begin
           // Count from the cycle in which a request queued before the wait is first offered
           repeat (payload[31:0] + 1) @(posedge clk);
@@ -1087,7 +1105,42 @@ module sge_tb;
     if (test_name == "ahb" && number == 1) begin
       refuse_transfers();
     end
+    if (test_name == "collision" && number == 4) begin
+      measure_idle_counter_read();
+    end
   endtask
+
+  // Idle counter read
+  task automatic measure_idle_counter_read();
+    logic [31:0] unused;
+
+    // Take the slower of two reads with every engine idle
+    idle_counter_waits = 0;
+    repeat (2) begin
+      bus_read(spare_counter(0), unused);
+      if (bus_waits > idle_counter_waits) begin
+        idle_counter_waits = bus_waits;
+      end
+    end
+
+    // Allow the wait for a free slot, the stall cycle, and a cycle of each synchroniser
+    stall_allowance = int'($ceil(real'(STALL_WAIT + 3) * clk_period / HCLK_PERIOD)) + 1;
+    note($sformatf("a counter read with the engines idle takes %0d wait states, %0d more allowed while they walk",
+                   idle_counter_waits, stall_allowance));
+    stall_timing = 1'b1;
+  endtask
+
+  // Timed counter read
+  function automatic void check_stall_bound(input logic [15:0] address);
+    timed_reads++;
+    if (bus_waits > slowest_timed_read) begin
+      slowest_timed_read = bus_waits;
+    end
+    if (bus_waits > idle_counter_waits + stall_allowance) begin
+      fail($sformatf("counter read at %h took %0d wait states while the engines walked, at most %0d allowed",
+                     address, bus_waits, idle_counter_waits + stall_allowance));
+    end
+  endfunction
 
   // Core reset offsets and lengths
   function automatic int core_cut_offset(input int round);
@@ -1531,6 +1584,10 @@ module sge_tb;
     if (marks_seen[3] == 0) begin
       fail("the case has no SET_BUSY poll (mark 3)");
     end
+    if (timed_reads == 0) begin
+      fail("the case has no counter read after mark 4");
+    end
+    note($sformatf("%0d counter reads while every engine walked, the slowest with %0d wait states", timed_reads, slowest_timed_read));
     check("R2", "counters 2k and 2k+1 counted back to back and written during increments against the model");
     check("R12", "set disabled, SET_BUSY polled to 0, tables rewritten and enabled against the model");
   endtask
