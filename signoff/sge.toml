@@ -109,3 +109,40 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Review findings planted back into the RTL
+[[fault]]
+patch = "tests/faults/r1_eight_address_boundaries.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/faults/r2_unmasked_bank_write.patch"
+fails = "bench:run/test=collision"
+
+[[fault]]
+patch = "tests/faults/r3_registered_load.patch"
+fails = "bench:run/test=throughput"
+
+[[fault]]
+patch = "tests/faults/r4_pending_not_cleared.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/r5_disabled_vector_kept.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+patch = "tests/faults/r6_late_acknowledge.patch"
+fails = "bench:run/test=ahb_reset"
+
+[[fault]]
+patch = "tests/faults/r7_stale_request_ignored.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r12_set_busy_missing.patch"
+fails = "bench:run/test=collision"
+
+[[fault]]
+patch = "tests/faults/r13_next_register_first.patch"
+fails = "bench:run/test=dispatch"

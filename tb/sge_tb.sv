@@ -35,6 +35,7 @@ module sge_tb;
   localparam int READY_AFTER_RESET = 4;
   localparam int BUS_AFTER_CORE_RESET = 4;
   localparam int STALL_WAIT = 16;
+  localparam int CORE_SETTLE = 16;
   localparam int MATCH_SATURATION = 31;
 
   // Bench limits
@@ -1601,6 +1602,7 @@ module sge_tb;
     logic [31:0] spare_value;
     response_t   response;
     realtime     release_time;
+    int          aborts;
 
     load_case("reset");
     run_case(1'b0);
@@ -1725,7 +1727,10 @@ module sge_tb;
     end
     note("lookups dropped, ERROR inside the reset, first-cycle request and transfer handled");
 
-    // Two-cycle core resets during a waiting write
+    // Two-cycle core resets during a waiting write. An ERROR that comes more
+    // than CORE_SETTLE cycles of clk after the reset is the core side's abort,
+    // because the AHB-Lite side missed the reset and answered nothing itself.
+    aborts = 0;
     for (int offset = 0; offset < 8; offset++) begin
       logic [31:0] next_value;
       bit          done;
@@ -1755,6 +1760,10 @@ module sge_tb;
       if (answer != RESPONSE_ERROR) begin
         fail($sformatf("R7: write waiting through a two-cycle core reset %0d cycles into its wait answered OKAY", offset));
       end
+      if ($realtime - release_time > CORE_SETTLE * clk_period) begin
+        aborts++;
+        note($sformatf("two-cycle core reset %0d cycles into the wait, missed by the AHB-Lite side, answered by the abort", offset));
+      end
 
       // Expect a normal answer to the next transfer
       bus_transfer(1'b0, spare, '0, HSIZE_WORD, value, response);
@@ -1769,7 +1778,12 @@ module sge_tb;
       end
       spare_value = value;
     end
-    check("R7", "two-cycle core resets during a waiting write answered ERROR, then a normal transfer");
+    if (aborts == 0) begin
+      fail("R7: the AHB-Lite side saw every two-cycle core reset, so no abort was tested");
+    end else begin
+      check("R7", $sformatf("two-cycle core resets during a waiting write answered ERROR, %0d of them by the abort, then a normal transfer",
+                            aborts));
+    end
 
     // Replay the case on the kept tables
     note("replay without table writes");
