@@ -17,22 +17,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-set m6_offset 0.513
-set m6_width 0.288
-set m6_spacing 0.096
-set m6_pitch 5.4
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Lay the M8 mesh between the M6 pairs
-# M6 and M8 both run horizontally, so M8 reaches the grid through stacked vias
-# from M5. Each M8 strap is centred in the gap between two M6 pairs, where the
-# stack lands on M6 without touching a strap of the other net.
-set pair_end [expr {$m6_offset + $m6_width / 2 + $m6_spacing + $m6_width}]
-set gap_centre [expr {($pair_end + $m6_offset - $m6_width / 2 + $m6_pitch) / 2}]
+# Lay the M7 straps and the M8 mesh
+# M7 joins M6 to M8, so every via joins two straps. The stacks from M5 to M8
+# that this replaces left 1.54 um tall M6 pads, over the deck's maximum M6
+# width of 0.64 um.
+set m7_width [dict get $power m7_width_um]
+set pitch [dict get $power m7_pitch_um]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$pitch / 2 - $m7_width}] -pitch $pitch \
+  -offset [dict get $power m7_offset_um]
 set width [dict get $power m8_width_um]
 set pitch [dict get $power m8_pitch_um]
 add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
-  -offset $gap_centre
+  -offset [dict get $power m8_offset_um]
 
 # Run a VDD and a VSS strap on M9 under each bump column
 set core [$block getCoreArea]
@@ -46,19 +44,20 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$separation - 
   -pitch [dict get $power bump_pitch_um] -offset [expr {$first_vdd - [um [$core xMin]]}] -starts_with POWER
 
 # Connect the layers
-# The default via arrays break the cut spacing above M6, so the stacks through
-# V6 and V7 and the V8 arrays are spaced by hand.
+# The default via arrays break the cut spacing above M6, so the V6, V7 and V8
+# arrays are spaced by hand.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Strap the memories on M5 over their M4 supply pins
-# The memory straps reach M8 only through the core grid's M6 straps. Stacked
-# vias from each of them to M8, at 2.16 um, had left M6 no horizontal track in
-# half of the routing cells over the memories, the only free horizontal layer
-# there, and global routing overflowed.
+# The memory straps reach M8 through the core grid's M6 and M7 straps, which
+# cross the memories. Stacked vias from each of them to M8, at 2.16 um, had
+# left M6 no horizontal track in half of the routing cells over the memories,
+# the only free horizontal layer there, and global routing overflowed.
 set memories {}
 foreach inst [macro_instances] {
   lappend memories [[$inst getMaster] getName]
