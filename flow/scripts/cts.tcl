@@ -7,6 +7,92 @@ set block [ord::get_db_block]
 set closure [dict get [settings] closure]
 estimate_parasitics -placement
 
+# Clone the wide clock gates
+# Each reorder entry's gate drives 64 registers that lie along the verdict pins
+# over about 150 um, and the tree builder gave such a gate an H-tree of its
+# own, one level deeper than its neighbours. Each group of a gate's registers
+# within a radius now gets its own copy of the gate, placed among them, so the
+# tree balances to the gates and each copy drives its registers directly.
+set limit [dict get $closure clock_gate_span_um]
+set radius [dict get $closure clock_gate_radius_um]
+set group_size [dict get $closure clock_gate_group_size]
+set cloned 0
+set direct_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [um $x] [um $y] $iterm]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  if {[llength $loads] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < $limit} {
+    if {[llength $loads] <= $group_size} {
+      lappend direct_gates $gate
+    }
+    continue
+  }
+
+  # Group the registers from the west, at most group_size within the radius
+  set remaining [lsort -real -index 0 $loads]
+  set groups {}
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] seed_x seed_y
+    set near {}
+    foreach load $remaining {
+      set distance [expr {abs([lindex $load 0] - $seed_x) + abs([lindex $load 1] - $seed_y)}]
+      if {$distance <= $radius} {
+        lappend near [list $distance $load]
+      }
+    }
+    set members [lmap item [lrange [lsort -real -index 0 $near] 0 [expr {$group_size - 1}]] {lindex $item 1}]
+    set remaining [lmap load $remaining {expr {[lsearch -exact $members $load] < 0 ? $load : [continue]}}]
+    lappend groups $members
+  }
+
+  # Give every group but the first a copy of the gate
+  set copy 0
+  foreach members [lrange $groups 1 end] {
+    set name "[$gate getName]_clone_$copy"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach load $members {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / [llength $members]}]
+    $clone setLocation [microns $x] [microns $y]
+    $clone setPlacementStatus PLACED
+    lappend direct_gates $clone
+    incr copy
+  }
+  lappend direct_gates $gate
+  set first [lindex $groups 0]
+  set x [expr {[tcl::mathop::+ {*}[lmap m $first {lindex $m 0}]] / [llength $first]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap m $first {lindex $m 1}]] / [llength $first]}]
+  $gate setLocation [microns $x] [microns $y]
+  puts [format "clock gate %s: %d registers over %.1f um, %d groups" [$gate getName] [llength $loads] \
+    [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
+    [llength $groups]]
+  incr cloned $copy
+}
+puts "clock gates: $cloned copies added, [llength $direct_gates] gates drive their registers directly"
+detailed_placement
+estimate_parasitics -placement
+
 # Take the memories off the clock
 # The tree builder would balance them on a tree of their own and clock them
 # well ahead of their registers, so they are hung on the register tree instead.
@@ -35,6 +121,69 @@ clock_tree_synthesis -buf_list [dict get $closure clock_buffers] \
   -sink_clustering_enable \
   -sink_clustering_size [dict get $closure clock_cluster_size] \
   -sink_clustering_max_diameter [dict get $closure clock_cluster_diameter_um]
+
+# Let each small gate drive its registers itself
+# The tree builder gives every gated net a buffer level of its own. Under a
+# gate with a group of nearby registers that level only adds delay, so its
+# buffers are taken out and the gate moves up to the input of the leaf
+# buffer that clocked it, where it stands level with the other leaf buffers.
+set collapsed 0
+set raised_gates {}
+foreach gate $direct_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set buffers {}
+  set pending [list $output]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  foreach buffer $buffers {
+    set next [[$buffer findITerm Y] getNet]
+    if {$next ne "NULL"} {
+      foreach iterm [$next getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+    }
+  }
+  foreach buffer $buffers {
+    set next [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$next ne "NULL" && [llength [$next getITerms]] == 0} {
+      odb::dbNet_destroy $next
+    }
+    incr collapsed
+  }
+
+  set clock_pin [$gate findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set leaf [$driver getInst]
+    $clock_pin disconnect
+    $clock_pin connect [[$leaf findITerm A] getNet]
+    dict set raised_gates [$gate getName] 1
+    set leaf_output [$leaf findITerm Y]
+    if {![llength [lsearch -all -inline -not -exact [[$leaf_output getNet] getITerms] $leaf_output]]} {
+      set net [$leaf_output getNet]
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $net
+      incr collapsed
+    }
+  }
+}
+puts "clock gates: $collapsed buffers below [llength $direct_gates] small gates removed, [dict size $raised_gates] gates raised a level"
 
 # Split the wide leaf nets
 # The tree builder gives a gated net with few registers an H-tree whose leaves
@@ -204,6 +353,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Repair the clock nets ahead of balancing them
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
 # Find each gated or memory branch with its registers' arrivals
 # A branch starts at a clock gate or a memory's clock buffer. Registers that
 # the root reaches through buffers alone belong to the empty head.
@@ -283,7 +437,8 @@ foreach clock [all_clocks] {
       if {$offset < -$tolerance} {
         delay_branch $head [expr {max(1, int(-$offset / $step))}] $delay_master
         incr delayed
-      } elseif {$offset > $tolerance} {
+      } elseif {$offset > $tolerance && ![dict exists $raised_gates [$head getName]]} {
+        dict set raised_gates [$head getName] 1
         set pin [clock_input $head]
         set driver [[$pin getNet] getFirstOutput]
         if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
@@ -303,9 +458,150 @@ foreach clock [all_clocks] {
   }
 }
 
-# Repair the clock nets
-repair_clock_nets
-detailed_placement
+# Order each scan chain by clock leaf
+# Chains were stitched by place, across leaves whose arrivals differ by up to
+# 200 ps, and hold repair put delay cells on most scan links. Each chain keeps
+# its flops and clock, and is stitched again with its leaves in falling order
+# of arrival, in bands of scan_arrival_band_ps, so that no link captures much
+# later than it launches. The chain starts with the bands at or below its
+# clock's mean arrival, because scan_in is timed from that mean, and ends
+# with the later ones, so only the link between the two halves captures late.
+# The leaves of a band run south to north or back, and each synchroniser's
+# first stage stays right before its second.
+package require json
+package require json::write
+set chains_file $::env(SGE_RESULTS)/scan_chains.json
+set handle [open $chains_file]
+set recorded [json::json2dict [read $handle]]
+close $handle
+set first_stage [dict get [settings] scan synchroniser_first_stage]
+set band [dict get $closure scan_arrival_band_ps]
+
+# Look up each scan flop and its clock arrival
+set flops {}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[$inst findITerm SI] ne "NULL"} {
+    set name [string map {\\ ""} [$inst getName]]
+    dict set flops $name $inst
+    dict set arrivals $name [get_property $pin arrival_max_rise]
+  }
+}
+
+# Find each clock's mean arrival, from which the scan ports are timed
+set sums {}
+foreach chain [dict get $recorded chains] {
+  foreach name [dict get $chain flops] {
+    dict lappend sums [dict get $chain clock] [dict get $arrivals $name]
+  }
+}
+set means [dict map {clock values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+set records {}
+set links 0
+foreach chain [dict get $recorded chains] {
+  set names [dict get $chain flops]
+  set mean_level [expr {int(floor([dict get $means [dict get $chain clock]] / $band))}]
+
+  # Pair each synchroniser's first stage with the flop after it
+  set units {}
+  for {set i 0} {$i < [llength $names]} {incr i} {
+    set name [lindex $names $i]
+    if {[regexp $first_stage $name]} {
+      lappend units [list $name [lindex $names [incr i]]]
+    } else {
+      lappend units [list $name]
+    }
+  }
+
+  # Sort the units by arrival band, leaf and place
+  set keyed {}
+  foreach unit $units {
+    set name [lindex $unit 0]
+    set flop [dict get $flops $name]
+    set leaf [[[[$flop findITerm CLK] getNet] getFirstOutput] getInst]
+    set level [expr {int(floor([dict get $arrivals $name] / $band))}]
+    set leaf_y [lindex [$leaf getLocation] 1]
+    set flop_y [lindex [$flop getLocation] 1]
+    if {$level % 2} {
+      set leaf_y [expr {-$leaf_y}]
+      set flop_y [expr {-$flop_y}]
+    }
+    lappend keyed [list [expr {$level > $mean_level}] [expr {-$level}] $leaf_y [$leaf getName] $flop_y $unit]
+  }
+  set keyed [lsort -integer -index 4 $keyed]
+  set keyed [lsort -dictionary -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set order [concat {*}[lmap item $keyed {lindex $item 5}]]
+
+  # Stitch the chain again from its scan_in buffer to its scan_out buffer
+  set net [[$block findBTerm [dict get $chain scan_in]] getNet]
+  foreach iterm [$net getITerms] {
+    set buffer_output [[$iterm getInst] findITerm Y]
+    if {$buffer_output ne "NULL"} {
+      set net [$buffer_output getNet]
+    }
+  }
+  foreach name $order {
+    set flop [dict get $flops $name]
+    set input [$flop findITerm SI]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+      incr links
+    }
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "${name}_scan"]
+      $output connect $net
+    }
+  }
+  set port [$block findBTerm [dict get $chain scan_out]]
+  set driver [[$port getNet] getFirstOutput]
+  set buffer_input [[$driver getInst] findITerm A]
+  if {$buffer_input eq "NULL"} {
+    utl::error FLW 64 "[$port getName] is not driven by a buffer"
+  }
+  $buffer_input disconnect
+  $buffer_input connect $net
+
+  set last [lindex $order end]
+  if {[regexp $first_stage $last]} {
+    utl::error FLW 63 "chain [dict get $chain chain] ends on synchroniser first stage $last"
+  }
+  dict set chain flops $order
+  lappend records $chain
+}
+
+# Remove the scan nets that lost their loads
+set removed 0
+foreach net [$block getNets] {
+  if {[string match *_scan [$net getName]] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan chains: $links links stitched again, $removed unloaded scan nets removed"
+
+# Record the chains for the shift simulation
+json::write indented false
+set chain_objects {}
+foreach chain $records {
+  lappend chain_objects [json::write object chain [dict get $chain chain] \
+    clock [json::write string [dict get $chain clock]] \
+    scan_in [json::write string [dict get $chain scan_in]] \
+    scan_out [json::write string [dict get $chain scan_out]] \
+    flops [json::write array {*}[lmap name [dict get $chain flops] {json::write string $name}]]]
+}
+set file [open $chains_file w]
+puts $file [json::write object cell_output [json::write string [dict get $recorded cell_output]] \
+  chains [json::write array {*}$chain_objects]]
+close $file
 estimate_parasitics -placement
 
 # Report the widest clock nets
