@@ -116,8 +116,10 @@ to the floorplan and scan targets, runs `signoff run --early` on it, and runs
 the own checks on it (utilization, SLVT share, the four-state reset run, the
 scan shift through every chain, and the LEF check's bad input), each check
 also on a bad input that it must reject. Each step is a make target of its
-own. A clean clone passed all 16 steps in about 55 minutes on this machine,
-most of it the Verilator C++ builds of the bench. The clock check and the
+own. A clean clone of 7f7cb93 passed all 16 steps in 24 minutes on this
+machine, at low priority beside a detailed-routing run. The flow to
+detailed placement took 9 minutes and the gate-level scan shift 7, and the
+bench, mutants and coverage together 6. The clock check and the
 views need a clock tree or a routed database, so CI does not run them.
 
 Stage databases are written to build/flow/sge/, one a stage. Beside each
