@@ -58,9 +58,10 @@ check-bump-map-bad: $(BUMP_ODB)
 SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad check-bump-map check-bump-map-bad \
   $(CHECK_STEPS) check-lef check-lef-bad
 
-signoff: $(FLOW_RESULTS)/final.gds views
+signoff: $(FLOW_RESULTS)/final.gds
 	@start=$$(date +%s); status=0; \
 	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) --out build/signoff/sge || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \

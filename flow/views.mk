@@ -32,7 +32,10 @@ run_views = $(call when_changed,$(call views_command,$(1),$(2),$(3)),OPENROAD VI
 
 VIEWS_PHYSICAL = $(addprefix $(VIEWS_DIR)/,sge.v sge_pg.v sge.spef sge.sdc sge_abstract.lef)
 VIEWS_TIMING = $(addprefix $(VIEWS_DIR)/,sge_ss.lib sge_tt.lib sge_ff.lib)
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,sge.gds sge.lef sge.v sge_pg.v sge.spef sge.sdc) $(VIEWS_TIMING)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,sge.gds sge.lef sge.v sge_pg.v sge.spef sge.sdc sge_virus.saif) $(VIEWS_TIMING)
+
+# The sign-off run of the same database gives the virus activity
+VIEWS_SIGNOFF ?= build/signoff/sge
 
 .PHONY: views check-lef check-lef-bad
 
@@ -82,3 +85,9 @@ check-lef-bad: $(VIEWS_ODB)
 	    || { echo "check_lef did not find the $$item fault of tests/cases/lef_bad.lef"; exit 1; }; \
 	done
 	@echo "check_lef rejects tests/cases/lef_bad.lef on its outline, pins and notch, as it must"
+
+# Write the virus window's switching activity as SAIF
+$(VIEWS_DIR)/sge_virus.saif: $(VIEWS_SIGNOFF)/activity/activity.tcl $(VIEWS_SIGNOFF)/report.json scripts/activity_saif.py FORCE
+	$(call when_changed,mkdir -p $(VIEWS_DIR) && $(PYTHON) scripts/activity_saif.py --activity $< \
+	  --window-ns $$($(PYTHON) -c "import json; print(json.load(open('$(VIEWS_SIGNOFF)/report.json'))['figures']['workload_ns'])") \
+	  --out $@)
