@@ -143,6 +143,39 @@ the figure.
      - 43,650
      - 6,516
      - routing.rst
+   * - cts-c1a
+     - not committed at run time
+     - clock trees with 657 gate copies, gated branches moved up without limit; stopped in repair
+     - -397 before repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
+   * - groute-c1
+     - 7f7cb93
+     - global route, grid with M7 straps, gate copies, chains by clock leaf
+     - -1.0
+     - -2.7
+     - +10.0 at FF, +2.8 at SS
+     - 0
+     - 
+     - 40,718
+     - 6,225
+     - closure.rst
+   * - cts-c2
+     - not committed at run time
+     - clock trees as c1, the nets below small gates skipped by the tree builder
+     - -42.4
+     - -4,031.9
+     - +9.7 at FF, +10.8 at SS
+     - 
+     - 
+     - 
+     - 
+     - closure.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

@@ -1,0 +1,206 @@
+Closing the routed block
+========================
+
+Run route-f5 routed clean but failed setup, hold, pulse width, clock and
+electrical slew, DRC and IR drop at sign-off. This record follows each class
+of miss to its cause in run c1, which was taken to detailed routing, and in
+the trials beside it. Figures at the clock tree and global route are the
+flow's own, with placement or global-route parasitics, at SS for setup and
+at SS and FF for hold.
+
+Power grid above M6
+-------------------
+
+In route-f5 the M8 mesh reached M5 through stacked vias whose M6 pads were
+1.54 um tall, where the deck allows 0.64 um (M6.W.2), and the V7 cuts of the
+stacks lacked M7 enclosure (V7.M7.EN.1). The memories' straps reached M8
+only through the core's M6 straps.
+
+M7 now carries straps of 0.544 um at a pitch of 10.8 um, joined to the M6
+straps below and the M8 straps above by via arrays at a cut pitch of
+0.078 um. They cross the memories, so each memory's M5 straps reach M8
+through one M6 strap and one M7 strap, and no via stack takes an M6 track
+over a memory. M8 carries no signals, so its straps moved from 10.8 um to
+5.4 um, and the M9 straps under the bumps widened from 1.6 um to the deck's
+2 um maximum. The feed points stay at the straps' centres, and the bump map
+is unchanged.
+
+Each variant was judged with OpenROAD's drop analysis on route-f5's routed
+database, its grid rebuilt and every instance given its power from
+route-f5's sign-off run, with sign-off's layer resistances and feed points.
+The first row reproduces that sign-off run's figures exactly. Figures are
+the worst drop as a share of 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD (%)
+     - VSS (%)
+   * - route-f5 (stacks from M5 to M8, M8 at 10.8 um, M9 1.6 um)
+     - 3.85
+     - 2.96
+   * - M7 straps at 10.8 um in place of the stacks
+     - 2.39
+     - 1.70
+   * - the same with M7 at 5.4 um
+     - 2.27
+     - 1.61
+   * - M7 at 10.8 um, M8 at 5.4 um
+     - 2.11
+     - 1.43
+   * - M7 at 10.8 um, M9 2 um wide
+     - 2.31
+     - 1.65
+   * - M7 at 5.4 um, M8 at 5.4 um, M9 2 um wide
+     - 2.04
+     - 1.35
+   * - chosen: M7 at 10.8 um, M8 at 5.4 um, M9 2 um wide
+     - 2.09
+     - 1.41
+
+The chosen grid keeps M7 at 10.8 um, because M7 is a signal layer and the
+denser straps gained only 0.05 points. With it, the worst VDD drop moved
+from engine 0's counter memory to a group of clock buffers on one M1 rail at
+(186, 39) um, and the worst VSS drop to the rail beside engine 1's
+registers at (149, 38) um.
+
+The platform's KLayout deck was run on a clip of the new grid, 45 x 45 um
+over engine 1's counter memory, the core and the notch's edge, streamed
+from the grid stage. Every marker lay within 1.5 um of the clip's edge,
+where the clip cuts shapes, and none inside it.
+
+Engines and their memories
+--------------------------
+
+The engines' memories stay where they are. With the new grid, engine 0's
+counter memory is no longer the worst place on VDD (see above), and the
+engines' memory paths have slack at global route in run c1 (placement
+parasitics, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - From action memory (ps)
+     - Into action memory (ps)
+     - From counter bank (ps)
+     - Into counter bank (ps)
+   * - 0
+     - +19.3
+     - +38.8
+     - +352.8
+     - +95.5
+   * - 1
+     - +257.0
+     - +17.3
+     - +412.7
+     - +119.3
+   * - 2
+     - +230.3
+     - +29.1
+     - +397.3
+     - +97.1
+
+Moving engine 0's counter bank into the empty southeast corner would lengthen
+its path to the action memory and to the logic that the placer gathers south
+of that memory, and was not tried.
+
+Clock gates
+-----------
+
+Each reorder entry's gate drives 64 registers, which the placer spreads along
+the verdict path over about 160 um. In route-f5 the tree builder gave each
+such gate an H-tree of its own, whose leaves were routed on M2 and M3 and
+had up to 724 ps of slew.
+
+The clock-tree stage now gives each group of at most 16 of a gate's registers
+within 12 um its own copy of the gate, placed among them, wherever a gate's
+registers span more than 40 um. In run c1 that made 657 copies (the reorder
+entries, the engines' next-vector and log gates, the dispatcher, the staging
+and search registers). Every gate with at most 16 registers (805) then drives
+them itself. The tree builder's buffers below those gates (2,798) are
+removed, and each gate moves up to the input of the leaf buffer that clocked
+it. A branch that is still late moves up at most once more, and an early one
+gets delay buffers.
+
+Three versions were judged at the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup (ps)
+     - Hold cells (on scan links)
+     - Spread of ``clk`` (ps)
+   * - route-f5
+     - none
+     - 
+     - 4,690 (3,854)
+     - 
+   * - c1, first try
+     - copies, the tree builder's trees kept below them, branches moved up without limit
+     - stopped
+     - 
+     - 
+   * - c1
+     - copies, buffers below small gates removed, each gate moved up once
+     - -13.3
+     - 2,557 (639)
+     - 237
+   * - c2
+     - copies, the tree builder told to skip the nets below small gates
+     - -42.4
+     - 3,071 (1,193)
+     - 188
+
+In the first try the balancing moved 634 gated branches up a level in each
+round, and after six rounds one trunk net drove 214 loads over 191 um. It
+was stopped in timing repair at -397 ps on a gate's enable. c1 was taken on.
+
+The spread of ``clk`` in c1 (474 to 710 ps) has three causes, read from the
+clock path of the latest register:
+
+- The clock port is on the west edge, 124 um from the tree's root buffer,
+  and reaches it in 119 ps.
+- The tree builder's latency balancing put five delay buffers (125 ps) on
+  one trunk branch.
+- A split buffer of the wide-leaf step drove 26 leaf buffers and gates and
+  took 122 ps, because the moved gates made the net above them look like a
+  leaf net.
+
+Scan chains
+-----------
+
+Each chain keeps its flops and clock, and after the tree is built it is
+stitched again leaf by leaf, in falling bands of 15 ps of clock arrival. It
+starts with the bands at or below its clock's mean arrival, from which
+``scan_in`` is timed, and ends with the later ones, so that only the link
+between the two halves captures late. Each synchroniser's first stage stays
+right before its second. In c1, 6,892 links were stitched again. With the
+copies of the gates, the hold cells on scan links fell from 3,854 to 639.
+Starting the chains at the mean arrival left them about the same (599 before,
+639 after).
+
+Global route
+------------
+
+c1 routed globally with no overflow on the first pass. M7 carries 3.2% of
+the demand with its straps in place.
+
+.. code-block:: text
+
+   M2              646525        171176           26.48%             0 /  0 /  0
+   M3              841249        252708           30.04%             0 /  0 /  0
+   M4              648458        128274           19.78%             0 /  0 /  0
+   M5              743299        123748           16.65%             0 /  0 /  0
+   M6              792652        156870           19.79%             0 /  0 /  0
+   M7              805945         25541            3.17%             0 /  0 /  0
+   global route: setup at slow corner, worst slack -1.0 ps, total negative slack -2.7 ps
+   global route: hold at slow corner, worst slack 2.8 ps, total negative slack 0.0 ps
+   global route: hold at fast corner, worst slack 10.0 ps, total negative slack 0.0 ps
+
+The stage prints an empty overflow after its repair, because the
+incremental router prints no congestion table. The stage script was not
+changed during the run, and this stays open.
