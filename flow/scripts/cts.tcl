@@ -90,6 +90,28 @@ foreach gate [$block getInsts] {
   incr cloned $copy
 }
 puts "clock gates: $cloned copies added, [llength $direct_gates] gates drive their registers directly"
+
+# Give every clock gate the strongest drive of its row height
+# Synthesis gives ICGx1 or ICGx2, whose output slew at 23 fF is 103 ps at TT,
+# against 46 ps for ICGx5, with the same 2.19 fF on the clock pin. A copy
+# that drives its registers directly got up to 155 ps of slew at SS at
+# global route in run c1, and sign-off's limit is 60 ps at TT.
+set gate_cell [dict get $closure clock_gate_cell]
+set resized 0
+foreach gate [$block getInsts] {
+  set name [[$gate getMaster] getName]
+  if {[string match ICG* $name] && [regexp {^ICG[^_]*(_ASAP7_75t_[LRS]+)$} $name -> suffix]} {
+    set master [[ord::get_db] findMaster "$gate_cell$suffix"]
+    if {$master eq "NULL"} {
+      error "no clock gate cell $gate_cell$suffix"
+    }
+    if {[$master getName] ne $name} {
+      $gate swapMaster $master
+      incr resized
+    }
+  }
+}
+puts "clock gates: $resized given $gate_cell"
 detailed_placement
 estimate_parasitics -placement
 
