@@ -3,8 +3,10 @@ Closing the routed block
 
 Run route-f5 routed clean but failed setup, hold, pulse width, clock and
 electrical slew, DRC and IR drop at sign-off. This record follows each class
-of miss to its cause in run c1, which was taken to detailed routing, and in
-the trials beside it. Figures at the clock tree and global route are the
+of miss to its cause in run c1 and in the trials beside it, and then in run
+c3, which took c1's changes and stronger clock gates to GDS. c1 was stopped
+in detailed routing and its databases were lost, so c3 was built again from
+synthesis at commit 9a1d866. Figures at the clock tree and global route are the
 flow's own, with placement or global-route parasitics, at SS for setup and
 at SS and FF for hold.
 
@@ -204,3 +206,51 @@ the demand with its straps in place.
 The stage prints an empty overflow after its repair, because the
 incremental router prints no congestion table. The stage script was not
 changed during the run, and this stays open.
+
+Clock gates' drive
+------------------
+
+In c1 the copies that drive their registers directly were ICGx2, and 3,206
+register clock pins had more than 60 ps of slew at SS at global route (up
+to 155 ps). ICGx1 and ICGx2 have about the same output stage (103 ps of
+slew into 23 fF at TT), while ICGx5 gives 46 ps with the same 2.19 fF on its
+clock pin. The clock-tree stage now gives every gate the ICGx5 of its own
+threshold voltage before the tree is built (810 gates in c3), so the tree
+builder sees their real input load and delay.
+
+At global route in c3 no register clock pin is over 60 ps at TT (worst
+53.9 ps, 7,700 pins, global-route parasitics, read with a scratch script
+that is not part of the flow). The tree came out as follows (SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c1
+     - c3
+   * - ``clk`` insertion delay (ps)
+     - 474 to 710
+     - 474 to 667
+   * - ``clk`` spread (ps)
+     - 237
+     - 193
+   * - Hold cells after the tree (on scan links)
+     - 2,557 (639)
+     - 2,464 (774)
+   * - Setup after the tree (ps)
+     - -13.3
+     - +0.3
+   * - Hold after the tree, SS and FF (ps)
+     - met
+     - +11.0, +3.5
+   * - Stage time at 8 threads
+     - 
+     - 276 s
+
+Read at global route, the earliest registers (490 ps) hang on two level-5
+buffers of the tree, the ungated registers lie mostly between 500 and
+550 ps, and the gated ones between 525 and 650 ps. A gate moved up to its
+leaf buffer's input still adds about 50 ps more than the leaf buffer that it
+stands beside. The own limits (470.5 ps of insertion and 94.1 ps of spread)
+are therefore still missed, and the insertion delay alone would miss them
+with the clock port 124 um from the root.
