@@ -1,0 +1,832 @@
+# Salzwedel-SGE ECO helpers
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Log a step with the time since the stage began
+set ::eco_start [clock milliseconds]
+proc eco_step {text} {
+  puts [format "eco %7.1f s: %s" [expr {([clock milliseconds] - $::eco_start) / 1000.0}] $text]
+}
+
+# Read a JSON file
+proc read_json {path} {
+  package require json
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return [::json::json2dict $text]
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc bloat {box distance} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $distance}] [expr {$y0 - $distance}] [expr {$x1 + $distance}] [expr {$y1 + $distance}]]
+}
+
+# List a placed via's boxes on some layers, as {layer xMin yMin xMax yMax}
+proc via_rects {shape layers} {
+  lassign [$shape getViaXY] x y
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [expr {[string match *dbSBox $shape] ? [$shape getBlockVia] : [$shape getVia]}]
+  }
+  set rects {}
+  foreach via_box [$via getBoxes] {
+    set layer [[$via_box getTechLayer] getName]
+    if {$layer in $layers} {
+      lappend rects [list $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+    }
+  }
+  return $rects
+}
+
+# Collect the shapes on some layers that overlap a box
+# Returns a dict from layer name to a list of {xMin yMin xMax yMax net}, in
+# database units. Signal wires, their vias, supply wires and vias, and the
+# cells' pins and obstructions all count.
+proc layer_shapes {layers box} {
+  set block [ord::get_db_block]
+  set shapes [dict create]
+  foreach layer $layers {
+    dict set shapes $layer {}
+  }
+
+  # Add the routed wires
+  # One iterator serves every net, because deleting one corrupts the heap.
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            foreach rect [via_rects $sbox $layers] {
+              if {[boxes_overlap [lrange $rect 1 4] $box]} {
+                dict lappend shapes [lindex $rect 0] [concat [lrange $rect 1 4] $name]
+              }
+            }
+          } elseif {[set layer [[$sbox getTechLayer] getName]] in $layers} {
+            set rect [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            if {[boxes_overlap $rect $box]} {
+              dict lappend shapes $layer [concat $rect $name]
+            }
+          }
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          foreach rect [via_rects $shape $layers] {
+            if {[boxes_overlap [lrange $rect 1 4] $box]} {
+              dict lappend shapes [lindex $rect 0] [concat [lrange $rect 1 4] $name]
+            }
+          }
+        } elseif {[set layer [[$shape getTechLayer] getName]] in $layers} {
+          set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {[boxes_overlap $rect $box]} {
+            dict lappend shapes $layer [concat $rect $name]
+          }
+        }
+      }
+    }
+  }
+
+  # Add the blockages of the block, such as the notch
+  foreach obstruction [$block getObstructions] {
+    set bbox [$obstruction getBBox]
+    set layer [[$bbox getTechLayer] getName]
+    set rect [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {$layer in $layers && [boxes_overlap $rect $box]} {
+      dict lappend shapes $layer [concat $rect obstruction]
+    }
+  }
+
+  # Add the pins and obstructions of the cells
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {![boxes_overlap [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $box]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    set master [$inst getMaster]
+    set owned {}
+    foreach obstruction [$master getObstructions] {
+      lappend owned [list $obstruction "[$inst getName]"]
+    }
+    foreach mterm [$master getMTerms] {
+      set iterm [$inst findITerm [$mterm getName]]
+      set net_name [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          lappend owned [list $geometry $net_name]
+        }
+      }
+    }
+    foreach item $owned {
+      lassign $item geometry name
+      if {[$geometry getTechLayer] eq "NULL"} {
+        continue
+      }
+      set layer [[$geometry getTechLayer] getName]
+      if {$layer ni $layers} {
+        continue
+      }
+      set rect [odb::Rect]
+      $geometry getBox $rect
+      $transform apply $rect
+      set rect [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {[boxes_overlap $rect $box]} {
+        dict lappend shapes $layer [concat $rect $name]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Subtract blocked spans from an interval
+proc free_spans {low high blocked} {
+  set spans {}
+  set start $low
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span from to
+    if {$to <= $start} {
+      continue
+    }
+    if {$from >= $high} {
+      break
+    }
+    if {$from > $start} {
+      lappend spans [list $start $from]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  if {$start < $high} {
+    lappend spans [list $start $high]
+  }
+  return $spans
+}
+
+# Find or make a via array that fills a crossing of two straps
+# The cuts keep the enclosure on all four sides and stand at the larger of the
+# technology LEF's and the deck's cut spacing.
+proc crossing_via {cut_name width height spacing enclosure} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set name "eco_[string tolower $cut_name]_${width}x${height}"
+  set via [$block findVia $name]
+  if {$via ne "NULL"} {
+    return $via
+  }
+  set cut [$tech findLayer $cut_name]
+  set size [$cut getWidth]
+  if {$size == 0} {
+    set size [[$tech findLayer [[$cut getLowerLayer] getName]] getWidth]
+  }
+  set spacing [expr {max($spacing, [$cut getSpacing])}]
+  set pitch [expr {$size + $spacing}]
+  set columns [expr {($width - 2 * $enclosure - $size) / $pitch + 1}]
+  set rows [expr {($height - 2 * $enclosure - $size) / $pitch + 1}]
+  if {$columns < 1 || $rows < 1} {
+    return "NULL"
+  }
+  set enclosure_x [expr {($width - $size - ($columns - 1) * $pitch) / 2}]
+  set enclosure_y [expr {($height - $size - ($rows - 1) * $pitch) / 2}]
+
+  set params [odb::dbViaParams]
+  $params setBottomLayer [$cut getLowerLayer]
+  $params setCutLayer $cut
+  $params setTopLayer [$cut getUpperLayer]
+  $params setXCutSize $size
+  $params setYCutSize $size
+  $params setXCutSpacing $spacing
+  $params setYCutSpacing $spacing
+  $params setNumCutCols $columns
+  $params setNumCutRows $rows
+  $params setXBottomEnclosure $enclosure_x
+  $params setYBottomEnclosure $enclosure_y
+  $params setXTopEnclosure $enclosure_x
+  $params setYTopEnclosure $enclosure_y
+  set via [odb::dbVia_create $block $name]
+  $via setViaParams $params
+  return $via
+}
+
+# List the straps of a net on a layer, as {xMin yMin xMax yMax}
+proc net_straps {net layer} {
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer && [$sbox getWireShapeType] eq "STRIPE"} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+# Keep the crossings of a strap with straps of the other direction
+proc crossings {strap others} {
+  lassign $strap x0 y0 x1 y1
+  set found {}
+  foreach other $others {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$ox0 <= $x0 && $ox1 >= $x1 && $oy0 >= $y0 && $oy1 <= $y1} {
+      lappend found [list $x0 $oy0 $x1 $oy1]
+    } elseif {$oy0 <= $y0 && $oy1 >= $y1 && $ox0 >= $x0 && $ox1 <= $x1} {
+      lappend found [list $ox0 $y0 $ox1 $y1]
+    }
+  }
+  return $found
+}
+
+# Place a via array of a cut layer on each crossing
+# Returns the number of arrays and of cuts.
+proc place_vias {swire cut_name crossings spacing enclosure} {
+  set arrays 0
+  set cuts 0
+  foreach crossing $crossings {
+    lassign $crossing x0 y0 x1 y1
+    set via [crossing_via $cut_name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $spacing $enclosure]
+    if {$via ne "NULL"} {
+      odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+      set params [$via getViaParams]
+      incr arrays
+      incr cuts [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
+    }
+  }
+  return [list $arrays $cuts]
+}
+
+# Find vertical straps on free tracks within a box
+# A strap takes the longest free span of its track that crosses at least one
+# strap of its net on each of the layers below and above, and straps stand at
+# least a pitch apart. Obstacles keep the layer's spacing for the strap's
+# width. Returns the straps as {xMin yMin xMax yMax}.
+proc vertical_straps {layer box width pitch obstacles below above} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lassign $box x0 y0 x1 y1
+  set spacing [$tech_layer getSpacing $width [expr {$y1 - $y0}]]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  lassign [$grid getGridPatternX 0] origin count step
+  set half [expr {$width / 2}]
+  set straps {}
+  set next_x [expr {$x0 + $half}]
+  for {set track 0} {$track < $count} {incr track} {
+    set x [expr {$origin + $track * $step}]
+    if {$x < $next_x} {
+      continue
+    }
+    if {$x + $half > $x1} {
+      break
+    }
+    set blocked {}
+    foreach shape $obstacles {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$sx0 < $x + $half + $spacing && $sx1 > $x - $half - $spacing} {
+        lappend blocked [list [expr {$sy0 - $spacing}] [expr {$sy1 + $spacing}]]
+      }
+    }
+    set best ""
+    set best_length 0
+    foreach span [free_spans $y0 $y1 $blocked] {
+      lassign $span low high
+      set strap [list [expr {$x - $half}] $low [expr {$x + $half}] $high]
+      if {[llength [crossings $strap $below]] && [llength [crossings $strap $above]] && $high - $low > $best_length} {
+        set best $strap
+        set best_length [expr {$high - $low}]
+      }
+    }
+    if {$best ne ""} {
+      lappend straps $best
+      lappend obstacles $best
+      set next_x [expr {$x + $pitch}]
+    }
+  }
+  return $straps
+}
+
+# Find extensions of horizontal straps across a box
+# Each strap whose band lies within the box grows at both ends as far as the
+# box and the free room on its layer allow. Obstacles are the shapes of other
+# nets. Returns the new pieces, each abutting its strap.
+proc strap_extensions {layer box straps obstacles} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lassign $box x0 y0 x1 y1
+  set pieces {}
+  foreach strap $straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sy0 < $y0 || $sy1 > $y1 || ($sx0 <= $x0 && $sx1 >= $x1)} {
+      continue
+    }
+    set spacing [$tech_layer getSpacing [expr {$sy1 - $sy0}] [expr {$x1 - $x0}]]
+    set blocked {}
+    foreach shape $obstacles {
+      lassign $shape ox0 oy0 ox1 oy1
+      if {$oy0 < $sy1 + $spacing && $oy1 > $sy0 - $spacing && ($ox1 <= $sx0 || $ox0 >= $sx1)} {
+        lappend blocked [list [expr {$ox0 - $spacing}] [expr {$ox1 + $spacing}]]
+      }
+    }
+    foreach span [free_spans [expr {min($x0, $sx0)}] [expr {max($x1, $sx1)}] $blocked] {
+      lassign $span low high
+      if {$low < $sx0 && $high >= $sx0} {
+        lappend pieces [list $low $sy0 $sx0 $sy1]
+      }
+      if {$high > $sx1 && $low <= $sx1} {
+        lappend pieces [list $sx1 $sy0 $high $sy1]
+      }
+    }
+  }
+  return $pieces
+}
+
+# Find horizontal straps for the gaps between the straps of a layer
+# A new strap stands in the middle of each gap within the box that is wide
+# enough for it and its spacing on both sides. Returns the new straps.
+proc gap_straps {layer box width straps obstacles} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  lassign $box x0 y0 x1 y1
+  set spacing [$tech_layer getSpacing $width [expr {$x1 - $x0}]]
+  set bands [lsort -integer -index 0 [lsort -unique [lmap strap $straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sx1 <= $x0 || $sx0 >= $x1} continue
+    list $sy0 $sy1
+  }]]]
+  set added {}
+  for {set i 0} {$i + 1 < [llength $bands]} {incr i} {
+    set low [lindex $bands $i 1]
+    set high [lindex $bands [expr {$i + 1}] 0]
+    if {$high - $low < $width + 2 * $spacing} {
+      continue
+    }
+    set centre [expr {($low + $high) / 2}]
+    set band_low [expr {$centre - $width / 2}]
+    set band_high [expr {$band_low + $width}]
+    if {$band_low < $y0 || $band_high > $y1} {
+      continue
+    }
+    set blocked {}
+    foreach shape $obstacles {
+      lassign $shape ox0 oy0 ox1 oy1
+      if {$oy0 < $band_high + $spacing && $oy1 > $band_low - $spacing} {
+        lappend blocked [list [expr {$ox0 - $spacing}] [expr {$ox1 + $spacing}]]
+      }
+    }
+    foreach span [free_spans $x0 $x1 $blocked] {
+      lassign $span from to
+      lappend added [list $from $band_low $to $band_high]
+    }
+  }
+  return $added
+}
+
+# Extract a written database in a session of its own and read the result
+# into both corners. Extraction drops the router's patches from the database it
+# runs on, so the stage's own database must not be extracted.
+proc extract_apart {odb spef} {
+  set script [file rootname $spef].tcl
+  set handle [open $script w]
+  puts $handle "read_db $odb"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec [auto_execok openroad] -no_init -no_splash -threads [ord::thread_count] \
+    -log [file rootname $spef].log -exit $script >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Record each cell's master and place
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# List the cells that are new, resized or moved since a snapshot
+proc changed_cells {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Legalise some cells and hold every other cell where it is
+proc legalise_only {insts} {
+  set free [dict create]
+  foreach inst $insts {
+    dict set free $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $free $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations > 0} {
+    utl::error FLW 100 "$violations placement violations after the ECO's legalisation"
+  }
+}
+
+# List the signal nets on some cells' pins
+proc signal_nets {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Route in detail, and try again when a pin lacks an access point
+# On a routed block the router can stop with DRT-1231 on a net that the ECO
+# did not touch. Its wires are destroyed too, and the router runs again.
+proc route_in_detail {reports} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set nets {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    if {![llength $nets]} {
+      error $message
+    }
+    puts "detailed route: attempt $attempt stopped on [join [lmap net $nets {$net getName}] {, }], routing them again"
+    destroy_wires $nets
+  }
+  utl::error FLW 101 "detailed routing stopped on pins without access points four times"
+}
+
+# Start recording changes for the global router
+# Each layer keeps the share for the detailed router that global routing kept.
+proc start_incremental_route {} {
+  dict for {layer adjustment} [dict get [settings] closure layer_adjustment] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}
+
+# Hold the routed nets as special wires while the changed nets are routed
+# The detailed router otherwise works over every routed net of the die, which
+# took over 45 minutes for one iteration on this block with a few hundred
+# changed nets. Held as special wires, the other nets are fixed obstacles and
+# only the changed nets are routed. Each held net keeps its own wire, which
+# counts again once the net is released. The router stops on guides of special
+# nets (DRT-0218), so the held nets' guides are set aside meanwhile.
+proc hold_routed_nets {} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set guides [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]
+    }]
+    $net clearGuides
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+    lappend held [list $net $swire $guides]
+  }
+  return $held
+}
+
+proc release_held_nets {held} {
+  foreach entry $held {
+    lassign $entry net swire guides
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+}
+
+# Clear every cell's pin access, so that the router computes it afresh
+# New and resized cells come without access points, and with the first route's
+# access points kept on the other cells the router crashes while it writes
+# them back (in dbITerm::setAccessPoint).
+proc forget_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set patterns 0
+  foreach inst [$block getInsts] {
+    set patterns [expr {max($patterns, [$inst getPinAccessIdx] + 1)}]
+    dict set masters [$inst getMaster] 1
+    $inst setPinAccessIdx -1
+  }
+  foreach master [dict keys $masters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < $patterns} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
+
+# List the nets whose wires cross the cells on the lowest layers
+# A new or resized cell can have its pins under another net's wire, which the
+# router could not move while that net is held.
+proc nets_over_cells {insts layers} {
+  set bucket 5000
+  set cells [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+      for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+        dict lappend cells $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set crossing 0
+    $iterator begin $wire
+    while {!$crossing && [$iterator getNextPath $path]} {
+      while {!$crossing && [$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set rects [via_rects $shape $layers]
+        } elseif {[[$shape getTechLayer] getName] in $layers} {
+          set rects [list [list - [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        } else {
+          continue
+        }
+        foreach rect $rects {
+          set rect [lrange $rect 1 4]
+          set key [expr {[lindex $rect 0] / $bucket}],[expr {[lindex $rect 1] / $bucket}]
+          if {![dict exists $cells $key]} {
+            continue
+          }
+          foreach cell [dict get $cells $key] {
+            if {[boxes_overlap $rect $cell]} {
+              set crossing 1
+            }
+          }
+        }
+      }
+    }
+    if {$crossing} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Route the unrouted nets in detail while the others are held
+# Nets that still break a rule after routing are routed once more with the
+# nets around them released, up to three times.
+proc route_held {reports} {
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    forget_pin_access
+    set held [hold_routed_nets]
+    puts "eco route, pass $pass: [llength $held] routed nets held as special wires"
+    set failed [catch {route_in_detail $reports} message]
+    release_held_nets $held
+    if {$failed} {
+      error $message
+    }
+    set violations [drt::detailed_route_num_drvs]
+    if {!$violations} {
+      return
+    }
+    set handle [open $reports/eco_route_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+    close $handle
+    set nets {}
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    puts "eco route, pass $pass: $violations violations, routing [llength $nets] nets again"
+    destroy_wires $nets
+  }
+}
+
+# List the signal nets with two or more pins and no wires
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Route the nets of changed cells again, and check the router and antennas
+# The nets of the changed cells are routed globally, and the nets over those
+# cells keep their first guides.
+proc reroute_cells {insts reports} {
+  set nets [signal_nets $insts]
+  destroy_wires $nets
+  global_route -end_incremental
+  set lowest [[ord::get_db_tech] findLayer [lindex [dict get [settings] routing signal_layers] 0]]
+  set pin_layers [list [[$lowest getLowerLayer] getLowerLayer] [$lowest getLowerLayer] $lowest]
+  set neighbours [nets_over_cells $insts [lmap layer $pin_layers {$layer getName}]]
+  destroy_wires $neighbours
+  puts "eco route: [llength $nets] nets of changed cells, [llength $neighbours] nets over them"
+  route_held $reports
+  set round 0
+  while {[check_antennas] && $round < [dict get [settings] closure antenna_iterations]} {
+    repair_antennas
+    route_held $reports
+    incr round
+  }
+
+  # Route globally and in detail any net that is left without wires
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted]} {
+    puts "eco route: [llength $unrouted] nets without wires, such as [lmap net [lrange $unrouted 0 9] {$net getName}]"
+    global_route
+    route_held $reports
+    set unrouted [unrouted_nets]
+  }
+
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+  puts "eco route: $violations router violations, $antennas antenna violations, [llength $unrouted] nets without wires"
+  if {$violations || $antennas || [llength $unrouted]} {
+    write_db $reports/eco_route_failed.odb
+    utl::error FLW 102 "the ECO's routing is not clean, see $reports/eco_route_failed.odb"
+  }
+  return [expr {[llength $nets] + [llength $neighbours]}]
+}
+
+proc worst_slack {corner side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+# List the endpoints that miss hold at any corner
+proc hold_failures {} {
+  set pins [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      dict set pins [$path pin] 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# Run repair_timing, and resume it when it cannot rebuffer a net
+# On a routed database the global router's trees come from the detailed wires,
+# and some of them miss pins. Rebuffering such a net stops repair_timing with
+# RSZ-0074, so the net is set dont_touch and the repair runs on.
+proc repair_resuming {args} {
+  set held {}
+  for {set attempt 1} {$attempt <= 50} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074\].* and net '([^']+)'} $log -> name]} {
+      error $message
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || $net in $held} {
+      error $message
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  if {[llength $held]} {
+    puts "repair: [llength $held] nets held from rebuffering after RSZ-0074"
+  }
+}
+
+# Repair setup at the slow corner and hold at both corners, where they fail
+# repair_timing changes only violating paths. Hold repair can leave a few
+# endpoints behind (RSZ-0064), and each gets a delay cell in front of its pin
+# while its setup slack allows. Buffers are not removed, so that no cell of
+# the frozen design disappears.
+proc repair_violations {} {
+  set closure [dict get [settings] closure]
+  set delay_cells [get_lib_cells [dict get $closure hold_cells]]
+  if {[worst_slack slow max] < 0} {
+    repair_resuming -setup -repair_tns 100 -skip_buffer_removal
+  }
+  if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
+    unset_dont_use $delay_cells
+    repair_resuming -hold -hold_margin [dict get $closure hold_margin_ps] -skip_buffer_removal
+    set_dont_use $delay_cells
+  }
+
+  # Mend the leftovers with delay cells
+  # The smallest delay cell adds about 25 ps at SS, so an endpoint needs twice
+  # that of setup slack to take one.
+  set delay_cell [lindex [lsort [lmap cell $delay_cells {get_name $cell}]] 0]
+  set setup_reserve 50.0
+  set inserted 0
+  unset_dont_use $delay_cells
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [hold_failures]
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[get_property $pin slack_max] < $setup_reserve} {
+        puts "hold leftover $name: setup slack [get_property $pin slack_max] ps is too small for a delay cell"
+        continue
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      incr inserted
+    }
+  }
+  set_dont_use $delay_cells
+  puts "repair: $inserted delay cells on hold leftovers"
+}
