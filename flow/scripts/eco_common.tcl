@@ -519,9 +519,9 @@ proc start_incremental_route {} {
 # The detailed router otherwise works over every routed net of the die, which
 # took over 45 minutes for one iteration on this block with a few hundred
 # changed nets. Held as special wires, the other nets are fixed obstacles and
-# only the changed nets are routed. Each held net keeps its own wire, which
-# counts again once the net is released. The router stops on guides of special
-# nets (DRT-0218), so the held nets' guides are set aside meanwhile.
+# only the changed nets are routed. The router destroys the wires of special
+# nets and stops on their guides (DRT-0218), so each held net's wire is
+# detached and its guides set aside until the net is released.
 proc hold_routed_nets {} {
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -555,16 +555,18 @@ proc hold_routed_nets {} {
         }
       }
     }
-    lappend held [list $net $swire $guides]
+    $wire detach
+    lappend held [list $net $swire $guides $wire]
   }
   return $held
 }
 
 proc release_held_nets {held} {
   foreach entry $held {
-    lassign $entry net swire guides
+    lassign $entry net swire guides wire
     odb::dbSWire_destroy $swire
     $net clearSpecial
+    $wire attach $net
     foreach guide $guides {
       lassign $guide layer via_layer x0 y0 x1 y1 congested
       set box [odb::Rect]
@@ -723,7 +725,7 @@ proc reroute_cells {insts reports} {
 
   # Route globally and in detail any net that is left without wires
   set unrouted [unrouted_nets]
-  if {[llength $unrouted]} {
+  if {[llength $unrouted] && [llength $unrouted] <= [llength $nets] + [llength $neighbours]} {
     puts "eco route: [llength $unrouted] nets without wires, such as [lmap net [lrange $unrouted 0 9] {$net getName}]"
     global_route
     route_held $reports
