@@ -34,6 +34,8 @@ module sge_tb;
   localparam int TRANSFER_LIMIT = 100;
   localparam int READY_AFTER_RESET = 4;
   localparam int BUS_AFTER_CORE_RESET = 4;
+  localparam int STALL_WAIT = 16;
+  localparam int CORE_SETTLE = 16;
   localparam int MATCH_SATURATION = 31;
 
   // Bench limits
@@ -171,6 +173,22 @@ module sge_tb;
   int          phase = 0;
   int          most_outstanding = 0;
 
+  // Bus agent commands
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] write_data;
+    logic [2:0]  size;
+    int          reset_after;
+    int          reset_cycles;
+    bit          start_now;
+  } bus_command_t;
+
+  typedef struct {
+    logic [31:0] read_data;
+    response_t   response;
+  } bus_answer_t;
+
   // Bus state
   semaphore    bus_lock = new(1);
   bit          bus_data_phase = 1'b0;
@@ -221,6 +239,13 @@ module sge_tb;
   int          polls = 0;
   bit          traffic_running = 1'b0;
   int          full_stalls = 0;
+
+  // Counter reads timed against the engine stall
+  bit          stall_timing = 1'b0;
+  int          idle_counter_waits = 0;
+  int          stall_allowance = 0;
+  int          timed_reads = 0;
+  int          slowest_timed_read = 0;
 
   // Report helpers
   function automatic void note(input string text);
@@ -493,8 +518,8 @@ module sge_tb;
     #(DRIVE_DELAY);
   endtask
 
-  // One AHB-Lite transfer
-  task automatic bus_transfer(
+  // One AHB-Lite transfer, run by the bus agent
+  task automatic agent_transfer(
     input  bit          write,
     input  logic [15:0] address,
     input  logic [31:0] write_data,
@@ -600,6 +625,58 @@ module sge_tb;
 
     bus_free_time = $realtime;
     bus_lock.put(1);
+  endtask
+
+  // Run every transfer in one process. The simulator inlines a task at each
+  // call, and the transfer is long, so it is compiled once here.
+  bus_command_t bus_commands[$];
+  bus_answer_t  bus_answers[int];
+  int           bus_tickets_issued = 0;
+  int           bus_tickets_served = 0;
+  event         bus_command_queued;
+  event         bus_command_served;
+
+  initial begin : bus_agent
+    forever begin
+      bus_command_t command;
+      bus_answer_t  answer;
+
+      while (bus_commands.size() == 0) begin
+        @(bus_command_queued);
+      end
+      command = bus_commands.pop_front();
+      agent_transfer(command.write, command.address, command.write_data, command.size, answer.read_data, answer.response,
+                     command.reset_after, command.reset_cycles, command.start_now);
+      bus_answers[bus_tickets_served] = answer;
+      bus_tickets_served++;
+      ->bus_command_served;
+    end
+  end
+
+  // Hand a transfer to the agent and wait for its answer
+  task automatic bus_transfer(
+    input  bit          write,
+    input  logic [15:0] address,
+    input  logic [31:0] write_data,
+    input  logic [2:0]  size,
+    output logic [31:0] read_data,
+    output response_t   response,
+    input  int          reset_after = -1,
+    input  int          reset_cycles = 0,
+    input  bit          start_now = 1'b0
+  );
+    int ticket;
+
+    ticket = bus_tickets_issued;
+    bus_tickets_issued++;
+    bus_commands.push_back('{write, address, write_data, size, reset_after, reset_cycles, start_now});
+    ->bus_command_queued;
+    while (bus_tickets_served <= ticket) begin
+      @(bus_command_served);
+    end
+    read_data = bus_answers[ticket].read_data;
+    response = bus_answers[ticket].response;
+    bus_answers.delete(ticket);
   endtask
 
   // Release an AHB-Lite reset
@@ -822,6 +899,10 @@ module sge_tb;
     return address >= TABLE_BASE && address < COUNTER_BASE;
   endfunction
 
+  function automatic bit is_counter(input logic [15:0] address);
+    return address >= COUNTER_BASE && address < COUNTER_BASE + 16'h0400;
+  endfunction
+
   // Spare counter
   function automatic logic [15:0] spare_counter(input int rank);
     int found;
@@ -880,6 +961,9 @@ module sge_tb;
       end
       if ((data & payload[63:32]) == payload[31:0]) begin
         reads_checked++;
+        if (stall_timing && is_counter(address)) begin
+          check_stall_bound(address);
+        end
         break;
       end
       tries++;
@@ -949,7 +1033,10 @@ module sge_tb;
           expected_queue.push_back(payload);
           compare_verdicts();
         end
-        COMMAND_DRAIN: drain();
+        COMMAND_DRAIN: begin
+          drain();
+          stall_timing = 1'b0;
+        end
         COMMAND_WAIT: begin
           // Count from the cycle in which a request queued before the wait is first offered
           repeat (payload[31:0] + 1) @(posedge clk);
@@ -1019,7 +1106,42 @@ module sge_tb;
     if (test_name == "ahb" && number == 1) begin
       refuse_transfers();
     end
+    if (test_name == "collision" && number == 4) begin
+      measure_idle_counter_read();
+    end
   endtask
+
+  // Idle counter read
+  task automatic measure_idle_counter_read();
+    logic [31:0] unused;
+
+    // Take the slower of two reads with every engine idle
+    idle_counter_waits = 0;
+    repeat (2) begin
+      bus_read(spare_counter(0), unused);
+      if (bus_waits > idle_counter_waits) begin
+        idle_counter_waits = bus_waits;
+      end
+    end
+
+    // Allow the wait for a free slot, the stall cycle, and a cycle of each synchroniser
+    stall_allowance = int'($ceil(real'(STALL_WAIT + 3) * clk_period / HCLK_PERIOD)) + 1;
+    note($sformatf("a counter read with the engines idle takes %0d wait states, %0d more allowed while they walk",
+                   idle_counter_waits, stall_allowance));
+    stall_timing = 1'b1;
+  endtask
+
+  // Timed counter read
+  function automatic void check_stall_bound(input logic [15:0] address);
+    timed_reads++;
+    if (bus_waits > slowest_timed_read) begin
+      slowest_timed_read = bus_waits;
+    end
+    if (bus_waits > idle_counter_waits + stall_allowance) begin
+      fail($sformatf("counter read at %h took %0d wait states while the engines walked, at most %0d allowed",
+                     address, bus_waits, idle_counter_waits + stall_allowance));
+    end
+  endfunction
 
   // Core reset offsets and lengths
   function automatic int core_cut_offset(input int round);
@@ -1463,6 +1585,10 @@ module sge_tb;
     if (marks_seen[3] == 0) begin
       fail("the case has no SET_BUSY poll (mark 3)");
     end
+    if (timed_reads == 0) begin
+      fail("the case has no counter read after mark 4");
+    end
+    note($sformatf("%0d counter reads while every engine walked, the slowest with %0d wait states", timed_reads, slowest_timed_read));
     check("R2", "counters 2k and 2k+1 counted back to back and written during increments against the model");
     check("R12", "set disabled, SET_BUSY polled to 0, tables rewritten and enabled against the model");
   endtask
@@ -1476,6 +1602,7 @@ module sge_tb;
     logic [31:0] spare_value;
     response_t   response;
     realtime     release_time;
+    int          aborts;
 
     load_case("reset");
     run_case(1'b0);
@@ -1600,7 +1727,10 @@ module sge_tb;
     end
     note("lookups dropped, ERROR inside the reset, first-cycle request and transfer handled");
 
-    // Two-cycle core resets during a waiting write
+    // Two-cycle core resets during a waiting write. An ERROR that comes more
+    // than CORE_SETTLE cycles of clk after the reset is the core side's abort,
+    // because the AHB-Lite side missed the reset and answered nothing itself.
+    aborts = 0;
     for (int offset = 0; offset < 8; offset++) begin
       logic [31:0] next_value;
       bit          done;
@@ -1630,6 +1760,10 @@ module sge_tb;
       if (answer != RESPONSE_ERROR) begin
         fail($sformatf("R7: write waiting through a two-cycle core reset %0d cycles into its wait answered OKAY", offset));
       end
+      if ($realtime - release_time > CORE_SETTLE * clk_period) begin
+        aborts++;
+        note($sformatf("two-cycle core reset %0d cycles into the wait, missed by the AHB-Lite side, answered by the abort", offset));
+      end
 
       // Expect a normal answer to the next transfer
       bus_transfer(1'b0, spare, '0, HSIZE_WORD, value, response);
@@ -1644,7 +1778,12 @@ module sge_tb;
       end
       spare_value = value;
     end
-    check("R7", "two-cycle core resets during a waiting write answered ERROR, then a normal transfer");
+    if (aborts == 0) begin
+      fail("R7: the AHB-Lite side saw every two-cycle core reset, so no abort was tested");
+    end else begin
+      check("R7", $sformatf("two-cycle core resets during a waiting write answered ERROR, %0d of them by the abort, then a normal transfer",
+                            aborts));
+    end
 
     // Replay the case on the kept tables
     note("replay without table writes");
@@ -1798,40 +1937,114 @@ module sge_tb;
   endtask
 
   // Main sequence
+  bit bench_up = 1'b0;
+  bit run_done = 1'b0;
+
   initial begin : main
     rst_n = 1'b0;
     hresetn = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "directed";
     end
-    bring_up();
-
-    if (test_name == "directed") begin
-      run_directed();
-    end else if (test_name == "random") begin
-      run_random();
-    end else if (test_name == "throughput") begin
-      run_throughput();
-    end else if (test_name == "latency") begin
-      run_latency();
-    end else if (test_name == "virus") begin
-      run_virus();
-    end else if (test_name == "backpressure") begin
-      run_backpressure();
-    end else if (test_name == "ahb") begin
-      run_ahb();
-    end else if (test_name == "collision") begin
-      run_collision();
-    end else if (test_name == "core_reset") begin
-      run_core_reset();
-    end else if (test_name == "ahb_reset") begin
-      run_ahb_reset();
-    end else if (test_name == "dispatch") begin
-      run_dispatch();
-    end else begin
+    if (!(test_name inside {"directed", "random", "throughput", "latency", "virus", "backpressure",
+                            "ahb", "collision", "core_reset", "ahb_reset", "dispatch"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
+    bring_up();
+    bench_up = 1'b1;
+    wait (run_done);
     finish_run();
+  end
+
+  // Start each run from an initial block of its own. The simulator builds one
+  // function for each block with every task inlined, and a single block for
+  // all runs took ten minutes to compile.
+  initial begin : directed_run
+    wait (bench_up);
+    if (test_name == "directed") begin
+      run_directed();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : random_run
+    wait (bench_up);
+    if (test_name == "random") begin
+      run_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : throughput_run
+    wait (bench_up);
+    if (test_name == "throughput") begin
+      run_throughput();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : latency_run
+    wait (bench_up);
+    if (test_name == "latency") begin
+      run_latency();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : virus_run
+    wait (bench_up);
+    if (test_name == "virus") begin
+      run_virus();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : backpressure_run
+    wait (bench_up);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : ahb_run
+    wait (bench_up);
+    if (test_name == "ahb") begin
+      run_ahb();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : collision_run
+    wait (bench_up);
+    if (test_name == "collision") begin
+      run_collision();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : core_reset_run
+    wait (bench_up);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : ahb_reset_run
+    wait (bench_up);
+    if (test_name == "ahb_reset") begin
+      run_ahb_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : dispatch_run
+    wait (bench_up);
+    if (test_name == "dispatch") begin
+      run_dispatch();
+      run_done = 1'b1;
+    end
   end
 
 endmodule
