@@ -19,19 +19,9 @@ define run_eco
 	exit $$status
 endef
 
+# The timing ECO is the flow's stage 9_eco_timing, ahead of the final stage
 .PHONY: eco-timing
-
-# Timing ECO on the routed database, ahead of the finishing stage
-# Give ECO_TIMING_SPEF as two files, slow and fast, to skip the extraction.
-ECO_TIMING_IN ?= $(FLOW_RESULTS)/9_detail_route.odb
-ECO_TIMING_OUT ?= $(FLOW_RESULTS)/9_eco_timing.odb
-ECO_TIMING_SPEF ?=
-
-eco-timing: $(ECO_TIMING_OUT)
-
-$(ECO_TIMING_OUT): $(ECO_TIMING_IN) flow/scripts/eco_timing.tcl $(ECO_SCRIPTS)
-	$(call run_eco,eco_timing,ECO_TIMING_IN=$(abspath $(ECO_TIMING_IN)) ECO_TIMING_OUT=$(abspath $@) \
-	  ECO_TIMING_SPEF='$(foreach spef,$(ECO_TIMING_SPEF),$(abspath $(spef)))')
+eco-timing: eco_timing
 
 # IR-drop ECO on the routed database
 # The hot spots come from the sge level's sign-off run, and its parasitics time

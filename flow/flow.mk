@@ -139,16 +139,17 @@ FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
   $(abspath $(MACRO_LIBS))
 
-CLOSURE_STAGES = $(addprefix $(FLOW_RESULTS)/,7_cts.odb 8_global_route.odb 9_detail_route.odb final.odb)
+CLOSURE_STAGES = $(addprefix $(FLOW_RESULTS)/,7_cts.odb 8_global_route.odb 9_detail_route.odb 9_eco_timing.odb final.odb)
 # Keep the fast corner to these stages, because their prerequisites would
 # otherwise inherit it and see a different environment in their stamps.
 $(CLOSURE_STAGES): private FLOW_ENV += SGE_FAST_LIBS='$(strip $(FAST_LIBS))'
 
-.PHONY: cts global_route detail_route final gds
+.PHONY: cts global_route detail_route eco_timing final gds
 
 cts: $(FLOW_RESULTS)/7_cts.odb
 global_route: $(FLOW_RESULTS)/8_global_route.odb
 detail_route: $(FLOW_RESULTS)/9_detail_route.odb
+eco_timing: $(FLOW_RESULTS)/9_eco_timing.odb
 final: $(FLOW_RESULTS)/final.odb
 gds: $(FLOW_RESULTS)/final.gds
 
@@ -161,7 +162,14 @@ $(FLOW_RESULTS)/8_global_route.odb: $(FLOW_RESULTS)/7_cts.odb flow/scripts/globa
 $(FLOW_RESULTS)/9_detail_route.odb: $(FLOW_RESULTS)/8_global_route.odb flow/scripts/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,9_detail_route,detail_route)
 
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/9_detail_route.odb flow/scripts/finish.tcl $(FLOW_COMMON) FORCE
+# Repair the timing that fails after detailed routing, on that stage's extraction
+$(FLOW_RESULTS)/reports/9_detail_route.spef: $(FLOW_RESULTS)/9_detail_route.odb
+
+$(FLOW_RESULTS)/9_eco_timing.odb: $(FLOW_RESULTS)/9_detail_route.odb $(FLOW_RESULTS)/reports/9_detail_route.spef \
+    flow/scripts/eco_timing.tcl flow/scripts/eco_common.tcl $(FLOW_COMMON) FORCE
+	$(call run_stage,9_eco_timing,eco_timing)
+
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/9_eco_timing.odb flow/scripts/finish.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,final,finish)
 
 $(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/final.odb

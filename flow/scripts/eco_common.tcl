@@ -746,6 +746,25 @@ proc worst_slack {corner side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
 
+# List what fails: setup and hold at either corner, slew and capacitance
+# Fanout is left out, because neither Liberty nor the SDC limits it, and
+# sta::max_fanout_violation_count crashes when no limit is set.
+proc timing_failures {} {
+  set failures {}
+  foreach {corner side check} {slow max setup fast max setup slow min hold fast min hold} {
+    set slack [worst_slack $corner $side]
+    if {$slack < 0} {
+      lappend failures [format "%s at the %s corner %.1f ps" $check $corner $slack]
+    }
+  }
+  foreach {limit count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    if {$count} {
+      lappend failures "$count pins over the $limit limit"
+    }
+  }
+  return $failures
+}
+
 # List the endpoints that miss hold at any corner
 proc hold_failures {} {
   set pins [dict create]
@@ -789,21 +808,30 @@ proc repair_resuming {args} {
   }
 }
 
-# Repair setup at the slow corner and hold at both corners, where they fail
-# repair_timing changes only violating paths. Hold repair can leave a few
-# endpoints behind (RSZ-0064), and each gets a delay cell in front of its pin
-# while its setup slack allows. Buffers are not removed, so that no cell of
-# the frozen design disappears.
+# Repair setup, hold, slew and capacitance where they fail
+# repair_timing and repair_design change only violating paths and nets. Hold
+# repair can leave a few endpoints behind (RSZ-0064), and each gets a delay cell
+# in front of its pin while its setup slack allows. Buffers are not removed, so
+# that no cell of the frozen design disappears.
 proc repair_violations {} {
   set closure [dict get [settings] closure]
   set delay_cells [get_lib_cells [dict get $closure hold_cells]]
-  if {[worst_slack slow max] < 0} {
+  if {[worst_slack slow max] < 0 || [worst_slack fast max] < 0} {
     repair_resuming -setup -repair_tns 100 -skip_buffer_removal
   }
   if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
     unset_dont_use $delay_cells
     repair_resuming -hold -hold_margin [dict get $closure hold_margin_ps] -skip_buffer_removal
     set_dont_use $delay_cells
+  }
+
+  # Repair slew and capacitance on the global router's estimate
+  # On extracted parasitics, or on the placement estimate, repair_design filled
+  # the memory of a small routed test design without repairing a net. On the
+  # global router's estimate it took seconds, as in the global routing stage.
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    estimate_parasitics -global_routing
+    repair_design
   }
 
   # Mend the leftovers with delay cells
@@ -814,11 +842,8 @@ proc repair_violations {} {
   set inserted 0
   unset_dont_use $delay_cells
   for {set round 1} {$round <= 3} {incr round} {
-    set pins [hold_failures]
-    if {![llength $pins]} {
-      break
-    }
-    foreach pin $pins {
+    set before $inserted
+    foreach pin [hold_failures] {
       set name [get_full_name $pin]
       if {[get_property $pin slack_max] < $setup_reserve} {
         puts "hold leftover $name: setup slack [get_property $pin slack_max] ps is too small for a delay cell"
@@ -827,6 +852,9 @@ proc repair_violations {} {
       insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
         -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
       incr inserted
+    }
+    if {$inserted == $before} {
+      break
     }
   }
   set_dont_use $delay_cells

@@ -3,44 +3,49 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
-load_corners $::env(ECO_TIMING_IN)
-set reports $::env(ECO_REPORTS)
+load_corners $::env(SGE_RESULTS)/9_detail_route.odb
+set reports $::env(SGE_RESULTS)/reports
 file mkdir $reports
-eco_step "read $::env(ECO_TIMING_IN)"
+eco_step "read 9_detail_route.odb"
 
-# Read each corner's parasitics, or extract them
-if {[llength $::env(ECO_TIMING_SPEF)] == 2} {
-  foreach corner {slow fast} spef $::env(ECO_TIMING_SPEF) {
-    read_spef -corner $corner $spef
-  }
-} else {
-  extract_apart $::env(ECO_TIMING_IN) $reports/eco_timing_in.spef
+# Time the input on the detailed routing stage's own extraction
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/9_detail_route.spef
 }
 report_corners "before the timing ECO"
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end
-eco_step "timed the input"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set failures [timing_failures]
+eco_step "timed the input, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"
 
-# Repair the failing endpoints
-set snapshot [cell_snapshot]
-remove_fillers
-start_incremental_route
-repair_violations
-set changed [changed_cells $snapshot]
-legalise_only $changed
-report_corners "after repair, before routing"
-eco_step "repaired with [llength $changed] new or resized cells"
-
-# Route the changed nets again
-set nets [reroute_cells $changed $reports]
+# Repair what fails and route the changed nets again
+# With nothing failing the database goes on unchanged, so the stage costs
+# only its reading and timing.
+set changed {}
+if {[llength $failures]} {
+  set snapshot [cell_snapshot]
+  start_incremental_route
+  repair_violations
+  set changed [changed_cells $snapshot]
+  eco_step "repaired with [llength $changed] new or resized cells"
+}
+if {[llength $changed]} {
+  legalise_only $changed
+  report_corners "after repair, before routing"
+  set nets [reroute_cells $changed $reports]
+  eco_step "routed $nets nets again"
+}
 check_supply_pins
-write_stage $::env(ECO_TIMING_OUT)
-eco_step "routed $nets nets again"
+write_stage $::env(SGE_RESULTS)/9_eco_timing.odb
 
 # Report both corners on the extracted routing
-extract_apart $::env(ECO_TIMING_OUT) $reports/eco_timing_out.spef
+if {[llength $changed]} {
+  extract_apart $::env(SGE_RESULTS)/9_eco_timing.odb $reports/9_eco_timing.spef
+}
 report_corners "after the timing ECO"
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-eco_step "timed the output"
+set failures [timing_failures]
+eco_step "timed the output, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"

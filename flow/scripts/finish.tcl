@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_corners $::env(SGE_RESULTS)/9_detail_route.odb
+load_corners $::env(SGE_RESULTS)/9_eco_timing.odb
 set block [ord::get_db_block]
 set closure [dict get [settings] closure]
 

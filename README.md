@@ -135,7 +135,7 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make bench` | the bench's runs under `signoff` |
 | `make synth` | synthesis in OpenROAD-flow-scripts |
 | `make floorplan`, `pdn`, `scan`, `global_place`, `detail_place` | the project's own stages |
-| `make cts`, `global_route`, `detail_route`, `final`, `gds` | clock trees to GDS |
+| `make cts`, `global_route`, `detail_route`, `eco_timing`, `final`, `gds` | clock trees to GDS, with a timing ECO on the routed database that changes it only where timing, slew or capacitance fails |
 | `make views` | GDS, LEF with the L outline, Liberty at SS, TT and FF, netlists, SPEF and SDC in build/views/ |
 | `make signoff` | the flow to GDS, the views, `signoff run signoff/sge.toml` whole, and every own check |
 | `make check-floorplan`, `check-bump-map` | the floorplan, scan and bump-map checks |
