@@ -37,6 +37,7 @@ coverage:
 -include flow/views.mk
 -include flow/checks.mk
 -include flow/drc_region.mk
+-include flow/eco.mk
 
 # Bump map and the sign-off feed points
 BUMP_ODB ?= build/flow/sge/3_pdn.odb

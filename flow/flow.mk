@@ -183,15 +183,16 @@ GDS_LEFS = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(FLOW_MACROS),$(ASAP7_PLATFORM)/lef/$(macro).lef)
 GDS_CELLS = $(foreach vt,L R SL,$(ASAP7_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-gds_command = mkdir -p $(FLOW_LOGS); echo "== final_gds"; start=$$(date +%s); \
+# Stream a DEF to GDS, with the log and run time in folder $(1) under name $(2)
+gds_command = mkdir -p $(1); echo "== $(2)"; start=$$(date +%s); \
   klayout -zz -rd design=sge -rd in_def=$< -rd out_gds=$@ \
     -rd technology_file=$(ASAP7_PLATFORM)/KLayout/asap7.lyt \
     -rd lefs='$(GDS_LEFS)' -rd cells='$(GDS_CELLS)' -rd allow_empty='fake.*' \
-    -r flow/scripts/gds.py > $(FLOW_LOGS)/final_gds.log 2>&1; \
+    -r flow/scripts/gds.py > $(1)/$(2).log 2>&1; \
   status=$$?; \
-  cat $(FLOW_LOGS)/final_gds.log; \
-  echo "final_gds: $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/final_gds.time; \
+  cat $(1)/$(2).log; \
+  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(1)/$(2).time; \
   exit $$status
 
 $(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/final.def flow/scripts/gds.py FORCE
-	$(call when_changed,$(gds_command),GDS_LEFS GDS_CELLS)
+	$(call when_changed,$(call gds_command,$(FLOW_LOGS),final_gds),GDS_LEFS GDS_CELLS)

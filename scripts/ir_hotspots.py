@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import math
 import pathlib
@@ -26,6 +27,25 @@ def supply_volts(folder):
     if not match or float(match.group(1)) <= 0:
         fail(f"{path} gives no supply voltage")
     return float(match.group(1))
+
+
+def check_database(report, database):
+    """The sign-off run behind the IR results must have read the database."""
+    if not report.exists():
+        fail(f"{report} does not exist")
+    if not database.exists():
+        fail(f"{database} does not exist")
+    try:
+        inputs = json.loads(report.read_text())["inputs"]
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{report} gives no inputs ({error})")
+    digest = hashlib.sha256()
+    with open(database, "rb") as stream:
+        while block := stream.read(1 << 20):
+            digest.update(block)
+    if digest.hexdigest() not in inputs.values():
+        fail(f"{report} is a run on another database than {database}")
+    print(f"ir_hotspots: {report} judged {database}")
 
 
 def read_drops(path, supply, power):
@@ -109,8 +129,14 @@ def main():
                         help="share of the limit under which a place counts as well fed")
     parser.add_argument("--cell", type=float, default=5.0, help="cell of the drop map in um")
     parser.add_argument("--count", type=int, default=10, help="worst places listed per rail")
+    parser.add_argument("--database", type=pathlib.Path,
+                        help="database that the ECO starts from, which the run's report.json must list")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     arguments = parser.parse_args()
+
+    # Check that the IR results belong to the database
+    if arguments.database:
+        check_database(arguments.ir.parent / "report.json", arguments.database)
 
     # Read the limit and the supply
     with open(arguments.limits, "rb") as stream:
@@ -148,6 +174,8 @@ def main():
         # its net, so that new straps there carry current from the grid that
         # the bumps feed well.
         fed = [place for place in places if place[0] < arguments.fed * limit]
+        if over and not fed:
+            fail(f"{net}: no place lies under {arguments.fed} of the limit, so the hot spots have no fed place to reach")
         boxes = []
         for group in clusters(over, arguments.margin):
             worst = max(group)

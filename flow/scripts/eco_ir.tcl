@@ -56,7 +56,7 @@ puts [format "%s straps of each net stand %.2f um apart" $upper [um $pitch]]
 # spot, and its region reaches one pitch further, so that the new straps meet
 # the existing mesh beyond it on every side.
 exec $::env(ECO_PYTHON) [file join [file dirname [info script]] ../../scripts/ir_hotspots.py] \
-  --ir $::env(ECO_IR_DROP) --limits $::env(ECO_LIMITS) --margin [um $pitch] \
+  --ir $::env(ECO_IR_DROP) --limits $::env(ECO_LIMITS) --margin [um $pitch] --database $::env(ECO_IR_IN) \
   --out $out/ir_hotspots.json >@ stdout 2>@ stderr
 set hotspots [read_json $out/ir_hotspots.json]
 eco_step "found [llength [dict get $hotspots regions]] hot spots"

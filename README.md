@@ -141,6 +141,8 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make check-floorplan`, `check-bump-map` | the floorplan, scan and bump-map checks |
 | `make check-utilization`, `check-slvt`, `check-clocks`, `check-reset-x`, `check-scan-shift`, `check-lef` | the own checks on build/flow/sge/final.odb, each with a `-bad` twin |
 | `make signoff-early` | `signoff run --early` on the placed database |
+| `make eco` | the IR-drop ECO of level `sge_eco` on build/flow/sge/final.odb, from the sign-off run of that database in build/signoff/sge, with its GDS in build/eco/ and the region DRC of what it changed |
+| `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
 `make signoff` was not yet run in one go from a clean checkout. Its parts took
 2 h 26 min for the flow (run route-f5, 8 threads, with other runs beside it),
