@@ -39,9 +39,10 @@ set upper [$upper_layer getName]
 set top [$top_layer getName]
 puts "straps on $strap between $lower and $upper, joined to $top"
 
-# Measure the pitch of each net's straps on the upper layer
+# Measure the pitch of a net's straps on a layer, across their direction
 proc strap_pitch {net layer} {
-  set bands [lsort -integer -unique [lmap strap [net_straps $net $layer] {lindex $strap 1}]]
+  set index [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL" ? 0 : 1}]
+  set bands [lsort -integer -unique [lmap strap [net_straps $net $layer] {lindex $strap $index}]]
   set steps {}
   for {set i 1} {$i < [llength $bands]} {incr i} {
     lappend steps [expr {[lindex $bands $i] - [lindex $bands [expr {$i - 1}]]}]
@@ -50,6 +51,11 @@ proc strap_pitch {net layer} {
 }
 set pitch [strap_pitch [$block findNet VDD] $upper]
 puts [format "%s straps of each net stand %.2f um apart" $upper [um $pitch]]
+set grid_pitch [strap_pitch [$block findNet VDD] $strap]
+if {$grid_pitch eq ""} {
+  set grid_pitch $pitch
+}
+puts [format "%s straps of each net stand %.2f um apart" $strap [um $grid_pitch]]
 
 # Find the hot spots
 # Places over the limit within one upper strap pitch of each other form one hot
@@ -62,13 +68,15 @@ set hotspots [read_json $out/ir_hotspots.json]
 eco_step "found [llength [dict get $hotspots regions]] hot spots"
 
 # Add straps and vias in each region
-# Vertical straps have the widest width of the layer's width table that the
-# deck's maximum of 0.64 um allows. Four of them in each upper strap pitch
-# cleared the hot spots of the trial database, and twice as many gained 0.04%
-# more. The via arrays keep the cut pitches that the power grid uses (78 nm
-# on V6 and V7, 114 nm on V8), which meet the deck's cut spacing.
-set strap_width 544
-set strap_pitch [expr {$pitch / 4}]
+# Vertical straps have the power grid's own width on their layer, the widest
+# of the layer's width table that the deck's maximum of 0.64 um allows. They
+# stand a quarter of the grid's pitch on that layer apart (2.7 um), which cleared
+# the hot spots of the trial database, where twice as many gained only 0.04%.
+# New upper straps also take vias to the grid's own vertical straps. The via
+# arrays keep the cut pitches that the power grid uses (78 nm on V6 and V7,
+# 114 nm on V8), which meet the deck's cut spacing.
+set strap_width [microns [dict get [settings] power m7_width_um]]
+set strap_pitch [expr {$grid_pitch / 4}]
 set core [$block getCoreArea]
 set regions {}
 set added [dict create]
@@ -101,10 +109,11 @@ foreach region [dict get $hotspots regions] {
   set above [concat [net_straps $net $upper] $pieces $gaps]
   set verticals [vertical_straps $strap $box $strap_width $strap_pitch $strap_obstacles [net_straps $net $lower] $above]
 
-  # Keep the gap straps that a vertical strap or a top strap joins
+  # Keep the gap straps that a vertical strap of the grid or the ECO, or a top strap, joins
   set top_straps [net_straps $net $top]
+  set grid_verticals [net_straps $net $strap]
   set gaps [lmap gap $gaps {
-    if {![llength [crossings $gap $verticals]] && ![llength [crossings $gap $top_straps]]} continue
+    if {![llength [crossings $gap [concat $grid_verticals $verticals]]] && ![llength [crossings $gap $top_straps]]} continue
     set gap
   }]
 
@@ -122,6 +131,7 @@ foreach region [dict get $hotspots regions] {
     dict lappend vias [[$strap_layer getUpperLayer] getName] {*}[crossings $vertical $above]
   }
   foreach piece [concat $pieces $gaps] {
+    dict lappend vias [[$strap_layer getUpperLayer] getName] {*}[crossings $piece $grid_verticals]
     dict lappend vias [[$upper_layer getUpperLayer] getName] {*}[crossings $piece $top_straps]
   }
   set placed [dict create]
