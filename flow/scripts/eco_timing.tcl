@@ -1,0 +1,51 @@
+# Salzwedel-SGE timing ECO
+
+source [file join [file dirname [info script]] eco_common.tcl]
+
+set ::clock_tree_built 1
+load_corners $::env(SGE_RESULTS)/9_detail_route.odb
+set reports $::env(SGE_RESULTS)/reports
+file mkdir $reports
+eco_step "read 9_detail_route.odb"
+
+# Time the input on the detailed routing stage's own extraction
+foreach corner {slow fast} {
+  read_spef -corner $corner $reports/9_detail_route.spef
+}
+report_corners "before the timing ECO"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set failures [timing_failures]
+eco_step "timed the input, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"
+
+# Repair what fails and route the changed nets again
+# With nothing failing the database goes on unchanged, so the stage costs
+# only its reading and timing.
+set changed {}
+if {[llength $failures]} {
+  set snapshot [cell_snapshot]
+  start_incremental_route
+  repair_violations
+  set changed [changed_cells $snapshot]
+  eco_step "repaired with [llength $changed] new or resized cells"
+}
+if {[llength $changed]} {
+  legalise_only $changed
+  report_corners "after repair, before routing"
+  set nets [reroute_cells $changed $reports]
+  eco_step "routed $nets nets again"
+}
+check_supply_pins
+write_stage $::env(SGE_RESULTS)/9_eco_timing.odb
+
+# Report both corners on the extracted routing
+if {[llength $changed]} {
+  extract_apart $::env(SGE_RESULTS)/9_eco_timing.odb $reports/9_eco_timing.spef
+}
+report_corners "after the timing ECO"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set failures [timing_failures]
+eco_step "timed the output, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"
