@@ -30,6 +30,10 @@ FAR_RULES = {
     "ACTIVE.LUP.1": "30 um latch-up reach, wider than any region margin",
 }
 
+# Rules reported but not failed: every via array of the platform's own grid
+# breaks these auxiliary rules, and sign-off's drc check does not judge them
+ARRAY_RULES = {f"V{level}.M{level + 1}.AUX.2": "via arrays under wide straps" for level in range(1, 8)}
+
 ROUTING_LAYERS = [f"m{level}" for level in range(1, 10)] + [f"v{level}" for level in range(0, 9)]
 
 # Bump when the marker files in the cache change their meaning
@@ -412,6 +416,7 @@ def main():
     new_rules = Counter()
     old_rules = Counter()
     cleared_rules = Counter()
+    array_rules = Counter()
     new_regions = {}
     for region in regions:
         box = region["box"]
@@ -427,6 +432,9 @@ def main():
                 remaining[key] -= 1
                 status = "pre-existing"
                 old_rules[marker[0]] += 1
+            elif marker[0] in ARRAY_RULES:
+                status = "not judged"
+                array_rules[marker[0]] += 1
             else:
                 status = "new"
                 new_rules[marker[0]] += 1
@@ -485,11 +493,13 @@ def main():
     for rule in sorted(set(new_rules) | set(old_rules) | set(cleared_rules)):
         if new_rules[rule]:
             lines.append(f"new           {rule:<24} {new_rules[rule]:>6}  {' '.join(sorted(new_regions[rule]))}")
+    for rule in sorted(array_rules):
+        lines.append(f"not judged    {rule:<24} {array_rules[rule]:>6}  ({ARRAY_RULES[rule]})")
     for rule in sorted(old_rules):
         lines.append(f"pre-existing  {rule:<24} {old_rules[rule]:>6}")
     for rule in sorted(cleared_rules):
         lines.append(f"cleared       {rule:<24} {cleared_rules[rule]:>6}")
-    if not (new_rules or old_rules or cleared_rules):
+    if not (new_rules or old_rules or cleared_rules or array_rules):
         lines.append("none")
 
     ran = [entry["result"]["seconds"] for entry in entries.values() if not entry["cached"]]
