@@ -76,7 +76,9 @@ a cycle that is 1.01 s of core time. The bench simulates about 40 us of core
 time a second, so such a run would take about seven hours. At the ports you
 can see bits 30 and 31 cross in engine 0's incrementer and in the sum over the
 banks, which the new part checks. In engines 1 and 2 only the low bits of the
-incrementer are reached.
+incrementer are reached. A backdoor load of the bank is not used, because the
+bench must not reach inside the design under test, and the mutant and
+netlist runs simulate a flat netlist in which that hierarchy does not exist.
 
 Equivalent mutants
 ------------------
