@@ -203,6 +203,22 @@ the demand with its straps in place.
    global route: hold at slow corner, worst slack 2.8 ps, total negative slack 0.0 ps
    global route: hold at fast corner, worst slack 10.0 ps, total negative slack 0.0 ps
 
+c3 also routed globally with no overflow (467 s at 8 threads). Its setup
+is 7 ps worse than c1's, on three paths into the request unit's set select
+and one reorder entry's valid flag, and hold keeps its margin at both corners.
+
+.. code-block:: text
+
+   M2              646530        169476           26.21%             0 /  0 /  0
+   M3              841249        244273           29.04%             0 /  0 /  0
+   M4              648458        121173           18.69%             0 /  0 /  0
+   M5              743299        120436           16.20%             0 /  0 /  0
+   M6              792652        161913           20.43%             0 /  0 /  0
+   M7              805945         29143            3.62%             0 /  0 /  0
+   global route: setup at slow corner, worst slack -7.9 ps, total negative slack -13.3 ps
+   global route: hold at slow corner, worst slack 11.2 ps, total negative slack 0.0 ps
+   global route: hold at fast corner, worst slack 4.5 ps, total negative slack 0.0 ps
+
 The stage prints an empty overflow after its repair, because the
 incremental router prints no congestion table. The stage script was not
 changed during the run, and this stays open.

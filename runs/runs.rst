@@ -176,6 +176,28 @@ the figure.
      - 
      - 
      - closure.rst
+   * - cts-c3
+     - 9a1d866
+     - clock trees as c1, every clock gate given ICGx5
+     - +0.3
+     - 0
+     - +3.5 at FF, +11.0 at SS
+     - 
+     - 
+     - 40,702
+     - 6,237
+     - closure.rst
+   * - groute-c3
+     - 9a1d866
+     - global route of cts-c3
+     - -7.9
+     - -13.3
+     - +4.5 at FF, +11.2 at SS
+     - 0
+     - 
+     - 41,140
+     - 6,289
+     - closure.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.
