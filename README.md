@@ -58,14 +58,18 @@ whole sign-off run of the routed block in both modes at SS, TT and FF.
 
 Open (signoff/pending holds each with its figure):
 
-- Setup, hold, pulse width and the slew checks, all caused by the reorder
-  entries' wide clock leaves, which route-f5 left unsplit. The clock-tree
-  stage now splits them (run groute-f6), but that run stopped at global route
-  with -18.3 ps of setup, because each split adds a buffer level.
-- Static IR drop above 2.4% beside the notch, and DRC markers in the power
-  grid's stacked vias from M5 to M8. Both call for a rework of the grid above
-  M6.
-- The ECO level `sge_eco` and the last fixes by ECO on the routed database.
+- Every class of route-f5's misses has a fix in the flow, judged so far at
+  global route in run c3 (runs/closure.rst): the power grid above M6 was
+  redesigned with M7 straps, the wide clock gates are copied beside their
+  registers and every gate is given ICGx5, and the scan chains are stitched
+  again by clock leaf. At global route c3 has no overflow, -7.9 ps of setup,
+  hold met at SS and FF, and no register clock pin over 60 ps at TT.
+  Its detailed route and a whole sign-off run of it are still to come.
+- The own clock limits: `clk` arrives between 474 and 667 ps at SS in c3,
+  a spread of 193 ps, against 470.5 ps and 94.1 ps.
+- The ECO level `sge_eco`. Its stages are in place (`make eco_timing` and
+  `make eco`) but have run only on small test databases, not on the routed
+  block.
 
 ## RTL freeze
 
@@ -116,10 +120,10 @@ to the floorplan and scan targets, runs `signoff run --early` on it, and runs
 the own checks on it (utilization, SLVT share, the four-state reset run, the
 scan shift through every chain, and the LEF check's bad input), each check
 also on a bad input that it must reject. Each step is a make target of its
-own. A clean clone of 7f7cb93 passed all 16 steps in 24 minutes on this
+own. A clean clone of 67c6e75 passed all 16 steps in 19 minutes on this
 machine, at low priority beside a detailed-routing run. The flow to
-detailed placement took 9 minutes and the gate-level scan shift 7, and the
-bench, mutants and coverage together 6. The clock check and the
+detailed placement took 8 minutes and the gate-level scan shift 6, and the
+bench, mutants and coverage together 4. The clock check and the
 views need a clock tree or a routed database, so CI does not run them.
 
 Stage databases are written to build/flow/sge/, one a stage. Beside each
