@@ -777,15 +777,16 @@ proc hold_failures {} {
   return [dict keys $pins]
 }
 
-# Run repair_timing, and resume it when it cannot rebuffer a net
+# Run a repair command, and resume it when it cannot rebuffer a net
 # On a routed database the global router's trees come from the detailed wires,
-# and some of them miss pins. Rebuffering such a net stops repair_timing with
-# RSZ-0074, so the net is set dont_touch and the repair runs on.
-proc repair_resuming {args} {
+# and some of them miss pins. Rebuffering such a net stops repair_timing and
+# repair_design with RSZ-0074, so the net is set dont_touch and the repair
+# runs on.
+proc repair_resuming {command args} {
   set held {}
   for {set attempt 1} {$attempt <= 50} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {repair_timing {*}$args} message]
+    set failed [catch {$command {*}$args} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
@@ -817,11 +818,11 @@ proc repair_violations {} {
   set closure [dict get [settings] closure]
   set delay_cells [get_lib_cells [dict get $closure hold_cells]]
   if {[worst_slack slow max] < 0 || [worst_slack fast max] < 0} {
-    repair_resuming -setup -repair_tns 100 -skip_buffer_removal
+    repair_resuming repair_timing -setup -repair_tns 100 -skip_buffer_removal
   }
   if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
     unset_dont_use $delay_cells
-    repair_resuming -hold -hold_margin [dict get $closure hold_margin_ps] -skip_buffer_removal
+    repair_resuming repair_timing -hold -hold_margin [dict get $closure hold_margin_ps] -skip_buffer_removal
     set_dont_use $delay_cells
   }
 
@@ -831,7 +832,7 @@ proc repair_violations {} {
   # global router's estimate it took seconds, as in the global routing stage.
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     estimate_parasitics -global_routing
-    repair_design
+    repair_resuming repair_design
   }
 
   # Mend the leftovers with delay cells
