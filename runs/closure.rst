@@ -270,3 +270,35 @@ leaf buffer's input still adds about 50 ps more than the leaf buffer that it
 stands beside. The own limits (470.5 ps of insertion and 94.1 ps of spread)
 are therefore still missed, and the insertion delay alone would miss them
 with the clock port 124 um from the root.
+
+Detailed route
+--------------
+
+c3 routed clean in 17,425 s at 8 threads (4 h 50 min), with no antenna
+violation. The violations of the router's iterations fell as follows, and
+the last 28 (20 of them M2 spacing) took one stubborn-tiles iteration of
+58 minutes, which peaked at 41 GB.
+
+.. code-block:: text
+
+   iteration   0      1      2     3     4     5     6     7     8
+   violations  28,359 6,051  5,079 659   160   51    28    28    0
+
+On the flow's own extraction, setup and hold were worse than at global
+route:
+
+.. code-block:: text
+
+   detailed route: setup at slow corner, worst slack -45.6 ps, total negative slack -1914.7 ps
+   detailed route: hold at slow corner, worst slack -6.7 ps, total negative slack -6.7 ps
+   detailed route: hold at fast corner, worst slack -33.2 ps, total negative slack -104.9 ps
+
+The worst setup paths end in the reorder unit's verdict data and valid
+flags, and the worst hold paths in the search unit's stage-1 address
+flags. 610 pins were over the 320 ps slew limit at SS: 487 scan-enable pins,
+among them the clock gates' SE pins at up to 1,299 ps on nets of about 135
+loads, and 63 clock pins of gate copies at up to 404 ps. The latter hang on
+nets of the tree's own steps that drive many loads (a delay buffer's net with
+84 loads, and a split buffer's with 31). At global route the scratch reading
+had found no register clock pin over 54 ps at TT, so the global router's
+estimate hid these nets' wire resistance.
