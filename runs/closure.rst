@@ -302,3 +302,35 @@ nets of the tree's own steps that drive many loads (a delay buffer's net with
 84 loads, and a split buffer's with 31). At global route the scratch reading
 had found no register clock pin over 54 ps at TT, so the global router's
 estimate hid these nets' wire resistance.
+
+Timing ECO
+----------
+
+The flow's stage 9_eco_timing was run on c3's routed database (commit
+9e55d6f for the second try). The first try stopped in repair_design with
+RSZ-0074, on a net whose global-route tree, rebuilt from its detailed wires,
+reached 1 of its 12 pins. repair_design now resumes like repair_timing, but
+it met 50 such nets in a row and gave up, so slew was not repaired.
+
+Setup and hold repair resized 38 cells and added one hold buffer and 612
+delay cells on hold leftovers, 751 new or resized cells in all, in 216 s:
+
+.. code-block:: text
+
+   after repair, before routing: setup at slow corner, worst slack 5.3 ps, total negative slack 0.0 ps
+   after repair, before routing: hold at slow corner, worst slack -7.8 ps, total negative slack -7.8 ps
+   after repair, before routing: hold at fast corner, worst slack -9.9 ps, total negative slack -18.4 ps
+
+Routing the 1,430 nets of the changed cells and 1,029 nets over them, with
+41,063 nets held as special wires, took about 50 minutes and left one
+violation after 64 iterations. The second pass, on the two nets of that
+violation, stopped with DRT-0053 (updateGCWorker cannot find frNet in
+DRWorker) after 3,599 s in all, and wrote no database. The routing of the
+ECO stays open: a pass over so few nets should skip the hold of every other
+net, and the first pass spent most of its time in iterations that kept one
+or two violations.
+
+The whole sign-off run below therefore judged the routed database without
+the timing ECO. For it, 9_detail_route.odb was copied to 9_eco_timing.odb by
+hand and the final stage run from it, with no stamp written for the ECO
+stage, so make runs the ECO again next time.
