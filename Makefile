@@ -56,6 +56,8 @@ check-bump-map-bad: $(BUMP_ODB)
 
 # Whole sign-off of the routed level, then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# The floorplan check reads the final database, because the clock-tree stage
+# stitches the chains again and rewrites the chain file that it checks.
 SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad check-bump-map check-bump-map-bad \
   $(CHECK_STEPS) check-lef check-lef-bad
 
@@ -64,7 +66,7 @@ signoff: $(FLOW_RESULTS)/final.gds
 	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) --out build/signoff/sge || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory CHECK_ODB=$(FLOW_RESULTS)/final.odb $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status

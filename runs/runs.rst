@@ -198,6 +198,17 @@ the figure.
      - 41,140
      - 6,289
      - closure.rst
+   * - route-c3
+     - 9a1d866 to detailed routing, db4c1e3 for the final stage
+     - detailed route, final stage from it (the timing ECO stopped), GDS and a whole sign-off run
+     - -56.5 (-7.9 at global route)
+     - -3,119
+     - -33.2 at FF, -6.1 at SS
+     - 0
+     - 0 router violations, 0 deck markers judged
+     - 41,140
+     - 6,289
+     - closure.rst, signoff_c3.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

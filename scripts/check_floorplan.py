@@ -123,6 +123,24 @@ def check_utilization(report, plan, block, settings):
 
 
 # Check that nothing of the block lies in the notch
+def wire_shapes(wire):
+    """Layer and box of each shape of a net's wire, read path by path, because
+    a routed database's dbWire has no getGeometry. A via gives its top layer."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                layer = via.getTopLayer() if via is not None else None
+            else:
+                layer = item.getTechLayer()
+            yield layer, item.getBox()
+
+
 def check_notch(report, plan, block):
     rows = [row.getName() for row in block.getRows() if plan.in_notch(row.getBBox())]
     report.item("notch rows", not rows, f"{len(rows)} rows reach into the notch")
@@ -147,7 +165,7 @@ def check_notch(report, plan, block):
     for net in block.getNets():
         wire = net.getWire()
         if wire is not None:
-            wires += sum(1 for box in wire.getGeometry() if plan.in_notch(box))
+            wires += sum(1 for _, box in wire_shapes(wire) if plan.in_notch(box))
     report.item("notch wires", wires == 0, f"{wires} signal wire shapes in the notch")
 
     notch = odb.Rect(int(plan.notch_x), int(plan.notch_y), plan.die.xMax(), plan.die.yMax())
@@ -398,8 +416,7 @@ def check_layers(report, block, settings):
         wire = net.getWire()
         if net.getSigType() in ("POWER", "GROUND") or wire is None:
             continue
-        for box in wire.getGeometry():
-            layer = box.getTechLayer()
+        for layer, box in wire_shapes(wire):
             if layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() > top:
                 high.add(net.getName())
     report.item("signal layers", not high, f"{len(high)} pins or nets above {limits['top_layer']} {sorted(high)[:3]}")

@@ -13,37 +13,39 @@ outline.
 
 ![sge after detailed routing](runs/routed.png)
 
-The picture is the routed and filled database of run route-f5 (commit
-790752f): the notch is shaded, SRAMs are blue, and standard cells are
-coloured by unit.
+The picture is the routed and filled database of run c3 (flow at commit
+9a1d866, finished at db4c1e3): the notch is shaded, SRAMs are blue, and
+standard cells are coloured by unit.
 
 ## Targets and results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-locked uncertainty, hold also at the fast corner, from the first whole
-sign-off run on route-f5 (runs/signoff_route_f5.rst). That run ended SIGNOFF
-FAIL on five checks, each of which stands in signoff/pending with its figure,
-so nothing is signed off yet.
+locked uncertainty, hold also at the fast corner, from the whole sign-off
+run on c3 (runs/signoff_c3.rst), which judged the routed database without
+the timing ECO. That run ended SIGNOFF FAIL, and each item that failed now
+stands in signoff/pending with its figure, so nothing is signed off yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup (func) | 941 ps, no violation | -56.4 ps on 18 endpoints | route-f5, 790752f |
-| Hold (func) | no violation | -5.9 ps at SS, -26.4 ps at FF | route-f5 |
-| Shift mode setup and hold | 10 ns, no violation | setup met, hold -26.4 ps at FF on scan links (shift constraints corrected after the run) | route-f5 |
-| Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, route-f5 run |
-| Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, route-f5 run |
+| Core clock, setup (func) | 941 ps, no violation | -56.5 ps on 168 endpoints | c3, db4c1e3 |
+| Hold (func and shift) | no violation | -6.1 ps at SS on one scan link, -33.2 ps at FF on 7 endpoints | c3 |
+| Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, c3 run |
+| Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, c3 run |
 | Engines | 1 to 3 | 3 | runs/synthesis_engines.rst |
-| Cells | about 48,000 (ceiling 96,000) | 35,408 at synthesis, 43,610 routed | route-f5 |
-| Utilization over the L core | 53% | 53.0% placed, 55.7% routed | `make check-floorplan`, `make check-utilization` |
-| SLVT share | at most 25% | 4.7% of cells routed | `make check-slvt` |
-| Mutants caught | 85% over all, 70% in control logic | 90% and 90% | route-f5 run |
-| RTL coverage | 90% of lines and branches | 99.4% and 98.8% | route-f5 run, and CI |
-| Clock-pin slew at TT | at most 60 ps | 465 ps on the reorder entries' leaves, 326 of 7,687 pins over | route-f5 |
-| `clk` insertion and spread at SS | 470.5 ps and 94.1 ps (the project's own) | 427 to 630 ps, spread 203 ps | `make check-clocks` |
-| Power at the virus load | | 34.2 mW at TT | route-f5 run |
-| Static IR drop at the virus load | at most 2.4% | VDD 3.85%, VSS 2.96%, both beside the notch | route-f5 run |
-| Routing, antennas, LVS | clean | clean (no antenna rules in asap7; LVS traces metal to pins) | route-f5 run |
-| DRC | clean | 281 markers in the power grid's stacked vias (M6.W.2, V7.M7.EN.1) | route-f5 run |
+| Cells | about 48,000 (ceiling 96,000) | 35,408 at synthesis, 41,140 routed | c3 |
+| Die area | 45,400 to 46,350 um2 | 45,875 um2 | c3 run |
+| Utilization over the L core | 53% | 53.0% placed, 55.1% routed | `make check-floorplan`, `make check-utilization`, c3 |
+| SLVT share | at most 25% | 4.7% of cells routed | `make check-slvt`, c3 |
+| Mutants caught | 85% over all, 70% in control logic | 93% and 95% | c3 run |
+| RTL coverage | 90% of lines and branches | 99.4% and 98.8% | c3 run, and CI |
+| Clock-pin slew at TT | at most 60 ps | 47.3 ps, no pin over | c3 run |
+| Port skew of `clk` | at most 47.1 ps | 72.3 ps at SS on the reorder unit's head registers | c3 run |
+| Pin slew | at most 320 ps | 1.26 ns on 610 pins, the clock gates' SE pins | c3 run |
+| `clk` insertion and spread at SS | 470.5 ps and 94.1 ps (the project's own) | 659.2 ps, spread 210.8 ps | `make check-clocks`, c3 |
+| Power at the virus load | | 37.8 mW at TT | c3 run |
+| Static IR drop at the virus load | at most 2.4% | VDD 2.38%, VSS 1.85% | c3 run |
+| Routing, antennas, LVS | clean | clean (no antenna rules in asap7; LVS traces metal to pins) | c3 run |
+| DRC | clean | clean | c3 run |
 
 runs/runs.rst holds the table of every run and links to its record.
 
@@ -53,23 +55,25 @@ Closed: the specification, the interface specification and the design review
 table (doc/), the reference model and its cases (model/, tests/cases/), the
 full RTL, frozen (rtl/), the self-checking testbench (tb/), the constraints by
 mode (constraints/), the flow from synthesis to GDS (flow/), the hand-off
-views (`make views`), the project's own checks (`make check-*`), and a first
-whole sign-off run of the routed block in both modes at SS, TT and FF.
+views (`make views`), the project's own checks (`make check-*`), and whole
+sign-off runs of the routed block in both modes at SS, TT and FF (route-f5
+and c3). On c3 the power grid above M6 meets the IR-drop limit and the DRC
+deck, and the clock gates' copies meet the clock-pin slew and pulse width.
 
 Open (signoff/pending holds each with its figure):
 
-- Every class of route-f5's misses has a fix in the flow, judged so far at
-  global route in run c3 (runs/closure.rst): the power grid above M6 was
-  redesigned with M7 straps, the wide clock gates are copied beside their
-  registers and every gate is given ICGx5, and the scan chains are stitched
-  again by clock leaf. At global route c3 has no overflow, -7.9 ps of setup,
-  hold met at SS and FF, and no register clock pin over 60 ps at TT.
-  Its detailed route and a whole sign-off run of it are still to come.
-- The own clock limits: `clk` arrives between 474 and 667 ps at SS in c3,
-  a spread of 193 ps, against 470.5 ps and 94.1 ps.
-- The ECO level `sge_eco`. Its stages are in place (`make eco_timing` and
-  `make eco`) but have run only on small test databases, not on the routed
-  block.
+- Setup and hold on the routed database. The timing ECO stage
+  (`make eco_timing`) repaired c3 to +5.3 ps of setup before routing, but
+  its routing of the changed nets stopped with DRT-0053, so the final
+  database is the detailed route itself (runs/closure.rst, Timing ECO).
+- Port skew of `clk` on the reorder unit's head registers, and pin slew on
+  the clock gates' scan-enable nets and on nets of the tree's own delay and
+  split steps.
+- The own clock limits: `clk` arrives between 474 and 659 ps at SS in c3,
+  against 470.5 ps of insertion and 94.1 ps of spread.
+- The ECO level `sge_eco`, the views from its database and release 1.0. The
+  IR-drop ECO (`make eco`) has run only on small test databases. On c3 no
+  place is over the IR limit at the `sge` level.
 
 ## RTL freeze
 
@@ -148,10 +152,12 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make eco` | the IR-drop ECO of level `sge_eco` on build/flow/sge/final.odb, from the sign-off run of that database in build/signoff/sge, with its GDS in build/eco/ and the region DRC of what it changed |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
-`make signoff` was not yet run in one go from a clean checkout. Its parts took
-2 h 26 min for the flow (run route-f5, 8 threads, with other runs beside it),
-4 minutes for the views, about 50 minutes for the sign-off run and about
-5 minutes for the own checks.
+`make signoff` was not yet run in one go from a clean checkout. In run c3 at
+8 threads, the flow took 18 minutes from synthesis to global route, 4 h
+50 min for detailed routing and 2 minutes for the final stage and GDS, and
+the sign-off run took 19 minutes. The views took about 4 minutes in run
+route-f5, and the own checks about 10 minutes on c3. The timing ECO stage
+adds about an hour when it has to route, and it stopped in c3.
 
 `signoff` is the project's sign-off: only its SIGNOFF PASS signs the block
 off. The own checks cover what it does not measure, and none of them stands
