@@ -69,7 +69,7 @@ Open (signoff/pending holds each with its figure):
 - Port skew of `clk` on the reorder unit's head registers, and pin slew on
   the clock gates' scan-enable nets and on nets of the tree's own delay and
   split steps.
-- The own clock limits: `clk` arrives between 474 and 659 ps at SS in c3,
+- The own clock limits: `clk` arrives between 448 and 659 ps at SS in c3,
   against 470.5 ps of insertion and 94.1 ps of spread.
 - The ECO level `sge_eco`, the views from its database and release 1.0. The
   IR-drop ECO (`make eco`) has run only on small test databases. On c3 no
