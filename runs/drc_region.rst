@@ -298,3 +298,10 @@ Limits
   marker that the ECO moves counts as new.
 - ACTIVE.LUP.1 and the grid section are not run.
 - Neither target has been run on an ECO database yet, because none exists.
+- On the grid of run c3, with M8 straps 1.6 um wide at a 5.4 um pitch, the
+  bad-input generator finds no gap wide enough for its strap, so
+  ``make drc-region-bad`` stops before its first case. The cases have not
+  been moved to another layer yet.
+- The auxiliary rules of via arrays (V1.M2.AUX.2 to V7.M8.AUX.2) are
+  reported as not judged and do not fail the check, because every via array
+  of the platform's grid breaks them and sign-off's drc does not judge them.

@@ -166,5 +166,11 @@ passed. The floorplan check passed on the final database, after it was taught
 to read routed wires, and failed its scan stitching on the placed database,
 because the clock-tree stage rewrites the chain file (``make signoff`` now
 checks the final database). The clock check failed, as listed in
-signoff/pending. The views, the LEF check and the region DRC's bad inputs
-were not run on c3.
+signoff/pending. ``make views`` built the hand-off views of c3 in about
+4 minutes (Liberty at SS, TT and FF in 48, 44 and 51 s, one session a
+corner), and the LEF check passed on them. ``make drc-region-bad`` stopped on
+c3's GDS before any case ran: its generator places a test strap between two
+M8 straps of the grid, and the gap between the new M8 straps (5.4 um pitch,
+1.6 um wide) is 3.8 um, too small for it. The cases must move to a layer
+with room, and until then the region DRC has no bad-input run on the
+current grid.
