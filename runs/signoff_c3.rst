@@ -17,7 +17,13 @@ ir and drc failed only on route-f5's rows in signoff/pending, which nothing
 fails under any more, and the clocks check failed on its slew row for the
 same reason. Those rows are removed, and every item that did fail now
 stands in signoff/pending with its figure. runs/signoff.csv holds the run's
-figures, as written by ``--record``.
+figures, as written by ``--record``. A second whole run on the same database
+with the new pending list (``-j 4``, without ``--record``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sge (not signed off): 27 passed; open: slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels
 
 .. image:: routed.png
 

@@ -22,8 +22,9 @@ standard cells are coloured by unit.
 Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 locked uncertainty, hold also at the fast corner, from the whole sign-off
 run on c3 (runs/signoff_c3.rst), which judged the routed database without
-the timing ECO. That run ended SIGNOFF FAIL, and each item that failed now
-stands in signoff/pending with its figure, so nothing is signed off yet.
+the timing ECO. That run ended SIGNOFF FAIL. Each item that failed now
+stands in signoff/pending with its figure, and a second run with that list
+ended SIGNOFF OPEN, so nothing is signed off yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -124,9 +125,9 @@ to the floorplan and scan targets, runs `signoff run --early` on it, and runs
 the own checks on it (utilization, SLVT share, the four-state reset run, the
 scan shift through every chain, and the LEF check's bad input), each check
 also on a bad input that it must reject. Each step is a make target of its
-own. A clean clone of 67c6e75 passed all 16 steps in 19 minutes on this
-machine, at low priority beside a detailed-routing run. The flow to
-detailed placement took 8 minutes and the gate-level scan shift 6, and the
+own. A clean clone of 0492d22 passed all 16 steps in 17 minutes on this
+machine, at low priority beside a sign-off run. The flow to
+detailed placement took 6 minutes and the gate-level scan shift 6, and the
 bench, mutants and coverage together 4. The clock check and the
 views need a clock tree or a routed database, so CI does not run them.
 
