@@ -54,8 +54,11 @@ check-bump-map-bad: $(BUMP_ODB)
 	! $(BUMP_MAP) --settings tests/cases/bump_map_bad.yaml > build/bump_map_bad.log 2>&1
 	grep 'FAIL  straps under pads' build/bump_map_bad.log
 
-# Whole sign-off of the routed level, then the project's own checks
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# Whole sign-off of both levels, the hand-off views, then the project's own checks
+# The sge level judges the routed database; the IR-drop ECO then reads that
+# run's drop and writes the sge_eco database, from which the views are built
+# before the sge_eco level judges it (its [[rebuilt]] entries compare them).
+# Every step runs even when an earlier one fails, and the target fails if any did.
 # The floorplan check reads the final database, because the clock-tree stage
 # stitches the chains again and rewrites the chain file that it checks.
 SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad check-bump-map check-bump-map-bad \
@@ -64,9 +67,11 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad check-bump-map check-bu
 signoff: $(FLOW_RESULTS)/final.gds
 	@start=$$(date +%s); status=0; \
 	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) --out build/signoff/sge || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(SIGNOFF) run signoff/sge_eco.toml -j $(JOBS) --out build/signoff/sge_eco || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory CHECK_ODB=$(FLOW_RESULTS)/final.odb $$check || { echo "$$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory CHECK_ODB=$(FLOW_RESULTS)/final.odb CHECKS_ODB=$(FLOW_RESULTS)/final.odb $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status

@@ -52,7 +52,7 @@ $(ECO_SIGNOFF)/report.json $(ECO_SPEF) $(addprefix $(ECO_IR_DROP)/,VDD.voltage.c
 # The sign-off results come first, so that make stops at once without them.
 $(ECO_ODB) $(ECO_DEF) $(ECO_REGIONS) &: $(ECO_SIGNOFF)/report.json $(ECO_IR_DROP)/VDD.voltage.csv \
     $(ECO_IR_DROP)/VSS.voltage.csv $(ECO_IR_DROP)/VDD.log $(ECO_SPEF) $(ECO_IR_IN) $(ECO_LIMITS) \
-    flow/scripts/eco_ir.tcl flow/scripts/eco_common.tcl scripts/ir_hotspots.py $(FLOW_COMMON) FORCE
+    flow/scripts/eco_ir.tcl flow/scripts/eco_common.tcl flow/scripts/eco_markers.tcl flow/scripts/closure.tcl scripts/ir_hotspots.py $(FLOW_COMMON) FORCE
 	$(call when_changed,$(eco_command),OPENROAD ECO_THREADS ECO_ENV,$(ECO_ODB) $(ECO_DEF) $(ECO_REGIONS))
 
 # Stream the GDS as the flow's gds target does

@@ -156,20 +156,21 @@ gds: $(FLOW_RESULTS)/final.gds
 $(FLOW_RESULTS)/7_cts.odb: $(FLOW_RESULTS)/6_detail_place.odb flow/scripts/cts.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,7_cts,cts)
 
-$(FLOW_RESULTS)/8_global_route.odb: $(FLOW_RESULTS)/7_cts.odb flow/scripts/global_route.tcl $(FLOW_COMMON) FORCE
+$(FLOW_RESULTS)/8_global_route.odb: $(FLOW_RESULTS)/7_cts.odb flow/scripts/global_route.tcl flow/scripts/closure.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,8_global_route,global_route)
 
-$(FLOW_RESULTS)/9_detail_route.odb: $(FLOW_RESULTS)/8_global_route.odb flow/scripts/detail_route.tcl $(FLOW_COMMON) FORCE
+$(FLOW_RESULTS)/9_detail_route.odb: $(FLOW_RESULTS)/8_global_route.odb flow/scripts/detail_route.tcl flow/scripts/closure.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,9_detail_route,detail_route)
 
 # Repair the timing that fails after detailed routing, on that stage's extraction
 $(FLOW_RESULTS)/reports/9_detail_route.spef: $(FLOW_RESULTS)/9_detail_route.odb
 
 $(FLOW_RESULTS)/9_eco_timing.odb: $(FLOW_RESULTS)/9_detail_route.odb $(FLOW_RESULTS)/reports/9_detail_route.spef \
-    flow/scripts/eco_timing.tcl flow/scripts/eco_common.tcl $(FLOW_COMMON) FORCE
+    flow/scripts/eco_timing.tcl flow/scripts/eco_common.tcl flow/scripts/eco_markers.tcl flow/scripts/closure.tcl \
+    $(FLOW_COMMON) FORCE
 	$(call run_stage,9_eco_timing,eco_timing)
 
-$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/9_eco_timing.odb flow/scripts/finish.tcl $(FLOW_COMMON) FORCE
+$(FLOW_RESULTS)/final.odb: $(FLOW_RESULTS)/9_eco_timing.odb flow/scripts/finish.tcl flow/scripts/closure.tcl $(FLOW_COMMON) FORCE
 	$(call run_stage,final,finish)
 
 $(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/final.odb

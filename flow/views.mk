@@ -1,7 +1,8 @@
 # Salzwedel-SGE hand-off views
 
-VIEWS_ODB ?= $(FLOW_RESULTS)/final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/final.gds
+# The views are the IR-drop ECO's, the database that the sge_eco level signs off
+VIEWS_ODB ?= build/eco/sge_eco.odb
+VIEWS_GDS ?= build/eco/sge_eco.gds
 VIEWS_DIR ?= build/views
 VIEWS_THREADS ?= 3
 VIEWS_LOGS = $(VIEWS_DIR)/logs
@@ -34,10 +35,19 @@ VIEWS_PHYSICAL = $(addprefix $(VIEWS_DIR)/,sge.v sge_pg.v sge.spef sge.sdc sge_a
 VIEWS_TIMING = $(addprefix $(VIEWS_DIR)/,sge_ss.lib sge_tt.lib sge_ff.lib)
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,sge.gds sge.lef sge.v sge_pg.v sge.spef sge.sdc sge_virus.saif) $(VIEWS_TIMING)
 
-# The sign-off run of the same database gives the virus activity
+# The virus window's activity comes from the sge level's sign-off run, whose
+# benches the sge_eco level shares
 VIEWS_SIGNOFF ?= build/signoff/sge
 
-.PHONY: views check-lef check-lef-bad
+.PHONY: views views-copy check-lef check-lef-bad
+
+# The text abstracts that are committed, and held to the rebuilt ones by the
+# sge_eco level's [[rebuilt]] entries
+VIEWS_COMMITTED = views/sge.lef views/sge_ss.lib views/sge_tt.lib views/sge_ff.lib
+
+views-copy: $(addprefix $(VIEWS_DIR)/,sge.lef sge_ss.lib sge_tt.lib sge_ff.lib)
+	mkdir -p views
+	cp $^ views/
 
 views: $(VIEWS_FILES) check-lef
 	@ls -l $(VIEWS_FILES)

@@ -16,6 +16,16 @@ keep = ["ports", "logic", "pins", "pin_order", "outline"]
 layers = ["M9"]
 reason = "the ECO moves leaf clock buffers out of the hot spots and legalises them, repairs timing with buffers and sizes, reroutes the nets of every moved, new or resized cell, and adds straps and vias on M7, M8 and V6 to V8, so the netlist, the clock tree's places, the placement and the routing below M9 change"
 
+# The committed text abstracts, held to the ones that make views builds from
+# this level's database
+[[rebuilt]]
+committed = "views/sge.lef"
+built = "build/views/sge.lef"
+
+[[rebuilt]]
+committed = "views/sge_*.lib"
+built = "build/views/sge_*.lib"
+
 # The review findings planted back into the RTL are faults of the RTL and the
 # bench, which this level shares with sge, so they are planted at sge alone.
 

@@ -1,6 +1,7 @@
 # Salzwedel-SGE detailed routing
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] closure.tcl]
 
 set ::clock_tree_built 1
 load_corners $::env(SGE_RESULTS)/8_global_route.odb
@@ -33,6 +34,7 @@ write_stage $::env(SGE_RESULTS)/9_detail_route.odb
 
 # Report the slow and fast corners on extracted wires
 extract_corners $reports/9_detail_route.spef
+time_ports_on_parasitics
 report_corners "detailed route"
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end

@@ -1,6 +1,8 @@
 # Salzwedel-SGE ECO helpers
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] closure.tcl]
+set ::eco_scripts [file normalize [file dirname [info script]]]
 
 # Log a step with the time since the stage began
 set ::eco_start [clock milliseconds]
@@ -8,6 +10,11 @@ proc eco_step {text} {
   puts [format "eco %7.1f s: %s" [expr {([clock milliseconds] - $::eco_start) / 1000.0}] $text]
 }
 
+# The ECO's own settings
+# They stand here and not among the flow's settings, whose file is an input of
+# every stage.
+# Rounds that route the nets of the router checker's markers again
+set ::eco_marker_rounds 6
 # Read a JSON file
 proc read_json {path} {
   package require json
@@ -413,17 +420,6 @@ proc extract_apart {odb spef} {
   time_ports_on_parasitics
 }
 
-# Read the constraints again, so that the ports are timed from the clock's
-# mean register arrival on the extracted parasitics
-# The constraints time the core clock's ports from the register whose arrival
-# is nearest the mean, chosen when they are read. Read before the parasitics,
-# that register arrived at 372.8 ps in run c5's final database, against a
-# mean of about 400 ps, and the flow found +3.8 ps of setup from request_data[1]
-# where sign-off found -20.9 ps.
-proc time_ports_on_parasitics {} {
-  read_constraints
-}
-
 # Record each cell's master and place
 proc cell_snapshot {} {
   set cells [dict create]
@@ -714,6 +710,7 @@ proc nets_over_cells {insts layers} {
 # its path costs, so a changed net can end beside it out of rule, and only the
 # next round, with both nets released, clears that.
 set ::eco_routed_nets [dict create]
+set ::eco_markers {}
 proc route_held {reports} {
   set block [ord::get_db_block]
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -762,11 +759,7 @@ proc route_held {reports} {
 # alone are left out: on the first ECO's database the checker found five on
 # one net's own M3 shapes where sign-off's check, which reads the wires back
 # from DEF, found none, and 604 markers over the whole die against sign-off's
-# nine. The markers are reported and not repaired. Routing both nets of each
-# marker again, with the rest held, stopped the router with DRT-0218 on two
-# neighbours whose wires had been destroyed after they were held; leaving the
-# nets within 3 um of the routed nets' pins unheld made the first routing
-# iteration find 2,039 violations at half the die, and that run was stopped.
+# nine. Returns the markers' text.
 proc check_routed_nets {nets report} {
   set margin [microns 1.0]
   set jobs {}
@@ -792,7 +785,6 @@ proc check_routed_nets {nets report} {
     -log [file rootname $report].log -exit $script >@ stdout 2>@ stderr
   file delete $odb
   set handle [open $report w]
-  set count 0
   set seen [dict create]
   foreach {name box part} $jobs {
     set source [open $part]
@@ -807,12 +799,39 @@ proc check_routed_nets {nets report} {
       if {![dict exists $seen $marker]} {
         dict set seen $marker 1
         puts $handle $marker
-        incr count
       }
     }
   }
   close $handle
-  return $count
+  return [dict keys $seen]
+}
+
+# Route both nets of each checker marker again, a session for each round
+# A marker pairs a routed net with one that was held. Both nets get new guides
+# and are routed again with the rest held, which can leave markers against
+# other held neighbours: in run c5's timing ECO the ten markers' 15 nets left
+# 5, and those 9 nets 4. Each round runs in a session of its own on the
+# written database, because with the global router started a second time in
+# the routing session its guides missed pins and the router stopped with
+# DRT-0218. Routing with no net held is no way out either: the router's first
+# iteration then found over 4,000 violations by 30% of the die, with the
+# cells' access points cleared or kept alike, where the same nets routed with
+# the rest held gave 17 in all.
+proc repair_markers_apart {odb reports} {
+  set ::env(ECO_MARKER_ODB) $odb
+  set ::env(ECO_MARKER_REPORTS) $reports
+  for {set round 1} {[llength $::eco_markers] && $round <= $::eco_marker_rounds} {incr round} {
+    eco_step "marker round $round: routing the nets of [llength $::eco_markers] markers again in a session of its own"
+    exec [auto_execok openroad] -no_init -no_splash -threads [ord::thread_count] \
+      -log $reports/eco_markers_$round.log -exit [file join $::eco_scripts eco_markers.tcl] >@ stdout 2>@ stderr
+    set handle [open $reports/eco_route_check.rpt]
+    set ::eco_markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^\n]*} [read $handle]]
+    close $handle
+    eco_step "marker round $round: [llength $::eco_markers] markers left"
+  }
+  if {[llength $::eco_markers]} {
+    utl::error FLW 103 "[llength $::eco_markers] markers are left after $::eco_marker_rounds rounds, see $reports/eco_route_check.rpt"
+  }
 }
 
 # Give the box around a wire's shapes
@@ -881,17 +900,16 @@ proc reroute_cells {insts reports} {
   set violations [drt::detailed_route_num_drvs]
   set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
   puts "eco route: $violations router violations, $antennas antenna violations, [llength $unrouted] nets without wires"
-
-  # Check the routed nets against their neighbours, and report what is found
-  # The markers are not repaired here (see check_routed_nets); sign-off's
-  # routing and drc checks judge them.
-  set routed [lmap net [dict keys $::eco_routed_nets] {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]
-  set markers [check_routed_nets $routed $reports/eco_route_check.rpt]
-  eco_step "the router's checker found $markers markers between [llength $routed] routed nets and their neighbours, see $reports/eco_route_check.rpt"
   if {$violations || $antennas || [llength $unrouted]} {
     write_db $reports/eco_route_failed.odb
     utl::error FLW 102 "the ECO's routing is not clean, see $reports/eco_route_failed.odb"
   }
+
+  # Check the routed nets against their neighbours
+  # The markers are repaired on the written database (repair_markers_apart).
+  set routed [lmap net [dict keys $::eco_routed_nets] {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]
+  set ::eco_markers [check_routed_nets $routed $reports/eco_route_check.rpt]
+  eco_step "the router's checker found [llength $::eco_markers] markers between [llength $routed] routed nets and their neighbours, see $reports/eco_route_check.rpt"
   return [expr {[llength $nets] + [llength $neighbours]}]
 }
 

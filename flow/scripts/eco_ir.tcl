@@ -250,7 +250,13 @@ report_corners "after the IR ECO's repair, before routing"
 eco_step "[llength $changed] cells moved, new or resized"
 
 # Route the changed nets again
-set rerouted [reroute_cells $changed $reports]
+# With no hot spot and nothing failing, nothing changed and nothing is routed.
+if {[llength $changed]} {
+  set rerouted [reroute_cells $changed $reports]
+} else {
+  global_route -end_incremental
+  set rerouted 0
+}
 eco_step "routed $rerouted nets again"
 
 # Fill the rows again
@@ -278,6 +284,10 @@ eco_step "filled"
 # Write the database and the DEF
 write_stage $out/sge_eco.odb
 write_def $out/sge_eco.def
+# The markers' nets are routed again on the written database, which then
+# writes the DEF again too.
+set ::env(ECO_MARKER_DEF) $out/sge_eco.def
+repair_markers_apart $out/sge_eco.odb $reports
 puts "wrote $out/sge_eco.def"
 
 # List the regions that the ECO touched, for the region-scoped DRC

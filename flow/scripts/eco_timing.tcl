@@ -20,17 +20,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set failures [timing_failures]
 eco_step "timed the input, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"
 
-# Repair what fails and route the changed nets again
-# With nothing failing the database goes on unchanged, so the stage costs
-# only its reading and timing.
-set changed {}
-if {[llength $failures]} {
-  set snapshot [cell_snapshot]
-  start_incremental_route
-  repair_violations
-  set changed [changed_cells $snapshot]
-  eco_step "repaired with [llength $changed] new or resized cells"
+# Swap threshold voltages first, which needs no routing
+set swapped [repair_by_vt_swap]
+eco_step "swapped the threshold voltage of [llength $swapped] cells"
+set failures [timing_failures]
+
+# Repair the clock-pin slew and what still fails, and route the changed nets again
+set snapshot [cell_snapshot]
+start_incremental_route
+set resized [repair_clock_pin_slew 0]
+eco_step "resized [llength $resized] clock buffers for the slew at clock pins"
+if {[llength $resized]} {
+  set failures [timing_failures]
 }
+if {[llength $failures]} {
+  repair_violations
+}
+set changed [changed_cells $snapshot]
+eco_step "repaired with [llength $changed] new or resized cells"
 if {[llength $changed]} {
   legalise_only $changed
   report_corners "after repair, before routing"
@@ -39,6 +46,7 @@ if {[llength $changed]} {
 }
 check_supply_pins
 write_stage $::env(SGE_RESULTS)/9_eco_timing.odb
+repair_markers_apart $::env(SGE_RESULTS)/9_eco_timing.odb $reports
 
 # Report both corners on the extracted routing
 if {[llength $changed]} {

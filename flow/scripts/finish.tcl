@@ -1,6 +1,7 @@
 # Salzwedel-SGE fill and final database
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] closure.tcl]
 
 set ::clock_tree_built 1
 load_corners $::env(SGE_RESULTS)/9_eco_timing.odb
@@ -60,6 +61,7 @@ puts "wrote $::env(SGE_RESULTS)/final.def"
 
 # Report the slow and fast corners on extracted wires
 extract_corners $::env(SGE_RESULTS)/final.spef
+time_ports_on_parasitics
 report_clock_arrivals
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner

@@ -1,6 +1,7 @@
 # Salzwedel-SGE global routing and repair
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] closure.tcl]
 
 set ::clock_tree_built 1
 load_corners $::env(SGE_RESULTS)/7_cts.odb
@@ -32,6 +33,7 @@ pin_access
 set overflow [route_globally -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose]
 puts "global route: overflow $overflow"
 estimate_parasitics -global_routing
+time_ports_on_parasitics
 report_corners "global route, before repair"
 
 # Margins for what detailed routing adds to the global router's estimate
@@ -43,6 +45,16 @@ set slew_margin 15
 set setup_margin 30.0
 set hold_margin 20.0
 
+# Repair the clock-pin slew, here rather than after detailed routing
+# In run c5 the timing ECO resized 20 clock buffers for it after detailed
+# routing, and routing their nets again left 127 markers against the nets that
+# it held. The global router's estimate read 81.3 ps at SS where the
+# extraction of the routed block read 83.4 ps, on the leaf that sign-off found
+# at 70.6 ps at TT. The clock gates' pins count too, since gates behind a delay
+# buffer that drives nine or ten of them read 233 ps at SS and were among the
+# latest of the tree.
+repair_clock_pin_slew 1
+
 # Repair slew, capacitance and fanout on the routed wires
 repair_design_with_scan -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
@@ -51,6 +63,7 @@ set overflow [route_globally -end_incremental -congestion_report_file $reports/c
 
 # Repair setup and hold, then again with the margins
 estimate_parasitics -global_routing
+time_ports_on_parasitics
 repair_corners
 report_corners "global route, before the margins"
 set delay_cells [get_lib_cells [dict get $closure hold_cells]]
@@ -83,6 +96,7 @@ report_cell_mix "global route"
 
 # Report congestion and the slow and fast corners
 estimate_parasitics -global_routing
+time_ports_on_parasitics
 if {$overflow eq ""} {
   puts "global route: the incremental route after repair printed no overflow table"
 } else {
