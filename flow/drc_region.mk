@@ -42,6 +42,7 @@ drc-region-bad: $(DRC_BAD_SOURCE)
 	$(PYTHON) tests/cases/drc_region_bad.py --gds $(DRC_BAD_SOURCE) --top sge --regions $(DRC_BAD_REGIONS) --out $(DRC_BAD_DIR)
 	$(call drc_region_case,strap_good,0,^PASS ,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/good.gds --regions $(DRC_BAD_REGIONS))
 	$(call drc_region_case,strap_close,1,^new +M9\.S\.8 ,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/bad.gds --regions $(DRC_BAD_REGIONS))
-	$(call drc_region_case,no_regions,2,^ERROR .*no region listed,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/good.gds --regions tests/cases/drc_region_empty.json)
+	$(call drc_region_case,no_regions,0,^N/A .*lists no region,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/good.gds --regions tests/cases/drc_region_empty.json)
+	$(call drc_region_case,no_regions_no_gds,2,^ERROR .*does not exist,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/missing.gds --regions tests/cases/drc_region_empty.json)
 	$(call drc_region_case,no_m8,2,^ERROR .*no shapes on deck layers m8,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/no_m8.gds --regions $(DRC_BAD_REGIONS))
-	@echo "drc-region-bad: the good strap passes, and the close strap, the empty list and the missing layer fail"
+	@echo "drc-region-bad: the good strap passes, the empty list is N/A, and the close strap, the empty list without a layout and the missing layer fail"

@@ -665,6 +665,98 @@ after extraction (the detailed routing and final stages' reports). That is
 open: common.tcl's extraction should read them again too, which reruns
 every stage.
 
+Routing of the timing ECO, and the swaps that replaced it
+---------------------------------------------------------
+
+Every timing ECO on c5 that routed nets again left corner-spacing markers
+between a rerouted net and a neighbour held as a special wire. The trials
+below all started from c5's routed databases (flow at commit 1e2f925 and
+after) and were judged by the router's checker in a session of its own,
+which had found exactly sign-off's markers before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets routed
+     - Result
+   * - Temporary obstructions on the ten markers, rest held
+     - 5
+     - 3, 6 and 9 violations against the obstructions in three passes, stopped
+   * - Nothing held, every access point cleared
+     - 5
+     - 4,155 violations by 30% of the first iteration, stopped
+   * - Nothing held, access points kept
+     - 7
+     - none by 20% of the first iteration and 4,162 by 30%, stopped
+   * - Both nets of each marker, new guides, rest held, fresh session
+     - 15
+     - no router violation, 5 markers
+   * - The same on those 5 markers
+     - 9
+     - 4 markers
+   * - Clock-pin slew repair on registers and gates, then marker rounds
+     - 147
+     - 127 markers; the first round stopped with DRT-0218
+   * - Clock-pin slew repair on registers alone, then marker rounds
+     - 58
+     - 37 markers, then 32 after a round of 50 nets, stopped
+
+A marker round in the routing session stopped with DRT-0218 (guides that
+missed pins) once the global router had been started a second time, and the
+router's own second pass in a session hit the same error on a net routed in
+its first. In a fresh session the rounds ran, but each rerouted net made
+about 0.6 new markers, so they did not converge. The router misses the
+corner-spacing and end-of-line rules against shapes held as special wires,
+and without the holding its first iteration reported thousands of
+violations in a band of the die that the ECO had not touched. That cause
+was not found.
+
+So the routed wires now stay as they are wherever possible. ASAP7's three
+threshold-voltage flavours of a cell share one layout except for the
+implant layers, so a swap needs no routing. On c5's detailed-route database
+the timing ECO's new steps gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells swapped
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - ``clk`` registers at SS (ps)
+   * - Input
+     -
+     - -23.6
+     - -3.0
+     - 364.6 to 476.9
+   * - Clock tree balanced by swaps
+     - 135
+     - -23.6
+     - -3.0
+     - 379.3 to 467.4
+   * - Data cells swapped on the failing paths
+     - 8
+     - +15.2
+     - +2.9
+     - 379.3 to 467.4
+
+OpenROAD's ``repair_timing -sequence vt_swap`` crashed (signal 11) on the
+same database, and the stage's own swap loop crashed the timer until it
+searched the paths again after every swap. After ``replace_cell`` the
+timer's running worst slack read -1,204.2 ps while no path failed, so the
+stage reads slack from its path search.
+
+The clock-pin slew of the leaf that sign-off found at 70.6 ps at TT needs a
+larger driver: a faster flavour of its BUFx8 took it only from 83.5 to
+77.0 ps at SS. The repair moved to the global routing stage of run c6,
+before detailed routing, where resized buffers cost no ECO routing. There
+the global router's estimate read 81.3 ps at SS on that leaf where c5's
+extraction read 83.4 ps, and 244 ps against 233 ps on the worst clock-gate
+pin. Resizing there stopped ``repair_design`` with EST-0104 (inconsistent
+parasitics state) until a placement estimate was made between the resizing
+and the next global-routing estimate.
+
 Timing ECO of c3
 ----------------
 

@@ -74,8 +74,8 @@ def read_regions(path):
         entries = json.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         raise RunError(f"regions {path}: {error}")
-    if not isinstance(entries, list) or not entries:
-        raise RunError(f"regions {path}: no region listed")
+    if not isinstance(entries, list):
+        raise RunError(f"regions {path}: not a list of regions")
 
     regions = []
     for number, entry in enumerate(entries):
@@ -328,6 +328,17 @@ def main():
     if arguments.margin < METAL_REACH:
         raise RunError(f"margin {arguments.margin} um is less than the {METAL_REACH} um reach of M8.W.5 and M9.W.5")
     regions = read_regions(arguments.regions)
+
+    # Say so when the ECO touched nothing
+    # The layout is still read, so that a missing or unreadable GDS fails.
+    if not regions:
+        if not Path(arguments.gds).is_file():
+            raise RunError(f"{arguments.gds} does not exist")
+        lines = [f"Region DRC of {arguments.gds} (top {arguments.top})",
+                 f"N/A  {arguments.regions} lists no region: the ECO drew no strap and added, moved or resized no cell other than fill, so no rule was run"]
+        (out / "summary.txt").write_text("\n".join(lines) + "\n")
+        say("\n".join(lines))
+        return 0
     deck_text, layers, rules = derive_deck(arguments.deck)
     version = klayout_version(arguments.klayout)
     deck = out / "deck.drc"

@@ -16,6 +16,8 @@ set ::clock_pin_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # that register arrived at 372.8 ps in run c5's final database, against a
 # mean of about 400 ps, and the flow found +3.8 ps of setup from request_data[1]
 # where sign-off found -20.9 ps.
+# Estimated parasitics must be estimated again after it, or repair_design
+# stops with EST-0104 (inconsistent parasitics state).
 proc time_ports_on_parasitics {} {
   read_constraints
 }
@@ -101,61 +103,4 @@ proc repair_clock_pin_slew {gates} {
 proc drive_rank {name} {
   regexp {x([0-9]+)(p[0-9]+)?} $name -> whole fraction
   return [expr {$whole + ($fraction eq "" ? 0 : 0.5)}]
-}
-
-# Swap threshold voltages on the worst paths until setup and hold are met
-# A swap keeps the cell's footprint and pins, since the kit's three flavours of
-# a cell differ only in their implant layers, so the routed wires stay as they
-# are. Hold misses take a slower flavour on the cells nearest the endpoint
-# while their setup slack exceeds swap_reserve; setup misses take a faster one
-# on the path's slowest cells while their hold slack exceeds it. Returns the
-# swapped cells.
-set ::swap_reserve 25.0
-proc repair_by_vt_swap {} {
-  set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
-  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
-  set swapped [dict create]
-  for {set round 1} {$round <= 40} {incr round} {
-    set moved 0
-    foreach {side flavours opposite} [list min $slower slack_max max $faster slack_min] {
-      foreach corner {slow fast} {
-        foreach path_end [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
-                            -group_path_count 20 -endpoint_path_count 1] {
-          # Walk back from the endpoint over the cells' output pins
-          set pins [lreverse [[$path_end path] pins]]
-          foreach pin $pins {
-            if {[get_property $pin direction] ne "output"} {
-              continue
-            }
-            set cell [get_cells -of_objects $pin]
-            set master [get_property $cell ref_name]
-            set swap ""
-            foreach {from to} $flavours {
-              if {[string match *$from $master]} {
-                set swap [string range $master 0 end-[string length $from]]$to
-                break
-              }
-            }
-            if {$swap eq "" || [sta::find_liberty_cell $swap] eq "NULL" || [string match *ICG* $master]} {
-              continue
-            }
-            set other [get_property $pin $opposite]
-            if {$other eq "" || $other < $::swap_reserve} {
-              continue
-            }
-            if {[replace_cell [get_full_name $cell] $swap]} {
-              dict set swapped [get_full_name $cell] $swap
-              incr moved
-              break
-            }
-          }
-        }
-      }
-    }
-    if {!$moved} {
-      break
-    }
-  }
-  puts "vt swap: [dict size $swapped] cells swapped in [expr {$round - 1}] rounds"
-  return [dict keys $swapped]
 }

@@ -913,8 +913,31 @@ proc reroute_cells {insts reports} {
   return [expr {[llength $nets] + [llength $neighbours]}]
 }
 
+# Give the worst slack of a corner from its worst paths
+# After replace_cell, the timer's running worst slack read -1204.2 ps on c5
+# where no path of any group failed, so the paths are searched instead.
 proc worst_slack {corner side} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? 1e30 : $worst}]
+}
+
+# Report setup at the slow corner and hold at both corners, from the paths
+proc report_corners {title} {
+  foreach {corner side check} {slow max setup slow min hold fast min hold} {
+    set total 0.0
+    foreach path_end [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+      set total [expr {$total + [get_property $path_end slack]}]
+    }
+    puts [format "%s: %s at %s corner, worst slack %.1f ps, total negative slack %.1f ps" \
+      $title $check $corner [worst_slack $corner $side] $total]
+  }
 }
 
 # List what fails: setup and hold at either corner, slew and capacitance
@@ -978,6 +1001,197 @@ proc repair_resuming {command args} {
   if {[llength $held]} {
     puts "repair: [llength $held] nets held from rebuffering after RSZ-0074"
   }
+}
+
+# Swap threshold voltages on the worst paths until setup and hold are met
+# A swap keeps the cell's footprint and pins, since the kit's three flavours of
+# a cell differ only in their implant layers, so the routed wires stay as they
+# are. Registers and clock gates keep theirs. Hold misses take a slower flavour on the data cells nearest the
+# endpoint while their setup slack exceeds swap_reserve, and setup misses a
+# faster one while their hold slack does. The clock tree is left alone: on c5
+# the swaps otherwise went to two buffers of the tree's trunk. Setup is
+# repaired to a margin of 10 ps, because sign-off takes the ports' reference
+# from the mean over SS, TT and FF and the flow over SS and FF alone, which
+# moved it by 2.7 ps in run c5. Returns the swapped cells.
+set ::swap_reserve 25.0
+set ::swap_margins {max 10.0 min 2.0}
+proc repair_by_vt_swap {} {
+  set swapped [dict create]
+  for {set count 0} {$count < 400} {incr count} {
+    set swap [vt_swap_once]
+    if {$swap eq ""} {
+      break
+    }
+    dict set swapped {*}$swap
+  }
+  puts "vt swap: [dict size $swapped] cells swapped"
+  return [dict keys $swapped]
+}
+
+# Swap one cell on the worst failing paths, and return it and its new master
+# The paths are found again after every swap, because a swap rebuilds the
+# timing graph under them, and a path found before it crashed the timer.
+proc vt_swap_once {} {
+  set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  foreach {side flavours opposite} [list min $slower slack_max max $faster slack_min] {
+    foreach corner {slow fast} {
+      set candidates {}
+      foreach path_end [find_timing_paths -path_delay $side -scenes $corner \
+                          -slack_max [dict get $::swap_margins $side] -group_path_count 20 -endpoint_path_count 1] {
+        # Walk back from the endpoint over the data cells' output pins
+        foreach pin [lreverse [[$path_end path] pins]] {
+          if {[get_property $pin direction] ne "output"} {
+            continue
+          }
+          set net [[sta::sta_to_db_pin $pin] getNet]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            continue
+          }
+          lappend candidates $pin
+        }
+      }
+      foreach pin $candidates {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set swap ""
+        foreach {from to} $flavours {
+          if {[string match *$from $master]} {
+            set swap [string range $master 0 end-[string length $from]]$to
+            break
+          }
+        }
+        if {$swap eq "" || [sta::find_liberty_cell $swap] eq "NULL" || [regexp {^(ICG|DFF|SDF|DHL|DLL|ASYNC)} $master]} {
+          continue
+        }
+        set other [get_property $pin $opposite]
+        if {$other eq "" || $other < $::swap_reserve} {
+          continue
+        }
+        if {[replace_cell [get_full_name $cell] $swap]} {
+          return [list [get_full_name $cell] $swap]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Pull the register clock arrivals at SS within the project's own clock limits
+# The tree's cells take a faster or slower threshold voltage, which keeps every
+# wire. The latest register's path is walked from its leaf towards the root,
+# and the first cell whose swap moves that register towards the window without
+# pushing its other registers out of the window's far side keeps the new
+# flavour; the earliest register's likewise. The window ends margin below the
+# insertion limit and spans the spread limit less twice the margin. Returns
+# the swapped cells.
+proc balance_clock_by_vt_swap {insertion spread margin} {
+  set block [ord::get_db_block]
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+
+  # Map each register clock pin to the tree cells above it, leaf first
+  set registers {}
+  set above [dict create]
+  set below [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend registers $pin
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength $chain] < 40} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend chain $inst
+      dict lappend below $inst $pin
+      set input ""
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [[$other getMTerm] getName] in {A CLK}} {
+          set input $other
+        }
+      }
+      set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+    }
+    dict set above $pin $chain
+  }
+
+  set swapped [dict create]
+  set tried [dict create]
+  for {set step 0} {$step < 1000} {incr step} {
+    # Find the window and the registers outside it
+    set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
+    set sorted [lsort -real $arrivals]
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+    set top [expr {min($insertion - $margin, $high)}]
+    set bottom [expr {$top - ($spread - 2 * $margin)}]
+    if {$high <= $insertion - $margin && $high - $low <= $spread - 2 * $margin} {
+      break
+    }
+
+    # Try the latest register if it is out, else the earliest
+    set index [lsearch -real -exact $arrivals $high]
+    set flavours $faster
+    if {$high <= $top} {
+      set index [lsearch -real -exact $arrivals $low]
+      set flavours $slower
+    }
+    set pin [lindex $registers $index]
+    set done 0
+    foreach inst [dict get $above $pin] {
+      set master [[$inst getMaster] getName]
+      if {[dict exists $tried $inst,$flavours]} {
+        continue
+      }
+      dict set tried $inst,$flavours 1
+      set swap ""
+      foreach {from to} $flavours {
+        if {[string match *$from $master]} {
+          set swap [string range $master 0 end-[string length $from]]$to
+          break
+        }
+      }
+      if {$swap eq "" || [sta::find_liberty_cell $swap] eq "NULL"} {
+        continue
+      }
+      replace_cell [$inst getName] $swap
+      set moved [lmap other [dict get $below $inst] {get_property $other arrival_max_rise}]
+      set gain [expr {[get_property $pin arrival_max_rise] - [lindex $arrivals $index]}]
+      if {$flavours eq $faster} {
+        set bad [expr {$gain > -0.2 || [tcl::mathfunc::min {*}$moved] < $bottom - 0.5}]
+      } else {
+        set bad [expr {$gain < 0.2 || [tcl::mathfunc::max {*}$moved] > $top + 0.5}]
+      }
+      if {$bad} {
+        replace_cell [$inst getName] $master
+        continue
+      }
+      dict set swapped [$inst getName] $swap
+      set done 1
+      break
+    }
+    if {!$done} {
+      puts [format "clock balance: no swap brings %s (%.1f ps) nearer the window %.1f to %.1f ps" \
+        [get_full_name $pin] [lindex $arrivals $index] $bottom $top]
+      break
+    }
+  }
+  set arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
+  puts [format "clock balance: %d tree cells swapped, registers at %.1f to %.1f ps, spread %.1f ps" \
+    [dict size $swapped] [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  return [dict keys $swapped]
 }
 
 # Repair setup, hold, slew and capacitance where they fail

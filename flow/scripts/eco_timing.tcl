@@ -20,9 +20,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set failures [timing_failures]
 eco_step "timed the input, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"
 
-# Swap threshold voltages first, which needs no routing
+# Balance the clock tree and repair by threshold-voltage swaps, which need no routing
+set period [get_property [get_clocks clk] period]
+set limits [dict get [settings] closure limits]
+set balanced [balance_clock_by_vt_swap [expr {[dict get $limits insertion_delay] * $period}] \
+                [expr {[dict get $limits register_spread] * $period}] 3.0]
+eco_step "swapped the threshold voltage of [llength $balanced] clock tree cells"
 set swapped [repair_by_vt_swap]
-eco_step "swapped the threshold voltage of [llength $swapped] cells"
+eco_step "swapped the threshold voltage of [llength $swapped] data cells"
+report_corners "after the swaps"
 set failures [timing_failures]
 
 # Repair the clock-pin slew and what still fails, and route the changed nets again

@@ -34,6 +34,7 @@ set overflow [route_globally -congestion_iterations 50 -congestion_report_file $
 puts "global route: overflow $overflow"
 estimate_parasitics -global_routing
 time_ports_on_parasitics
+estimate_parasitics -global_routing
 report_corners "global route, before repair"
 
 # Margins for what detailed routing adds to the global router's estimate
@@ -53,7 +54,16 @@ set hold_margin 20.0
 # at 70.6 ps at TT. The clock gates' pins count too, since gates behind a delay
 # buffer that drives nine or ten of them read 233 ps at SS and were among the
 # latest of the tree.
+# The placement estimate in between resets the parasitics' state, without
+# which repair_design stopped with EST-0104 after the cells were resized.
 repair_clock_pin_slew 1
+estimate_parasitics -placement
+global_route -start_incremental
+detailed_placement
+set overflow [route_globally -end_incremental -congestion_report_file $reports/congestion_clock_slew.rpt]
+estimate_parasitics -global_routing
+time_ports_on_parasitics
+estimate_parasitics -global_routing
 
 # Repair slew, capacitance and fanout on the routed wires
 repair_design_with_scan -slew_margin $slew_margin -cap_margin $slew_margin
@@ -64,6 +74,7 @@ set overflow [route_globally -end_incremental -congestion_report_file $reports/c
 # Repair setup and hold, then again with the margins
 estimate_parasitics -global_routing
 time_ports_on_parasitics
+estimate_parasitics -global_routing
 repair_corners
 report_corners "global route, before the margins"
 set delay_cells [get_lib_cells [dict get $closure hold_cells]]
@@ -97,6 +108,7 @@ report_cell_mix "global route"
 # Report congestion and the slow and fast corners
 estimate_parasitics -global_routing
 time_ports_on_parasitics
+estimate_parasitics -global_routing
 if {$overflow eq ""} {
   puts "global route: the incremental route after repair printed no overflow table"
 } else {
