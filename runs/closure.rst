@@ -757,6 +757,39 @@ pin. Resizing there stopped ``repair_design`` with EST-0104 (inconsistent
 parasitics state) until a placement estimate was made between the resizing
 and the next global-routing estimate.
 
+Global route of c6
+------------------
+
+Run c6 starts from c5's tree (cts-c5) and reruns global routing with the
+clock-pin slew repaired before the repairs of slew, setup and hold, and with
+the constraints read again on each global-routing estimate. On the estimate,
+33 clock nets had a register or clock-gate pin over 66 ps at SS. Twenty-three
+drivers were resized, among them the two leaves that sign-off had found over
+the limit at TT:
+
+.. code-block:: text
+
+   clock slew: clkbuf_leaf_141_clk BUFx8_ASAP7_75t_L -> BUFx16f_ASAP7_75t_L, worst load 62.5 ps
+   clock slew: clkbuf_leaf_142_clk BUFx8_ASAP7_75t_L -> BUFx12_ASAP7_75t_L, worst load 62.8 ps
+   clock slew: clock_delay_269 BUFx2_ASAP7_75t_L -> BUFx24_ASAP7_75t_L, worst load 107.4 ps
+   clock slew: clkbuf_leaf_143_clk BUFx8_ASAP7_75t_L -> BUFx24_ASAP7_75t_L, worst load 107.0 ps
+
+Two nets stay over the limit with the largest buffer, each driving nine or
+ten clock gates of the reorder unit over about 60 um, so their slew is set
+by the wire; splitting them is left to the next tree. Ten nets driven by the
+port-range gates of the search unit (16 registers each) read up to 68 ps on
+the estimate and have no buffer to resize; on c5's extraction they read
+61.9 ps at SS. Only register clock pins count in sign-off.
+
+With the ports timed on the estimate, setup before repair read -77.1 ps.
+After the repairs
+and margins, global routing ended with no overflow, setup +22.1 ps, hold
++27.0 ps at SS and +8.9 ps at FF (RSZ-0064 left a few endpoints under the
+20 ps margin), 45,751 cells and 6,762.4 um2 of standard cells. The stage
+took 1,655 s, longer than c5's 1,085 s, partly because a second global
+routing of the same stage was started by mistake and ran beside it for
+about four minutes before it was stopped.
+
 Timing ECO of c3
 ----------------
 

@@ -333,7 +333,10 @@ Limits
 - A marker is pre-existing only when its rule and box agree to 0.1 nm. A
   marker that the ECO moves counts as new.
 - ACTIVE.LUP.1 and the grid section are not run.
-- Neither target has been run on an ECO database yet, because none exists.
+- An empty region list, which the IR ECO writes when it adds, moves or
+  resizes nothing, gives N/A and runs no rule. It still fails when the
+  layout is missing (``make drc-region-bad``, cases no_regions and
+  no_regions_no_gds, run on c5's GDS).
 - The bad-input case judges one spacing rule on one layer (M9.S.8). The
   M8 straps of the c3 grid leave no room for a test shape between them, so
   no bad input exercises the M8 rules.

@@ -275,6 +275,17 @@ the figure.
      - 45,811
      - 6,767
      - closure.rst, signoff_c5.rst
+   * - groute-c6
+     - 30ec24e
+     - global route of cts-c5 with the clock-pin slew repaired first (23 clock buffers resized) and the ports timed on the estimated parasitics
+     - +22.1
+     - 0
+     - +8.9 at FF, +27.0 at SS
+     - 0
+     - 
+     - 45,751
+     - 6,762
+     - closure.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

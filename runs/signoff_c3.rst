@@ -179,4 +179,6 @@ c3's GDS before any case ran: its generator places a test strap between two
 M8 straps of the grid, and the gap between the new M8 straps (5.4 um pitch,
 1.6 um wide) is 3.8 um, too small for it. The cases must move to a layer
 with room, and until then the region DRC has no bad-input run on the
-current grid.
+current grid. (Later: the cases moved to M9, between the VDD and VSS straps of a bump
+column, and ``make drc-region-bad`` ran them on c5's GDS, the close strap
+failing on M9.S.8 as it must; see runs/drc_region.rst.)
