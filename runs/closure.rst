@@ -790,6 +790,15 @@ took 1,655 s, longer than c5's 1,085 s, partly because a second global
 routing of the same stage was started by mistake and ran beside it for
 about four minutes before it was stopped.
 
+A trial of the same global route with a hold margin of 10 ps in place of
+20 ps (the stage run by hand into a scratch folder, not committed) ended
+with setup +29.7 ps, hold +15.1 ps at SS and +9.9 ps at FF, 41,376 cells
+(6,316.0 um2, against 45,751 and 6,762.4 um2) and utilization 55.2% of the L core (19,724 of 35,744 um2) against 56.4% at
+20 ps, which passes the 53% +/- 3 target. Since the timing ECO now mends
+small hold misses by threshold-voltage swaps without routing, the next run
+can take the smaller margin. c6 itself keeps 20 ps, because its detailed
+routing had started.
+
 Timing ECO of c3
 ----------------
 
