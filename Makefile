@@ -64,16 +64,27 @@ check-bump-map-bad: $(BUMP_ODB)
 SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad check-bump-map check-bump-map-bad \
   $(CHECK_STEPS) check-lef check-lef-bad
 
+# SIGNOFF_SGE_FLAGS and SIGNOFF_ECO_FLAGS pass options to the two runs, for
+# example --record, and --release for the ECO level. Each step prints the time
+# at which it starts.
+SIGNOFF_SGE_FLAGS ?=
+SIGNOFF_ECO_FLAGS ?=
+
 signoff: $(FLOW_RESULTS)/final.gds
 	@start=$$(date +%s); status=0; \
-	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) --out build/signoff/sge || status=1; \
+	echo "$$(date -u +%T) signoff run sge"; \
+	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) $(SIGNOFF_SGE_FLAGS) --out build/signoff/sge || status=1; \
+	echo "$$(date -u +%T) eco"; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	echo "$$(date -u +%T) views"; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(SIGNOFF) run signoff/sge_eco.toml -j $(JOBS) --out build/signoff/sge_eco || status=1; \
+	echo "$$(date -u +%T) signoff run sge_eco"; \
+	$(SIGNOFF) run signoff/sge_eco.toml -j $(JOBS) $(SIGNOFF_ECO_FLAGS) --out build/signoff/sge_eco || status=1; \
+	echo "$$(date -u +%T) own checks"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory CHECK_ODB=$(FLOW_RESULTS)/final.odb CHECKS_ODB=$(FLOW_RESULTS)/final.odb $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	echo "$$(date -u +%T) signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
 # Continuous integration, one step a target

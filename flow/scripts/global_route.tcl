@@ -42,9 +42,13 @@ report_corners "global route, before repair"
 # global route (-7.9 to -56.5 ps) and run c4 28.2 ps (+0.9 to -27.3 ps); hold
 # at FF went from +3.0 to -9.0 ps in c4, and 36 pins ended over the slew limit
 # by up to 26 ps (8%), though none was over it at global route.
+# The hold margin was 20 ps up to run c6. A trial of c6's global route at
+# 10 ps (runs/closure.rst, "Global route of c6") kept hold at +9.9 ps at FF
+# and brought utilization from 56.4% to 55.2%, within the target; the timing
+# ECO mends small hold misses after routing by threshold-voltage swaps.
 set slew_margin 15
 set setup_margin 30.0
-set hold_margin 20.0
+set hold_margin 10.0
 
 # Repair the clock-pin slew, here rather than after detailed routing
 # In run c5 the timing ECO resized 20 clock buffers for it after detailed
