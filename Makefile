@@ -80,6 +80,7 @@ signoff: $(FLOW_RESULTS)/final.gds
 	$(MAKE) --no-print-directory views || status=1; \
 	echo "$$(date -u +%T) signoff run sge_eco"; \
 	$(SIGNOFF) run signoff/sge_eco.toml -j $(JOBS) $(SIGNOFF_ECO_FLAGS) --out build/signoff/sge_eco || status=1; \
+	$(MAKE) --no-print-directory views-maps || status=1; \
 	echo "$$(date -u +%T) own checks"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory CHECK_ODB=$(FLOW_RESULTS)/final.odb CHECKS_ODB=$(FLOW_RESULTS)/final.odb $$check || { echo "$$check failed"; status=1; }; \

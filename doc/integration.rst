@@ -7,8 +7,16 @@ the verdicts from the notch's two inner edges. Requests enter on the west
 edge, and the AHB-Lite slave and the scan ports sit on the south edge. The
 block is fed by 16 bumps directly above it, runs on two asynchronous clocks
 and is loaded and read over the AHB-Lite slave. ``make views`` builds the
-hand-off views in ``build/views/``: GDS, the L-shaped abstract (LEF), Liberty
-at SS, TT and FF, the netlists, SPEF and the interface SDC.
+hand-off views in ``build/views/`` from the database of the IR-drop ECO
+(level ``sge_eco``): GDS, the L-shaped abstract (LEF), Liberty at SS, TT and
+FF (each written in a session with that corner alone, from constraints
+without ``set_driving_cell``), the logic and power netlists, SPEF, the
+interface SDC of each mode (``sge_func.sdc`` and ``sge_shift.sdc``) and the
+switching activity of the virus window (``sge_virus.saif``). ``make
+views-maps`` adds drop maps of both rails from the ``sge_eco`` sign-off run
+in ``build/views/maps/``. The LEF and the three Liberty views are also
+committed in ``views/``, and the ``sge_eco`` level holds them to the rebuilt
+ones.
 
 Figures named with a run belong to the database of that run. Run c5 is the
 last routed run, and figures of the earlier runs c3 and route-f5 stand where

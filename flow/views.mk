@@ -31,15 +31,17 @@ views_command = mkdir -p $(VIEWS_LOGS); echo "== views $(1)"; start=$$(date +%s)
 
 run_views = $(call when_changed,$(call views_command,$(1),$(2),$(3)),OPENROAD VIEWS_THREADS VIEWS_ENV $(4),$(5))
 
-VIEWS_PHYSICAL = $(addprefix $(VIEWS_DIR)/,sge.v sge_pg.v sge.spef sge.sdc sge_abstract.lef)
+VIEWS_PHYSICAL = $(addprefix $(VIEWS_DIR)/,sge.v sge_pg.v sge.spef sge_abstract.lef)
+VIEWS_MODES = func shift
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sge_$(mode).sdc)
 VIEWS_TIMING = $(addprefix $(VIEWS_DIR)/,sge_ss.lib sge_tt.lib sge_ff.lib)
-VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,sge.gds sge.lef sge.v sge_pg.v sge.spef sge.sdc sge_virus.saif) $(VIEWS_TIMING)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,sge.gds sge.lef sge.v sge_pg.v sge.spef sge_virus.saif) $(VIEWS_SDC) $(VIEWS_TIMING)
 
 # The virus window's activity comes from the sge level's sign-off run, whose
 # benches the sge_eco level shares
 VIEWS_SIGNOFF ?= build/signoff/sge
 
-.PHONY: views views-copy check-lef check-lef-bad
+.PHONY: views views-copy views-maps check-lef check-lef-bad
 
 # The text abstracts that are committed, and held to the rebuilt ones by the
 # sge_eco level's [[rebuilt]] entries
@@ -52,10 +54,15 @@ views-copy: $(addprefix $(VIEWS_DIR)/,sge.lef sge_ss.lib sge_tt.lib sge_ff.lib)
 views: $(VIEWS_FILES) check-lef
 	@ls -l $(VIEWS_FILES)
 
-# Write the netlists, parasitics, interface constraints and raw abstract
+# Write the netlists, parasitics and raw abstract
 $(VIEWS_PHYSICAL) &: $(VIEWS_ODB) flow/scripts/views_physical.tcl flow/scripts/common.tcl \
     constraints/sge_func.sdc $(MACRO_LIBS) FORCE
 	$(call run_views,physical,SGE_SDC=$(CURDIR)/constraints/sge_func.sdc SGE_LIBS='$(strip $(SLOW_LIBS))',views_physical,SLOW_LIBS,$(VIEWS_PHYSICAL))
+
+# Write each mode's interface constraints in a session of its own
+$(VIEWS_SDC): $(VIEWS_DIR)/sge_%.sdc: $(VIEWS_ODB) $(VIEWS_DIR)/sge.spef flow/scripts/views_sdc.tcl \
+    flow/scripts/common.tcl constraints/sge_%.sdc $(MACRO_LIBS) FORCE
+	$(call run_views,sdc_$*,SGE_SDC=$(CURDIR)/constraints/sge_$*.sdc VIEWS_MODE=$* SGE_LIBS='$(strip $(SLOW_LIBS))',views_sdc,SLOW_LIBS)
 
 # Write each corner's timing view in a session of its own
 $(VIEWS_DIR)/sge_ss.lib: VIEWS_CORNER = SS
@@ -101,3 +108,11 @@ $(VIEWS_DIR)/sge_virus.saif: $(VIEWS_SIGNOFF)/activity/activity.tcl $(VIEWS_SIGN
 	$(call when_changed,mkdir -p $(VIEWS_DIR) && $(PYTHON) scripts/activity_saif.py --activity $< \
 	  --window-ns $$($(PYTHON) -c "import json; print(json.load(open('$(VIEWS_SIGNOFF)/report.json'))['figures']['workload_ns'])") \
 	  --out $@)
+
+# Drop maps of both rails at the virus load, from the sge_eco level's sign-off
+# run of the database that the views come from; make signoff builds them after
+# that run
+VIEWS_IR ?= build/signoff/sge_eco/ir
+
+views-maps:
+	$(MAKE) --no-print-directory eco-ir-maps ECO_MAP_IR=$(VIEWS_IR) ECO_MAP_DIR=$(VIEWS_DIR)/maps

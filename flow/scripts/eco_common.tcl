@@ -420,6 +420,25 @@ proc extract_apart {odb spef} {
   time_ports_on_parasitics
 }
 
+# Give cells of a database on disk new masters of the same footprint
+# The marker rounds route nets in sessions of their own, so the database on
+# disk can hold wires that this session's copy lacks; swaps made here are
+# therefore written into that file by a session of its own. swaps is a list of
+# cell and master.
+proc apply_swaps_apart {odb swaps} {
+  set script [file rootname $odb]_swaps.tcl
+  set handle [open $script w]
+  puts $handle "read_db $odb"
+  puts $handle "set block \[ord::get_db_block\]"
+  foreach {name master} $swaps {
+    puts $handle "\[\$block findInst {$name}\] swapMaster \[\[ord::get_db\] findMaster $master\]"
+  }
+  puts $handle "write_db $odb"
+  close $handle
+  exec [auto_execok openroad] -no_init -no_splash -threads [ord::thread_count] \
+    -log [file rootname $odb]_swaps.log -exit $script >@ stdout 2>@ stderr
+}
+
 # Record each cell's master and place
 proc cell_snapshot {} {
   set cells [dict create]
@@ -1129,6 +1148,7 @@ proc balance_clock_by_vt_swap {insertion spread margin} {
 
   set swapped [dict create]
   set tried [dict create]
+  set early_held 0
   for {set step 0} {$step < 1000} {incr step} {
     # Find the window and the registers outside it
     set arrivals [lmap pin $registers {get_property $pin arrival_max_rise}]
@@ -1141,10 +1161,11 @@ proc balance_clock_by_vt_swap {insertion spread margin} {
       break
     }
 
-    # Try the latest register if it is out, else the earliest
+    # Try the latest register if it is out, else the earliest, and the latest
+    # again once no swap moves the earliest
     set index [lsearch -real -exact $arrivals $high]
     set flavours $faster
-    if {$high <= $top} {
+    if {$high <= $top && !$early_held} {
       set index [lsearch -real -exact $arrivals $low]
       set flavours $slower
     }
@@ -1173,6 +1194,15 @@ proc balance_clock_by_vt_swap {insertion spread margin} {
         set bad [expr {$gain > -0.2 || [tcl::mathfunc::min {*}$moved] < $bottom - 0.5}]
       } else {
         set bad [expr {$gain < 0.2 || [tcl::mathfunc::max {*}$moved] > $top + 0.5}]
+        # A slower cell must leave its registers' clock pins within the slew
+        # limit. In run c7 the leaf buffer of the reorder unit's verdict
+        # registers took a slower flavour here, its pins then went over the
+        # limit, and the larger buffer that mended them needed its net routed
+        # again, which made the leaf 24 ps later at FF and missed hold.
+        if {!$bad} {
+          set slews [lmap other [dict get $below $inst] {get_property $other slew_max}]
+          set bad [expr {[tcl::mathfunc::max {*}$slews] > $::eco_clock_pin_slew_slow}]
+        }
       }
       if {$bad} {
         replace_cell [$inst getName] $master
@@ -1185,12 +1215,127 @@ proc balance_clock_by_vt_swap {insertion spread margin} {
     if {!$done} {
       puts [format "clock balance: no swap brings %s (%.1f ps) nearer the window %.1f to %.1f ps" \
         [get_full_name $pin] [lindex $arrivals $index] $bottom $top]
+      # In run c7 the earliest registers sat on leaves whose buffers could not
+      # take a slower flavour within the clock-pin slew limit.
+      if {$flavours eq $slower} {
+        set early_held 1
+        continue
+      }
       break
     }
   }
   set arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
   puts [format "clock balance: %d tree cells swapped, registers at %.1f to %.1f ps, spread %.1f ps" \
     [dict size $swapped] [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  return [dict keys $swapped]
+}
+
+# The timing ECO's own clock-pin slew limit at SS
+# Sign-off holds register clock pins to 60 ps at TT. On run c7's extracted
+# routing the worst pin read 62.9 ps at SS and 58.0 ps at TT (a ratio of
+# 1.085), so the flow's 66 ps at SS, taken from the global router's estimate,
+# left 2 ps. 60 ps at SS leaves about 5 ps at TT.
+set ::eco_clock_pin_slew_slow 60.0
+
+# Bring register clock pins within the slew limit by a faster flavour of
+# their net's driver
+# A swap keeps the footprint and the pins, so no wire is routed again, where a
+# larger buffer of repair_clock_pin_slew needs its net routed again. Returns
+# the swapped cells.
+proc repair_clock_pin_slew_by_vt_swap {} {
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set swapped [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] <= $::eco_clock_pin_slew_slow} {
+      continue
+    }
+    foreach iterm [[$db_pin getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      while {[get_property $pin slew_max] > $::eco_clock_pin_slew_slow} {
+        set master [[$inst getMaster] getName]
+        set swap ""
+        foreach {from to} $faster {
+          if {[string match *$from $master]} {
+            set swap [string range $master 0 end-[string length $from]]$to
+            break
+          }
+        }
+        if {$swap eq "" || [regexp {^ICG} $master] || [sta::find_liberty_cell $swap] eq "NULL"} {
+          break
+        }
+        replace_cell [$inst getName] $swap
+        dict set swapped [$inst getName] $swap
+        puts [format "clock slew: %s %s -> %s, %s at %.1f ps" [$inst getName] $master $swap \
+          [get_full_name $pin] [get_property $pin slew_max]]
+      }
+    }
+  }
+  puts "clock slew: [dict size $swapped] clock cells swapped to a faster flavour"
+  return [dict keys $swapped]
+}
+
+# Bring pins over the max slew limit within it, less a margin, by a faster
+# flavour of their net's driver, which needs no routing
+# The pins come from report_check_types, whose lines the timer prints as
+# name, limit, slew and slack. In run c7 a clock gate's scan-enable pin on the
+# functional mode's constant net stood 0.8 ps over the limit. Returns the
+# swapped cells.
+proc repair_slew_by_vt_swap {margin} {
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set swapped [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set pins [dict create]
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name limit slew]} {
+        dict set pins $name $limit
+      }
+    }
+    if {![dict size $pins]} {
+      break
+    }
+    set changed 0
+    dict for {name limit} $pins {
+      set db_pin [sta::sta_to_db_pin [get_pins $name]]
+      foreach iterm [[$db_pin getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        while {[get_property [get_pins $name] slew_max] > $limit - $margin} {
+          set master [[$inst getMaster] getName]
+          set swap ""
+          foreach {from to} $faster {
+            if {[string match *$from $master]} {
+              set swap [string range $master 0 end-[string length $from]]$to
+              break
+            }
+          }
+          if {$swap eq "" || [regexp {^(ICG|DFF|SDF)} $master] || [sta::find_liberty_cell $swap] eq "NULL"} {
+            break
+          }
+          replace_cell [$inst getName] $swap
+          dict set swapped [$inst getName] $swap
+          set changed 1
+          puts [format "slew: %s %s -> %s, %s at %.1f ps against %.1f ps" [$inst getName] $master $swap \
+            $name [get_property [get_pins $name] slew_max] $limit]
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts "slew: [dict size $swapped] drivers swapped to a faster flavour"
   return [dict keys $swapped]
 }
 

@@ -20,18 +20,26 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set failures [timing_failures]
 eco_step "timed the input, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"
 
-# Balance the clock tree and repair by threshold-voltage swaps, which need no routing
+# Bring the clock pins within the slew limit, balance the clock tree and
+# repair by threshold-voltage swaps, which need no routing
+# The slew comes first, so that the balance starts from the tree's final
+# drive strengths.
+set swapped [repair_clock_pin_slew_by_vt_swap]
+eco_step "swapped the threshold voltage of [llength $swapped] clock cells for the slew at clock pins"
 set period [get_property [get_clocks clk] period]
 set limits [dict get [settings] closure limits]
 set balanced [balance_clock_by_vt_swap [expr {[dict get $limits insertion_delay] * $period}] \
                 [expr {[dict get $limits register_spread] * $period}] 3.0]
 eco_step "swapped the threshold voltage of [llength $balanced] clock tree cells"
+set swapped [repair_slew_by_vt_swap 2.0]
+eco_step "swapped the threshold voltage of [llength $swapped] drivers for the slew limit"
 set swapped [repair_by_vt_swap]
 eco_step "swapped the threshold voltage of [llength $swapped] data cells"
 report_corners "after the swaps"
 set failures [timing_failures]
 
 # Repair the clock-pin slew and what still fails, and route the changed nets again
+# Larger clock buffers are the last resort, since their nets are routed again.
 set snapshot [cell_snapshot]
 start_incremental_route
 set resized [repair_clock_pin_slew 0]
@@ -64,3 +72,25 @@ report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set failures [timing_failures]
 eco_step "timed the output, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"
+
+# Mend what the extracted routing still fails by swaps, which keep every wire
+# The estimate before routing can miss what the routed nets change: in run c7
+# the rerouted leaf of the verdict registers missed hold by 7.5 ps at FF after
+# the estimate had read +5.4 ps.
+if {[llength $failures]} {
+  set swapped [concat [repair_slew_by_vt_swap 2.0] [repair_by_vt_swap]]
+  eco_step "swapped the threshold voltage of [llength $swapped] cells on the extracted routing"
+  if {[llength $swapped]} {
+    set swaps {}
+    foreach name [lsort -unique $swapped] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      lappend swaps [$inst getName] [[$inst getMaster] getName]
+    }
+    apply_swaps_apart $::env(SGE_RESULTS)/9_eco_timing.odb $swaps
+    report_corners "after the swaps on the extracted routing"
+    report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set failures [timing_failures]
+    eco_step "timed the output again, [expr {[llength $failures] ? [join $failures {; }] : {nothing fails}}]"
+  }
+}

@@ -64,11 +64,3 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $views/sge.spef
 puts "wrote $views/sge.spef"
 read_spef $views/sge.spef
-
-# Write the interface constraints as the final database resolves them
-# The port budgets refer to the register nearest the mean clock arrival,
-# which the functional file finds on the extracted wires.
-set ::clock_tree_built 1
-read_constraints
-write_sdc -no_timestamp -digits 3 $views/sge.sdc
-puts "wrote $views/sge.sdc"

@@ -150,8 +150,10 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make synth` | synthesis in OpenROAD-flow-scripts |
 | `make floorplan`, `pdn`, `scan`, `global_place`, `detail_place` | the project's own stages |
 | `make cts`, `global_route`, `detail_route`, `eco_timing`, `final`, `gds` | clock trees to GDS, with a timing ECO on the routed database that changes it only where timing, slew or capacitance fails |
-| `make views` | GDS, LEF with the L outline, Liberty at SS, TT and FF, netlists, SPEF and SDC in build/views/ |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/sge.toml` whole, and every own check |
+| `make views` | from the IR-drop ECO's database: GDS, LEF with the L outline, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, the SDC of each mode and the virus window's switching activity (SAIF) in build/views/ |
+| `make views-copy` | copies the LEF and the three Liberty views into views/, where they are committed and held to the rebuilt ones by the `sge_eco` level |
+| `make views-maps` | drop maps of both rails from the `sge_eco` level's sign-off run, in build/views/maps/ |
+| `make signoff` | the flow to GDS, `signoff run signoff/sge.toml` whole, the IR-drop ECO, the views, `signoff run signoff/sge_eco.toml` whole, the views' drop maps and every own check; `SIGNOFF_SGE_FLAGS` and `SIGNOFF_ECO_FLAGS` pass options such as `--record` and `--release` to the two runs |
 | `make check-floorplan`, `check-bump-map` | the floorplan, scan and bump-map checks |
 | `make check-utilization`, `check-slvt`, `check-clocks`, `check-reset-x`, `check-scan-shift`, `check-lef` | the own checks on build/flow/sge/final.odb, each with a `-bad` twin |
 | `make signoff-early` | `signoff run --early` on the placed database |
