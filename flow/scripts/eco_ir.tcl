@@ -13,9 +13,14 @@ file mkdir $out $reports
 eco_step "read $::env(ECO_IR_IN)"
 
 # Time the input on the parasitics that sign-off extracted
+# The port budgets refer to the register nearest the mean clock arrival, so
+# the constraints are read again on the parasitics. Without that, run c7's
+# routed database read -9.7 ps of hold at FF on port paths where sign-off
+# read +2.2 ps, and the ECO repaired 129 cells that needed nothing.
 foreach corner {slow fast} spef $::env(ECO_SPEF) {
   read_spef -corner $corner $spef
 }
+time_ports_on_parasitics
 report_corners "before the IR ECO"
 set timing_before [dict create]
 foreach {corner side} {slow max slow min fast min} {
