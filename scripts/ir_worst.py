@@ -22,22 +22,14 @@ def region(x, y, notch):
     return "south arm"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--ir", required=True, type=pathlib.Path, help="the ir folder of a sign-off run")
-    parser.add_argument("--supply", type=float, default=0.7, help="supply of the power corner in volts")
-    parser.add_argument("--corner", type=float, nargs=2, default=[148.392, 101.790],
-                        help="inner corner of the notch in um")
-    parser.add_argument("--count", type=int, default=10)
-    arguments = parser.parse_args()
-
-    # Read both rails
-    failures = 0
+def worst_places(ir, supply, count):
+    """The worst places of each rail, as (net, [(drop, layer, x, y)]) pairs, and the failures."""
+    places = []
+    failures = []
     for net, power in (("VDD", True), ("VSS", False)):
-        path = arguments.ir / f"{net}.voltage.csv"
+        path = ir / f"{net}.voltage.csv"
         if not path.exists():
-            print(f"FAIL  {net}: {path} does not exist")
-            failures += 1
+            failures.append(f"{net}: {path} does not exist")
             continue
         with open(path) as stream:
             rows = list(csv.reader(stream))
@@ -48,33 +40,42 @@ def main():
             volt_column = column(header, "voltage")
             layer_column = column(header, "layer")
         except (IndexError, ValueError) as error:
-            print(f"FAIL  {net}: {path} cannot be read ({error})")
-            failures += 1
+            failures.append(f"{net}: {path} cannot be read ({error})")
             continue
-
-        # Keep the worst node at each place
         worst = {}
         for row in rows[1:]:
             if len(row) <= max(x_column, y_column, volt_column, layer_column):
                 continue
             x, y, volts = float(row[x_column]), float(row[y_column]), float(row[volt_column])
-            drop = arguments.supply - volts if power else volts
+            drop = supply - volts if power else volts
             key = (round(x, 1), round(y, 1))
             if key not in worst or drop > worst[key][0]:
                 worst[key] = (drop, row[layer_column].strip(), x, y)
         if not worst:
-            print(f"FAIL  {net}: {path} has no nodes")
-            failures += 1
+            failures.append(f"{net}: {path} has no nodes")
             continue
+        places.append((net, len(worst), sorted(worst.values(), reverse=True)[:count]))
+    return places, failures
 
-        # Report the worst places
-        ranked = sorted(worst.values(), reverse=True)[:arguments.count]
-        print(f"{net}: {len(worst)} places, worst {arguments.count}")
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--ir", required=True, type=pathlib.Path, help="the ir folder of a sign-off run")
+    parser.add_argument("--supply", type=float, default=0.7, help="supply of the power corner in volts")
+    parser.add_argument("--corner", type=float, nargs=2, default=[148.392, 101.790],
+                        help="inner corner of the notch in um")
+    parser.add_argument("--count", type=int, default=10)
+    arguments = parser.parse_args()
+
+    places, failures = worst_places(arguments.ir, arguments.supply, arguments.count)
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    for net, count, ranked in places:
+        print(f"{net}: {count} places, worst {arguments.count}")
         print(f"  {'drop (mV)':>10} {'% of supply':>12} {'layer':>6} {'x (um)':>9} {'y (um)':>9}  region")
         for drop, layer, x, y in ranked:
             print(f"  {drop * 1000:10.2f} {drop / arguments.supply * 100:12.2f} {layer:>6} {x:9.2f} {y:9.2f}  "
                   f"{region(x, y, arguments.corner)}")
-
     sys.exit(1 if failures else 0)
 
 
