@@ -18,10 +18,10 @@ in ``build/views/maps/``. The LEF and the three Liberty views are also
 committed in ``views/``, and the ``sge_eco`` level holds them to the rebuilt
 ones.
 
-Figures named with a run belong to the database of that run. Run c5 is the
-last routed run, and figures of the earlier runs c3 and route-f5 stand where
-c5 has not renewed them. Take the exact positions and delays of the release that you
-integrate from its views.
+Figures named with a run belong to the database of that run. Run c7 is
+release 1.0, signed off at both levels, and figures of the earlier runs c5
+and route-f5 stand where c7 has not renewed them. Take the exact positions
+and delays of the release that you integrate from its views.
 
 Outline
 -------
@@ -99,7 +99,7 @@ a track pitch of 0.048 µm. Each pin is 0.024 µm wide and 0.084 µm deep.
 
 The floorplan script fixes the verdict pins at these positions. The pin
 placer chooses the west and south positions inside their spans, and they can
-move from one run to the next. In run route-f5 the west pins lay from 88.76
+move from one run to the next. In runs route-f5 and c7 the west pins lay from 88.76
 to 107.58 µm, with ``clk`` at the north end, and the south pins from 108.83
 to 127.93 µm.
 
@@ -151,7 +151,7 @@ inside the die.
 Every bump column has a pair of M9 straps under it, 1.6 µm wide and 8 µm
 apart centre to centre. The VDD strap is centred 4 µm west of the column and
 the VSS strap 4 µm east of it, and both lie under every pad of the column. In
-the abstract of run route-f5 the straps run from 2.15 to 183.34 µm in the
+the abstracts of runs route-f5 and c7 the straps run from 2.15 to 183.34 µm in the
 west part and end at 100.79 µm in the south arm, below the notch. These
 straps are the block's supply pins. Below them lie a horizontal M8 mesh
 (1.6 µm straps, each net every 10.8 µm and the two nets 5.4 µm apart), straps
@@ -176,7 +176,7 @@ IR drop
 The requirements allow a static drop of 3% per rail at 1.25 times the virus
 power. Static drop is linear in current, which makes this 2.4% at the virus
 power, and sign-off holds each rail to 2.4% (16.8 mV at the typical 0.7 V).
-Power on the virus window was 40.2 mW at TT in run c5. This power and
+Power on the virus window was 40.1 mW at TT in run c7. This power and
 every drop computed from it rest on the specified SRAM power numbers and are
 estimates.
 
@@ -187,14 +187,16 @@ is therefore shared out between the levels, and the drop that your level
 causes at the bumps of ``sge`` must stay within 2.4% less the figure of the
 block.
 
-In the second sign-off run of c5 the block's own worst static drop at the
-virus power is 2.20% (15.4 mV) on VDD, at a leaf clock buffer on the east
-edge of the south arm at (234.1, 77.0) µm, and 1.83% (12.8 mV) on VSS, at a
-delay buffer of the clock tree at (148.6, 38.3) µm. With the block at these
-figures, the drop that your level causes at the bumps of ``sge`` must stay
-within 0.20% on VDD and 0.57% on VSS. The IR-drop ECO of level
-``sge_eco`` is meant to lower the block's share. Its figures will replace
-these once it has run.
+In the sign-off runs of c7, at both levels, the block's own worst static
+drop at the virus power is 2.29% (16.0 mV) on VDD, on the M1 rail at
+(234.1, 77.0) µm beside the clock leaf buffer ``clkbuf_leaf_129_clk`` at the
+east edge of the south arm, and 1.82% (12.7 mV) on VSS, beside the clock
+tree's delay buffer ``clock_delay_845`` at (148.6, 38.3) µm. With the block
+at these figures, the drop that your level causes at the bumps of ``sge``
+must stay within 0.11% on VDD and 0.58% on VSS. No place of the block was
+over the limit, so the IR-drop ECO of level ``sge_eco`` added no strap and
+moved no buffer, and these figures are those of the released database
+(runs/ir_eco.rst). ``make views-maps`` draws the drop of both rails.
 
 Clocks and resets
 -----------------
@@ -207,19 +209,19 @@ Clocks and resets
      - Period, shift
      - Setup uncertainty
      - Pin
-     - Mean register arrival at SS, run c5
+     - Mean register arrival at SS, run c7
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - 10 ns
      - 28.3 ps (3%)
      - West edge
-     - 399.9 ps (364.6 to 476.9 ps)
+     - 397.7 ps (371.3 to 457.8 ps)
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - 75 ps (3%)
      - South edge
-     - 112.7 ps (108.3 to 118.5 ps)
+     - 112.4 ps (107.9 to 118.1 ps)
 
 Hold uncertainty is 8 ps on both clocks. The two clocks are asynchronous and
 need no phase relation, within the ratio given below. Every crossing inside
@@ -386,7 +388,7 @@ every clock gate, which clocks every flop during a shift.
 
    * - Chain
      - Clock
-     - Flops in run route-f5
+     - Flops in run c7
      - Data at ``scan_out``
    * - 0, 1, 2, 4, 5
      - ``clk``
@@ -405,9 +407,11 @@ every clock gate, which clocks every flop during a shift.
      - 129
      - inverted
 
-The lengths are those of the chain file of run route-f5, 7,558 flops on
-``clk`` and 129 on ``hclk``. The chains are ordered by placement and change
-when the block is placed again. The global placement stage writes
+The lengths are those of the chain file of run c7, 7,558 flops on ``clk``
+and 129 on ``hclk``, the same as in route-f5. The global placement stage
+stitches the chains by place, and the clock-tree stage stitches them again
+by clock leaf, so that flops on one leaf stay neighbours; the order changes
+when the block is placed again. The clock-tree stage writes
 ``scan_chains.json`` beside the stage databases, with the flops of every
 chain in order from ``scan_in`` to ``scan_out``. The longest chain loads in
 about 10.8 µs.
@@ -416,8 +420,9 @@ ASAP7 scan flops have only a QN output, and every link runs from the QN of
 one flop to the SI of the next. Each flop therefore inverts. The flop at
 position k, counted from 1 at ``scan_in``, holds the bit shifted in inverted
 k − 1 times, and a chain of odd length returns its data inverted. The scan
-shift simulation on run route-f5 saw every chain return its pattern after
-exactly its length, with the polarity given in the table. Each ``scan_out``
+shift simulation on the final database of run c7 (``make check-scan-shift``)
+saw every chain return its pattern after exactly its length, with the
+polarity given in the table. Each ``scan_out``
 port is driven by the QN of the last flop of its chain through a BUFx2 output
 buffer. That flop may have no reset, so ``scan_out`` can be unknown after
 reset.

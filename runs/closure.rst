@@ -799,6 +799,96 @@ small hold misses by threshold-voltage swaps without routing, the next run
 can take the smaller margin. c6 itself keeps 20 ps, because its detailed
 routing had started.
 
+Run c6 after global route
+-------------------------
+
+c6 went on through detailed routing, the timing ECO, the final stage and a
+whole sign-off run with ``--record``, but the machine that held its build
+was replaced before the reports were read, and only the figures that the
+run wrote into runs/signoff.csv survived, uncommitted: setup +11.4 ps and
+hold +3.2 ps over both modes and three corners, 6,762.4 um2 of standard
+cells, 484,510 um of wire and 40.2 mW at the virus load. Its verdict and
+its failing items are not known. c7 replaced it.
+
+Run c7
+------
+
+c7 was built from an empty build folder on a clean checkout of 928ec97, by
+``make signoff`` (README, Using the repository), with the global route's
+hold margin at 10 ps. At 8 threads the stages took 69 s for global
+placement, 33 s for detailed placement, 217 s for the clock trees, 373 s for
+global routing and 10,432 s for detailed routing.
+
+Global routing ended as the trial of c6 with the same margin had: no
+overflow, setup +29.7 ps, hold +15.1 ps at SS and +9.9 ps at FF, 41,376
+cells and 6,316.0 um2 of standard cells, 55.2% of the L core. It took 373 s
+against c6's 1,655 s, and ended with 4,375 fewer cells. The
+own clock check on the global route's estimate read ``clk`` at 365.7 to
+476.1 ps at SS (spread 110.4 ps), as c5 had before its timing ECO balanced
+the tree.
+
+Detailed routing ended with 0 violations and 0 antenna violations after
+2 h 54 min. Its eighth iteration, the router's "stubborn tiles" pass on 21
+violations, took about 35 minutes and grew the router to 38 GB of the
+machine's 47 GB; a 32 GB swap file was added on the build disk while it
+ran, outside the repository, and showed no use each time it was read. On the stage's own extraction
+setup was -3.9 ps and hold +13.3 ps at SS and -7.3 ps at FF.
+
+First timing ECO of c7
+~~~~~~~~~~~~~~~~~~~~~~
+
+The timing ECO of 928ec97 swapped 54 clock tree cells for the balance
+(registers at 376.4 to 464.5 ps at SS) and 7 data cells, after which setup
+read +10.5 ps and hold +2.5 ps at FF. The balance had given the leaf buffer
+of the reorder unit's verdict registers (``clkbuf_leaf_141_clk``, whose
+registers lie about 50 um east of it) a slower flavour, and its pins then
+read over 66 ps at SS, so the clock-pin slew repair made it a BUFx24. The
+larger cell's output pin moved, its net was routed again with the others
+held, and one marker round left the routing clean. On the extracted routing
+hold at FF then read -7.5 ps from ``scan_in[6]`` to
+``u_reorder.verdict_data[48]`` (SI), where the estimate before routing had
+read +5.4 ps: the leaf's new route put 33 ps of wire delay and 101 ps of
+slew at FF on that register's clock pin, and the clock arrived 24 ps later
+than at detailed routing.
+
+Sign-off of that database (runs/signoff_c7.rst) failed hold at TT and FF on
+the same endpoints, clock-pin slew at TT (109.2 ps on 6 of the leaf's
+registers against 60 ps), and the slew limit at FF on one clock gate's
+scan-enable pin (320.8 ps against 320 ps), which had been over the limit
+already at detailed routing and which the ECO's repair did not mend.
+
+Second timing ECO of c7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The cause is a repair that moves a pin and so routes a clock net again,
+which the estimate before routing cannot judge. The timing ECO now keeps
+every wire where it can:
+
+- Clock pins over the slew limit first take a faster flavour of their net's
+  driver, before the balance. The ECO's own limit is 60 ps at SS: on c7's
+  extraction the worst pin read 62.9 ps at SS and 58.0 ps at TT, a ratio of
+  1.085, so the flow's 66 ps at SS (taken from the global router's
+  estimate) had left 2 ps at TT.
+- The balance refuses a slower flavour that takes a clock pin below the
+  cell over that limit, and once no swap moves the earliest register, it
+  moves the latest ones earlier instead.
+- Pins over the slew limit take a faster flavour of their driver, to 2 ps
+  under the limit.
+- A larger clock buffer, with its net routed again, is the last resort, and
+  what still fails on the extracted routing is swapped once more, in the
+  database on disk.
+
+On c7's detailed routing the ECO then swapped three leaf buffers of the
+reorder unit to SLVT for the slew (leaves 141, 142 and 144), 20 clock tree
+cells for the balance (registers at 371.3 to 457.8 ps at SS, spread
+86.5 ps, against the own limits of 470.5 ps and 94.1 ps), the scan-enable
+buffer ``wire8566`` from RVT to SLVT (316.8 ps at the gate's pin) and 7 data
+cells, and routed nothing. Setup read +10.5 ps, hold +12.9 ps at SS and
++2.2 ps at FF, and the worst register clock pin 56.6 ps at TT (timed with
+the TT libraries on the detailed routing's extraction). The stage took
+77 s. These figures come from a run of the stage into a scratch folder; the
+run of the flow itself is recorded in runs/signoff_c7.rst.
+
 Timing ECO of c3
 ----------------
 

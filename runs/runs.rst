@@ -286,6 +286,39 @@ the figure.
      - 45,751
      - 6,762
      - closure.rst
+   * - route-c6
+     - 30ec24e
+     - detailed route, timing ECO, final stage and one whole sign-off run, whose reports were lost with the machine that held the build; only the figures recorded in runs/signoff.csv survived
+     - +11.4 at sign-off
+     - 
+     - +3.2 at sign-off
+     - 0
+     - not known
+     - 
+     - 6,762
+     - closure.rst
+   * - groute-c7
+     - 928ec97
+     - synthesis to global route from an empty build, with a hold margin of 10 ps
+     - +29.7
+     - 0
+     - +9.9 at FF, +15.1 at SS
+     - 0
+     - 
+     - 41,376
+     - 6,316
+     - closure.rst
+   * - route-c7
+     - 928ec97 to detailed routing, 0765bba for the timing ECO and final stage, babb07f for the IR-drop ECO
+     - detailed route, timing ECO, final stage, GDS, IR-drop ECO, views and whole sign-off runs of ``sge`` and ``sge_eco`` (SIGNOFF PASS)
+     - +10.5 at sign-off (-3.9 at detailed route)
+     - 0
+     - +2.2 at FF, +7.8 at TT, +12.9 at SS at sign-off
+     - 0
+     - 0 router violations, 0 antenna, sign-off DRC clean
+     - 41,376
+     - 6,316
+     - closure.rst, signoff_c7.rst, ir_eco.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

@@ -1,0 +1,131 @@
+Sign-off runs of c7
+===================
+
+Run c7 is the first built in one go by ``make signoff`` from a clean
+checkout with an empty build folder (runs/closure.rst, Run c7). Each
+sign-off run covers both modes at SS, TT and FF.
+
+First pass: make signoff on a clean checkout of 928ec97
+-------------------------------------------------------
+
+The command was
+
+.. code-block:: text
+
+   make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record "SIGNOFF_ECO_FLAGS=--record --release" signoff
+
+on a clean checkout of 928ec97 with build/ empty, started at 13:36:35 UTC.
+
+The flow from synthesis to GDS took 11,660 s (3 h 14 min), of which
+detailed routing took 10,432 s, the timing ECO 340 s and the final stage
+and GDS 82 s. The sign-off run of ``sge`` started at 16:50:57 and ended
+at 17:06:59.
+
+``sge`` ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sge (not signed off): 24 passed; failed: routing, drc, slack, electrical; open: clocks;
+   not applicable: frozen, antenna, rebuilt, levels, record
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 133 s
+           fail slew/func/FF: 1 pins over; worst u_reorder.g_entry[0].u_gate.u_cell_clone_16/SE 0.3208 ns (at most 0.32)
+   FAIL  slack        32 of 36 items passed, 135 s
+           fail hold/func/TT: -0.00107 ns (at least 0), scan_in[6] to u_reorder.verdict_data[48]$_DFFE_PP_/SI; 1 of 18113 endpoints miss, by 0.00107 ns in all
+           fail hold/func/FF: -0.00772 ns (at least 0), scan_in[6] to u_reorder.verdict_data[48]$_DFFE_PP_/SI; 3 of 18113 endpoints miss, by 0.01393 ns in all
+   OPEN  clocks       14 of 16 items passed, 481 s
+           fail slew/func/TT: 109.16 ps (at most 60), u_reorder.verdict_data[34]$_DFFE_PP_/CLK; 6 of 7687 pins over
+   FAIL  routing      6 of 7 items passed, 497 s
+           fail pending/rules/Corner_Spacing/*: nothing fails under the pending row sge:routing:rules/Corner_Spacing/*: remove the row
+   FAIL  drc          3 of 5 items passed, 788 s
+           fail pending/rule/M2.S.6: nothing fails under the pending row sge:drc:rule/M2.S.6: remove the row
+           fail pending/rule/M3.S.6: nothing fails under the pending row sge:drc:rule/M3.S.6: remove the row
+
+The shift mode failed the same items. The router's and the deck's
+corner-spacing markers of c5 are gone, since the timing ECO routed only
+eight nets and its marker round left none; their pending rows failed for
+that reason and were removed. The hold, slew and clock-slew failures all
+come from the timing ECO's larger buffer on the leaf of the reorder unit's
+verdict registers and the new route of its net (runs/closure.rst, First
+timing ECO of c7). Setup (+10.5 ps), pulse width, IR drop, power (40.1 mW
+at TT), equivalence, LVS, the bench, gate-level simulation, the mutants,
+the goals and the nine planted faults passed. The recorded figures were
+cell area 6,316.1 um2 and 480,160 um of wire.
+
+The IR-drop ECO then found no hot spot, but since the database failed hold
+and slew it repaired timing with 621 new, moved or resized cells and began
+routing 1,554 nets with the rest held. The run was stopped at 17:19, 3 h 43
+min after its start, in that routing, because the cause had been found and
+the timing ECO was changed; the views, the ``sge_eco`` run and the own checks
+of this pass were not run. ``make signoff`` has therefore not yet run to its
+end from a clean checkout.
+
+Second pass: the changed stages over the kept build
+---------------------------------------------------
+
+The timing ECO was changed to keep every wire where it can (runs/closure.rst,
+Second timing ECO of c7), the pending rows of routing, DRC and clock slew
+were removed, and the stages were run again step by step over the kept
+build at commit 0765bba: ``make FLOW_THREADS=8 gds`` reran the timing ECO
+(91 s, no net routed), the final stage and the GDS, and
+``signoff run signoff/sge.toml -j 8 --record`` judged the final database
+from 17:22:58 to 17:39:04:
+
+.. code-block:: text
+
+   SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. code-block:: text
+
+   pass  setup/func/SS: 0.010486 ns (at least 0), u_search.u_port_lower.u_macro/rd_out[22] to u_config.access_read_data[22]$_SDFF_PN0_/D
+   pass  hold/func/TT: 0.007804 ns (at least 0), u_search.g_set[1].g_protocol[4].value[4]$_DFF_P_/QN to u_search.g_set[3].g_protocol[4].value[3]$_DFF_P_/SI
+   pass  hold/func/FF: 0.002193 ns (at least 0), g_engine[0].u_engine.read_access_value[9]$_DFFE_PP_/QN to g_engine[0].u_engine.stage1_value[9]$_DFF_P_/D
+   pass  slew/func/TT: 56.627 ps (at most 60), u_reorder.verdict_data[34]$_DFFE_PP_/CLK; 0 of 7687 pins over
+   pass  port_skew/func/SS/clk: 0.033564 ns (at most 0.04705), u_request.held_request[75]$_DFF_P_/CLK at 0.4041, mean 0.3706; 0 of 1104 port registers over
+   pass  slew/func/SS: 0 pins over; worst u_reorder.g_entry[0].u_gate.u_cell_clone_16/SE 0.3044 ns (at most 0.32)
+   pass  total: 40.14 mW on the run test=virus, mode func, corner TT
+   pass  drop/VDD: 2.2883 % (at most 2.4), 16 mV at clkbuf_leaf_129_clk (234.144, 76.95)
+   pass  drop/VSS: 1.8204 % (at most 2.4), 12.7 mV at clock_delay_845 (148.635, 38.34)
+   pass  rules: 0 violations
+   pass  deck: ran 258 rules; markers in .../signoff/sge/drc/violations.txt
+   pass  all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The shift mode passed the same items. The deck ran on 95 of the die's 475
+windows, which sign-off draws, and left 93,754 markers in the 16 rules that
+the kit's stock blocks break too, which it does not judge. The nine planted
+faults each failed the bench.
+
+The IR-drop ECO (``make ECO_THREADS=8 eco``, at babb07f) found no hot spot
+and changed nothing but fill (runs/ir_eco.rst). ``make -j4 views`` built
+the views from its database, ``make check-lef-bad`` passed, and ``make
+views-copy`` put the LEF and the three Liberty views into views/. The own
+checks then ran on the final database, every one with its bad input, and
+all passed (``check-floorplan``, ``check-bump-map``,
+``check-utilization`` at 55.2%, ``check-slvt`` at 4.8% of cells,
+``check-clocks`` with ``clk`` at 371.3 to 457.8 ps and a spread of 86.5 ps
+at SS, ``check-reset-x``, ``check-scan-shift`` through every chain, and
+``check-lef``).
+
+``signoff run signoff/sge_eco.toml -j 8 --record`` on the ECO's database
+(after d0cecaf, with the views in the working tree) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS sge_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+.. code-block:: text
+
+   pass  views/sge.lef: equals build/views/sge.lef
+   pass  views/sge_ss.lib: 0 entries differ from build/views/sge_ss.lib
+   pass  ports: 0 changes
+   pass  logic: 0 changes
+   pass  outline: 0 changes
+   pass  drop/VDD: 2.2883 % (at most 2.4), 16 mV at clkbuf_leaf_129_clk (234.144, 76.95)
+   pass  drop/VSS: 1.8204 % (at most 2.4), 12.7 mV at clock_delay_845 (148.635, 38.34)
+
+A first attempt to give that run ``--record`` and ``--release`` together
+stopped at once with SIGNOFF ERROR ("CI and releases compare figures with
+the record; write it in a run of your own"), so the release run followed
+the recorded one.

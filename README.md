@@ -11,43 +11,52 @@ clock. The block is one flat level, `sge`, in ASAP7 at a 1.0625 GHz core
 clock (941 ps), with three enumeration engines and 13 SRAMs, on an L-shaped
 outline.
 
-![sge after detailed routing](runs/routed.png)
+![sge after the IR-drop ECO](runs/routed.png)
 
-The picture is the routed and filled database of run c5 (flow at commit
-e2788af to detailed routing, timing ECO and final stage at cc60408): the
-notch is shaded, SRAMs are blue, and standard cells are coloured by unit.
+The picture is the routed, filled database of level `sge_eco` in run c7
+(build/eco/sge_eco.odb, flow to detailed routing at 928ec97, timing ECO and
+final stage at 0765bba, IR-drop ECO at babb07f): the notch is shaded, SRAMs
+are blue, and standard cells are coloured by unit.
+
+## Release 1.0
+
+Release 1.0 is run c7 of this repository: the routed block `sge`, signed
+off with SIGNOFF PASS, and the IR-drop ECO level `sge_eco` on it, signed off
+with SIGNOFF PASS in a whole `--record` run and in a `--release` run, with
+the hand-off views in views/ (runs/signoff_c7.rst). The commit that holds
+the release's views and records is tagged `release-1.0`; its hash is given
+in runs/signoff_c7.rst.
 
 ## Targets and results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-locked uncertainty, hold also at the fast corner, from the third whole
-sign-off run on c5 (runs/signoff_c5.rst). It ended SIGNOFF OPEN: the routing
-and DRC markers that the timing ECO's routing leaves, the clock-pin slew at
-TT and three own checks stand in signoff/pending with their figures, so
-nothing is signed off yet.
+locked uncertainty, hold also at TT and FF, from the whole sign-off runs of
+c7 (runs/signoff_c7.rst, Second pass): `sge` on build/flow/sge/final.odb and
+`sge_eco` on the IR-drop ECO's database, which read the same figures, and
+from the own checks on the final database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup (func and shift) | 941 ps, no violation | +17.5 ps | c5, cc60408 |
-| Hold (func and shift) | no violation | +11.4 ps | c5, cc60408 |
-| Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, c5 run |
-| Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, c5 run |
+| Core clock, setup (func and shift) | 941 ps, no violation | +10.5 ps | c7 `sge` and `sge_eco`, babb07f |
+| Hold (func and shift) | no violation | +2.2 ps at FF, +7.8 ps at TT, +12.9 ps at SS | c7, babb07f |
+| Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, c7 |
+| Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, c7 |
 | Engines | 1 to 3 | 3 | runs/synthesis_engines.rst |
-| Cells | about 48,000 (ceiling 96,000) | 35,408 at synthesis, 45,811 routed | c5 |
-| Die area | 45,400 to 46,350 um2 | 45,875 um2 | c5 run |
-| Utilization over the L core | 53% +/- 3 | 56.4% routed (55.1% in c3) | `make check-utilization`, c5 |
-| SLVT share | at most 25% | 4.4% of cells routed | `make check-slvt`, c5 |
-| Mutants caught | 85% over all, 70% in control logic | 93.3% and 95% | c5 run |
-| RTL coverage | 90% of lines and branches | 99.4% and 98.8% | c5 run, and CI |
-| Clock-pin slew at TT | at most 60 ps | 70.6 ps on 7 of 7,687 register clock pins | c5 run |
-| Port skew of `clk` | at most 47.1 ps | 31.6 ps | c5 run |
-| Pin slew | at most 320 ps | met | c5 run |
-| `clk` insertion and spread at SS | 470.5 ps and 94.1 ps (the project's own) | 476.9 ps, spread 112.3 ps (FF: 287.4 ps, 71.8 ps) | `make check-clocks`, c5 |
-| Power at the virus load | | 40.2 mW at TT | c5 run |
-| Static IR drop at the virus load | at most 2.4% | VDD 2.20%, VSS 1.83% | c5 run |
-| Routing | clean | 10 corner-spacing markers between nets that the timing ECO routed again and their neighbours | c5 run |
-| DRC | clean | 5 corner-to-corner markers at the routing markers' places, on 95 of 475 windows | c5 run |
-| Antennas, LVS | clean | clean (no antenna rules in asap7; LVS traces metal to pins) | c5 run |
+| Cells | about 48,000 (ceiling 96,000) | 35,408 at synthesis, 41,376 routed | c7 |
+| Die area | 45,400 to 46,350 um2 | 45,875 um2 | c7 |
+| Utilization over the L core | 53% +/- 3 | 55.2% | `make check-utilization`, c7 |
+| SLVT share | at most 25% | 4.8% of cells (4.0% of area) | `make check-slvt`, c7 |
+| Mutants caught | 85% over all, 70% in control logic | 93.3% and 95% | c7 |
+| RTL coverage | 90% of lines and branches | 99.4% and 98.8% | c7, and CI |
+| Clock-pin slew at TT | at most 60 ps | 56.6 ps | c7 |
+| Port skew of `clk` | at most 47.1 ps | 33.6 ps | c7 |
+| Pin slew | at most 320 ps | 304.4 ps | c7 |
+| `clk` insertion and spread at SS (the project's own) | 470.5 ps and 94.1 ps | 457.8 ps, spread 86.5 ps (FF: 285.5 ps, 66.9 ps) | `make check-clocks`, c7 |
+| Power at the virus load | | 40.1 mW at TT | c7 |
+| Static IR drop at the virus load | at most 2.4% per rail | VDD 2.29%, VSS 1.82% | c7 `sge` and `sge_eco` |
+| Routing | clean | 0 violations, 0 opens, 0 shorts | c7 |
+| DRC | clean | clean on the 95 of 475 windows that sign-off draws | c7 |
+| Antennas, LVS | clean | clean (no antenna rules in asap7; LVS traces metal to pins) | c7 |
 
 runs/runs.rst holds the table of every run and links to its record.
 
@@ -56,30 +65,32 @@ runs/runs.rst holds the table of every run and links to its record.
 Closed: the specification, the interface specification and the design review
 table (doc/), the reference model and its cases (model/, tests/cases/), the
 full RTL, frozen (rtl/), the self-checking testbench (tb/), the constraints by
-mode (constraints/), the flow from synthesis to GDS (flow/), the hand-off
-views (`make views`), the project's own checks (`make check-*`), and whole
-sign-off runs of the routed block in both modes at SS, TT and FF (route-f5,
-c3 and c5). In c5 setup, hold, pin slew, port skew and IR drop are met, and
-the scripted timing ECO repairs the routed database.
+mode (constraints/), the flow from synthesis to GDS (flow/) with a timing ECO
+on the routed database that repairs by threshold-voltage swaps, the IR-drop
+ECO level `sge_eco` (`make eco`) with its region DRC, the hand-off views
+(`make views`, and views/), the notes for chip integration
+(doc/integration.rst) and the project's own checks (`make check-*`). In c7
+both levels signed off with SIGNOFF PASS in both modes at SS, TT and FF, and
+every own check passed on the final database, so no row is pending.
 
-Open (signoff/pending holds each with its figure):
+Open, and noticed:
 
-- Routing and DRC: the timing ECO routes the changed nets with the others
-  held as special wires, and the router does not check corner spacing
-  against those. Its own check finds the ten markers and reports them; two
-  ways of repairing them failed (runs/closure.rst, Timing ECO of c5).
-- Clock-pin slew at TT: 70.6 ps against 60 ps on the 7 registers of one
-  leaf net in the reorder unit.
-- The own clock limits at SS: `clk` arrives between 364.6 and 476.9 ps,
-  against 470.5 ps of insertion and 94.1 ps of spread; FF passes.
-- Utilization: 56.4% against 53% +/- 3, from the hold margin at global
-  route, whose hold cells sit mostly on scan links.
-- The flow's own stages read the constraints before the parasitics, so
-  their port paths are timed from a register about 25 ps early after
-  extraction; only the timing ECO reads them again.
-- The ECO level `sge_eco`, the views from its database and release 1.0. The
-  IR-drop ECO (`make eco`) has run only on small test databases. On c5 no
-  place is over the IR limit at the `sge` level.
+- `make signoff` has not run to its end from a clean checkout. The first
+  pass of c7 did so from a clean checkout of 928ec97 with an empty build/
+  through the flow (3 h 14 min) and the `sge` run (16 min), and was stopped
+  in the IR-drop ECO once the timing ECO's failure had been found
+  (runs/signoff_c7.rst). The second pass reran the changed stages over the
+  kept build, step by step.
+- At the virus load no place is over the IR limit at the `sge` level, so
+  the IR-drop ECO drew no strap and moved no buffer on c7. Its strap and
+  buffer steps have run only on small test databases (runs/drc_region.rst),
+  and VDD stands 0.11 points under the limit, at the east edge of the south
+  arm.
+- Hold at FF is +2.2 ps and setup +10.5 ps: the margins are small, and the
+  tops's own wires will move them (doc/integration.rst).
+- Sign-off's DRC draws 95 of the die's 475 windows; the others were not run.
+- The memories are the kit's fakeram abstracts without layout, so their
+  power and the IR drop are estimates.
 
 ## RTL freeze
 
@@ -160,12 +171,20 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make eco` | the IR-drop ECO of level `sge_eco` on build/flow/sge/final.odb, from the sign-off run of that database in build/signoff/sge, with its GDS in build/eco/ and the region DRC of what it changed |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
-`make signoff` was not yet run in one go from a clean checkout. In run c5 at
-8 threads, the flow took 261 s from synthesis to detailed placement,
-224 s for the clock trees, 18 minutes for global routing with its repair
-margins, 2 h 37 min for detailed routing, about 7 minutes for the timing ECO
-and 2 minutes for the final stage and GDS. A sign-off run took about 18
-minutes on 8 jobs, and the views with the own checks 12 minutes.
+`make signoff` has not yet run to its end from a clean checkout (Status).
+From a clean checkout of 928ec97 with an empty build/ at 8 threads (run c7,
+first pass), the flow took 61 s for synthesis, 155 s from the floorplan to
+detailed placement, 217 s for the clock trees, 373 s for global routing,
+2 h 54 min for detailed routing, 340 s for the timing ECO and 82 s for the
+final stage and GDS, 3 h 14 min in all, and the `sge` sign-off run 16
+minutes on 8 jobs. In the second pass over the kept build, the timing ECO
+took 91 s, the final stage and GDS 112 s, the `sge` run 16 minutes, the
+IR-drop ECO with its GDS and region DRC under 4 minutes, the views 5
+minutes (`make -j4 views`, of which 205 s went to the IR-drop ECO, run again
+because its thread count differed), the `sge_eco` run about 13 minutes and
+the own checks about 10 minutes beside it. Keep `ECO_THREADS` the same for `make eco` and
+`make views`, since the views depend on the ECO's database and its stamp
+holds the thread count.
 
 `signoff` is the project's sign-off: only its SIGNOFF PASS signs the block
 off. The own checks cover what it does not measure, and none of them stands
@@ -173,8 +192,10 @@ in for one of its checks.
 
 The layout picture is made by
 `openroad -python -no_init -exit scripts/layout_picture.py --odb DB --out PNG`,
-and the worst IR drops per rail by
-`python3 scripts/ir_worst.py --ir build/signoff/sge/ir`.
+the worst IR drops per rail by
+`python3 scripts/ir_worst.py --ir build/signoff/sge/ir`, and the same places
+with their cells and units by
+`openroad -python -no_init -exit scripts/ir_units.py --odb build/flow/sge/final.odb --ir build/signoff/sge/ir`.
 
 ## Documents
 
