@@ -4,17 +4,36 @@ sge,bench_latency_base_cycles,12
 sge,bench_lookup_interval_cycles,2.66
 sge,bench_virus_end_ns,13252.6
 sge,bench_virus_start_ns,8760.24
-sge,cell_area_um2,6766.9
+sge,cell_area_um2,6316
 sge,core_area_um2,44024.3
 sge,die_area_um2,45875.4
 sge,excepted_endpoints,332
 sge,exceptions,10
-sge,hold_slack_ns,0.011403
+sge,hold_slack_ns,0.002193
 sge,lookup_interval_engines,7.98
 sge,max_delays_ns,0.941
 sge,period_ns,0.941
-sge,power_mw,40.1654
-sge,setup_slack_ns,0.017537
+sge,power_mw,40.1352
+sge,setup_slack_ns,0.010486
 sge,synth_cells,35408
 sge,timed_endpoints,36602
-sge,wire_length_um,482437
+sge,wire_length_um,480154
+sge_eco,bench_engines,3
+sge_eco,bench_latency_base_cycles,12
+sge_eco,bench_lookup_interval_cycles,2.66
+sge_eco,bench_virus_end_ns,13252.6
+sge_eco,bench_virus_start_ns,8760.24
+sge_eco,cell_area_um2,6316
+sge_eco,core_area_um2,44024.3
+sge_eco,die_area_um2,45875.4
+sge_eco,excepted_endpoints,332
+sge_eco,exceptions,10
+sge_eco,hold_slack_ns,0.002193
+sge_eco,lookup_interval_engines,7.98
+sge_eco,max_delays_ns,0.941
+sge_eco,period_ns,0.941
+sge_eco,power_mw,40.1352
+sge_eco,setup_slack_ns,0.010486
+sge_eco,synth_cells,35408
+sge_eco,timed_endpoints,36602
+sge_eco,wire_length_um,480154
