@@ -129,3 +129,20 @@ A first attempt to give that run ``--record`` and ``--release`` together
 stopped at once with SIGNOFF ERROR ("CI and releases compare figures with
 the record; write it in a run of your own"), so the release run followed
 the recorded one.
+
+Release run
+-----------
+
+``signoff run signoff/sge_eco.toml -j 8 --release`` then ran on the same
+working tree from 18:10 to 18:23 UTC and ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sge_eco: 31 passed; not applicable: antenna, levels, faults
+
+The record check compared the run's figures with those that the recorded
+run had written to runs/signoff.csv. Release 1.0 is commit 17db45c, tagged
+``release-1.0``, which holds those views and that record; the runs above
+judged its content (the commits after it change only documents).

@@ -23,9 +23,11 @@ are blue, and standard cells are coloured by unit.
 Release 1.0 is run c7 of this repository: the routed block `sge`, signed
 off with SIGNOFF PASS, and the IR-drop ECO level `sge_eco` on it, signed off
 with SIGNOFF PASS in a whole `--record` run and in a `--release` run, with
-the hand-off views in views/ (runs/signoff_c7.rst). The commit that holds
-the release's views and records is tagged `release-1.0`; its hash is given
-in runs/signoff_c7.rst.
+the hand-off views in views/ (runs/signoff_c7.rst). Release 1.0 is commit
+17db45c, tagged `release-1.0`, which holds the release's views and the
+recorded figures of both runs. `signoff run signoff/sge_eco.toml --release`
+on its content ended SIGNOFF PASS, and `sge` ended SIGNOFF PASS with no row
+pending.
 
 ## Targets and results
 
