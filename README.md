@@ -143,10 +143,10 @@ to the floorplan and scan targets, runs `signoff run --early` on it, and runs
 the own checks on it (utilization, SLVT share, the four-state reset run, the
 scan shift through every chain, and the LEF check's bad input), each check
 also on a bad input that it must reject. Each step is a make target of its
-own. A clean clone of 0492d22 passed all 16 steps in 17 minutes on this
-machine, at low priority beside a sign-off run. The flow to
-detailed placement took 6 minutes and the gate-level scan shift 6, and the
-bench, mutants and coverage together 4. The clock check and the
+own. A clean clone of 17db45c passed all 16 steps in 12 minutes on this
+machine (`JOBS=4 FLOW_THREADS=4`, with an empty HOME), beside a sign-off
+run on 8 jobs. The flow to detailed placement took 4 minutes and the
+gate-level scan shift 4, and the bench, mutants and coverage together 3. The clock check and the
 views need a clock tree or a routed database, so CI does not run them.
 
 Stage databases are written to build/flow/sge/, one a stage. Beside each
