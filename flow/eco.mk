@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco
 ECO_REPORTS = $(ECO_DIR)/reports
 ECO_LOGS = $(ECO_DIR)/logs
 
-.PHONY: eco eco-timing eco-gds eco-ir-maps
+.PHONY: eco eco-timing eco-gds eco-ir-maps eco-probe
 
 # The timing ECO is the flow's stage 9_eco_timing, ahead of the final stage
 eco-timing: eco_timing
@@ -96,3 +96,14 @@ $(ECO_MAPS) &: $(ECO_MAP_IR)/VDD.voltage.csv $(ECO_MAP_IR)/VSS.voltage.csv $(ECO
 	$(call when_changed,$(eco_map_command),PYTHON ECO_MAP_WIDTH,$(ECO_MAPS))
 
 eco-ir-maps: $(ECO_MAPS)
+
+# Probe of the ECO at full size
+# The routed database has no place over the level's limit, so the ECO adds
+# nothing there. The probe runs it again into a folder of its own with the
+# limit lowered to 2.0% (tests/cases/ir_probe_limits.toml), so that its strap,
+# via and clock-buffer steps and its region DRC run on the full-size database.
+# Its database is not signed off and no view is built from it.
+ECO_PROBE_DIR ?= build/eco_probe
+
+eco-probe:
+	$(MAKE) --no-print-directory eco ECO_DIR=$(ECO_PROBE_DIR) ECO_LIMITS=tests/cases/ir_probe_limits.toml

@@ -825,20 +825,31 @@ proc check_routed_nets {nets report} {
   return [dict keys $seen]
 }
 
-# Route both nets of each checker marker again, a session for each round
-# A marker pairs a routed net with one that was held. Both nets get new guides
-# and are routed again with the rest held, which can leave markers against
-# other held neighbours: in run c5's timing ECO the ten markers' 15 nets left
-# 5, and those 9 nets 4. Each round runs in a session of its own on the
-# written database, because with the global router started a second time in
-# the routing session its guides missed pins and the router stopped with
-# DRT-0218. Routing with no net held is no way out either: the router's first
-# iteration then found over 4,000 violations by 30% of the die, with the
-# cells' access points cleared or kept alike, where the same nets routed with
-# the rest held gave 17 in all.
+# Route the nets of the checker's markers again, a session for each round
+# A marker pairs a routed net with one that was held. The ECO's own net of each
+# pair is routed again with the rest held, around obstructions at the markers
+# (eco_markers.tcl); routing both nets again, as the rounds first did, spread
+# the markers to the held nets' neighbours: in run c5's timing ECO the ten
+# markers' 15 nets left 5, and those 9 nets 4, and on the full-size probe of
+# the IR-drop ECO six such rounds went from 8 markers to 91. Each round runs in
+# a session of its own on the written database, because with the global router
+# started a second time in the routing session its guides missed pins and the
+# router stopped with DRT-0218. Routing with no net held is no way out either:
+# the router's first iteration then found over 4,000 violations by 30% of the
+# die, with the cells' access points cleared or kept alike, where the same nets
+# routed with the rest held gave 17 in all; with only the 7,014 nets beside the
+# probe's markers left unheld it found 3,658.
+# The ECO's routed nets and the markers' boxes of every round are handed to
+# the rounds in files beside the reports.
 proc repair_markers_apart {odb reports} {
   set ::env(ECO_MARKER_ODB) $odb
   set ::env(ECO_MARKER_REPORTS) $reports
+  set handle [open $reports/eco_routed_nets.txt w]
+  foreach net [dict keys $::eco_routed_nets] {
+    puts $handle [$net getName]
+  }
+  close $handle
+  close [open $reports/eco_keepouts.txt w]
   for {set round 1} {[llength $::eco_markers] && $round <= $::eco_marker_rounds} {incr round} {
     eco_step "marker round $round: routing the nets of [llength $::eco_markers] markers again in a session of its own"
     exec [auto_execok openroad] -no_init -no_splash -threads [ord::thread_count] \
