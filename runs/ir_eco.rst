@@ -164,3 +164,112 @@ At 8 threads (``ECO_THREADS=8``), from the stage's log:
 ``make views`` then ran the stage again at its default of 4 threads, since
 the thread count is an input of the stage; that run took 205 s and wrote a
 DEF of the same content, so the GDS was not streamed again.
+
+Probe at full size
+------------------
+
+Since c7 has no place over the limit, the ECO's strap, via, clock-buffer and
+routing steps did nothing above. ``make eco-probe`` runs the stage again on
+the same routed database and the same sign-off results into
+build/eco_probe/, with the limit lowered to 2.0% (14.0 mV) by
+tests/cases/ir_probe_limits.toml. The lowered limit is a test input and no
+limit of the specification, and no view is built from the probe's database.
+The probe ran twice at 4 threads: with the marker rounds of commit 6e4f639,
+and with those of commit 820e4d3.
+
+What it found and drew (both runs alike, since the rounds come last):
+
+- one hot spot, ``vdd_0``: 19 VDD places over 14.0 mV in (227.0, 44.0) to
+  (239.9, 95.3) um, the worst 16.02 mV at (234.1, 77.0) um; none on VSS;
+- 5 M7 straps (256.5 um) and 9 M8 extensions (38.6 um), with 50 V6 arrays
+  (1,400 cuts) and 45 V7 arrays (6,300 cuts);
+- 7 clock leaf buffers moved out of the hot spot, ``clkbuf_leaf_119_clk``,
+  ``120``, ``127`` to ``131``, each by 3.5 to 6.8 um, which took the drop
+  map at their old places from 1.03 to 1.14 of the limit to 0.62 to 1.03 at
+  the new ones;
+- no cell new or resized; 25 nets routed again (the 14 nets of the moved
+  buffers and 11 nets over them), with 19 router violations after the first
+  iteration and none after one repair iteration;
+- 8 markers of the router's checker between those nets and held neighbours
+  (corner spacing on M2 to M4, end-of-line spacing on M5).
+
+With the rounds of 6e4f639, which routed both nets of each marker again,
+the markers did not converge: 8, then 10, 12, 19 (round 3 not kept), 55 and
+91 after six rounds, and the stage stopped with FLW-0103 after 2,612 s. The
+nets routed again grew from 6 to 57 a round, and each new route met further
+held neighbours. On the database after the sixth round, routing its 85
+marker nets again with the 7,014 nets beside them left unheld instead of
+held gave 3,658 router violations in the first iteration (20 min), and that
+trial was stopped.
+
+With the rounds of 820e4d3, which route only the ECO's own net of each
+marker, around an obstruction on the marker's layer at the marker's box
+grown by the layer's pitch, one round routed 2 nets and left no marker. The
+stage took 592 s in all: 29.5 s to read, 43.4 s to time the input, 26 s for
+the straps, 63 s for the buffers, 214 s to route and check, 51 s to fill,
+88 s for the marker round and 69 s to extract and time the output.
+
+``signoff run signoff/sge_eco.toml -j 4`` on the probe's database (with its
+GDS streamed by the flow's gds script, and build/ pointing at c7's flow and
+the probe's ECO folder) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sge_eco (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults
+
+``rebuilt`` failed because no views were built from the probe's database,
+as intended. Every other check passed, among them:
+
+.. code-block:: text
+
+   pass  drop/VDD 2.0057 % (at most 2.4), 14 mV at clkbuf_leaf_137_clk (183.762, 38.61)
+   pass  drop/VSS 1.8204 % (at most 2.4), 12.7 mV at clock_delay_845 (148.635, 38.34)
+   pass  rules 0 violations
+   pass  deck ran 258 rules
+   pass  setup/func/SS 0.010486 ns
+   pass  hold/func/FF 0.002494 ns
+   pass  hold/func/TT 0.007804 ns
+   pass  slew/func/TT 56.629 ps (at most 60); 0 of 7687 pins over
+   pass  total 40.14 mW on the run test=virus, mode func, corner TT
+
+The frozen check's figures were 0 cells added, removed or resized, 7 moved
+and 25 nets rerouted.
+
+VDD before and after the probe, on the probe's scale (the colour runs from
+no drop to 14.0 mV); VSS did not change:
+
+.. image:: ir_probe_before_VDD.png
+
+.. image:: ir_probe_after_VDD.png
+
+The pictures were drawn by ``make eco-ir-maps ECO_MAP_WIDTH=480
+ECO_LIMITS=tests/cases/ir_probe_limits.toml``, with ``ECO_MAP_IR`` set to
+the ir folder of the ``sge`` run and then of the probe's run.
+
+The hot spot is gone: VDD's worst fell from 16.02 mV (2.29%) to 14.04 mV
+(2.01%). That worst place is new, though, at the clock leaf buffer
+``clkbuf_leaf_137_clk`` beside engine 0's registers, at y = 38.61 um
+in the south arm. It lies outside the region, it was not over 14.0 mV
+before the ECO, and it is now 0.04 mV over the probe's limit. Clock power
+rose from 10.389 to 10.398 mW with the moved buffers' longer wires. Against
+the probe's limit a second pass of the ECO would be needed. Against the
+level's limit of 2.4%, the probe's database would sign off on these figures.
+
+The ECO's region DRC (``make drc-region`` on the probe's GDS, regions and
+c7's GDS as reference, 607 s) failed:
+
+.. code-block:: text
+
+   vdd_0      226.99 44.01 239.92 95.31     new 1   pre-existing 4868   cleared 0
+   cells_0    193.69 54.22 235.41 100.50    new 1   pre-existing 16737  cleared 6
+   new           V1.S.4                        2  cells_0 vdd_0
+   FAIL  2 new markers in 2 of 2 regions
+
+It is one V1.S.4 marker at (229.014, 77.380) um, inside both regions. It lies
+beside the V1 of the moved buffer ``clkbuf_leaf_128_clk``'s net at the clock
+pin of ``g_engine[0].u_engine.stage3_result[13]``. Sign-off's deck passed
+the same GDS, because V1.S.4 is one of the rules that the kit's stock blocks
+break, which it does not judge. c7's routed GDS has 77 V1.S.4 markers in the
+same regions. The ECO's own check judges every rule of the deck, so the
+probe's ECO would still fail ``make eco`` on it. This is left open: the ECO does
+not route the nets of the region DRC's markers again.

@@ -84,10 +84,17 @@ Open, and noticed:
   (runs/signoff_c7.rst). The second pass reran the changed stages over the
   kept build, step by step.
 - At the virus load no place is over the IR limit at the `sge` level, so
-  the IR-drop ECO drew no strap and moved no buffer on c7. Its strap and
-  buffer steps have run only on small test databases (runs/drc_region.rst),
-  and VDD stands 0.11 points under the limit, at the east edge of the south
-  arm.
+  the IR-drop ECO drew no strap and moved no buffer on c7, and VDD stands
+  0.11 points under the limit, at the east edge of the south arm. `make
+  eco-probe` runs the ECO on c7 with the limit lowered to 2.0%, a test
+  input. It drew 5 M7 straps and 9 M8 straps, moved 7 clock buffers and
+  routed 25 nets. Every sign-off check but `rebuilt` passed on its
+  database, and `rebuilt` failed only because no views were built from it.
+  Two things stay open (runs/ir_eco.rst, Probe at full size). The ECO's
+  region DRC found one new V1.S.4 marker, a rule that sign-off does not
+  judge. And one new VDD place is 0.04 mV over the probe's limit, which a
+  second pass would have to clear. Before commit 820e4d3, the marker rounds
+  of its routing did not converge at full size.
 - Hold at FF is +2.2 ps and setup +10.5 ps: the margins are small, and the
   tops's own wires will move them (doc/integration.rst).
 - Sign-off's DRC draws 95 of the die's 475 windows; the others were not run.
@@ -171,6 +178,7 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make check-utilization`, `check-slvt`, `check-clocks`, `check-reset-x`, `check-scan-shift`, `check-lef` | the own checks on build/flow/sge/final.odb, each with a `-bad` twin |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make eco` | the IR-drop ECO of level `sge_eco` on build/flow/sge/final.odb, from the sign-off run of that database in build/signoff/sge, with its GDS in build/eco/ and the region DRC of what it changed |
+| `make eco-probe` | the IR-drop ECO with the limit lowered to 2.0% (tests/cases/ir_probe_limits.toml), into build/eco_probe/, so that its strap, buffer and routing steps run on the full-size database; no view is built from it |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
 `make signoff` has not yet run to its end from a clean checkout (Status).
