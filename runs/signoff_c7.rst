@@ -146,3 +146,28 @@ The record check compared the run's figures with those that the recorded
 run had written to runs/signoff.csv. Release 1.0 is commit 17db45c, tagged
 ``release-1.0``, which holds those views and that record; the runs above
 judged its content (the commits after it change only documents).
+
+Third pass: the marker rounds of 820e4d3 over the kept build
+------------------------------------------------------------
+
+Commit 820e4d3 changed the ECO's marker rounds (runs/ir_eco.rst, Probe at
+full size), which both ECO stages share, so both are stages whose inputs
+changed. At 820e4d3, over the kept build of the second pass,
+
+.. code-block:: text
+
+   make JOBS=6 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff
+
+ran from 21:08 to 21:57 UTC (2,866 s) and exited 0. The timing ECO ran
+again (76 s, nothing routed) and wrote a database of the same content, so
+the final stage and the GDS did not run again. Then:
+
+- ``signoff run signoff/sge.toml -j 6 --record`` ran from 21:09:19 to
+  21:28:02 and ended ``SIGNOFF PASS sge: 29 passed``.
+- The IR-drop ECO ran again in 3.5 minutes, with no hot spot.
+- The views were up to date.
+- ``signoff run signoff/sge_eco.toml -j 6 --record`` ran from 21:31:40 to
+  21:47:45 and ended ``SIGNOFF PASS sge_eco: 30 passed``.
+- Every own check passed, and each of their bad inputs failed as it must.
+
+Both runs wrote the same figures to runs/signoff.csv, which did not change.
