@@ -271,5 +271,8 @@ pin of ``g_engine[0].u_engine.stage3_result[13]``. Sign-off's deck passed
 the same GDS, because V1.S.4 is one of the rules that the kit's stock blocks
 break, which it does not judge. c7's routed GDS has 77 V1.S.4 markers in the
 same regions. The ECO's own check judges every rule of the deck, so the
-probe's ECO would still fail ``make eco`` on it. This is left open: the ECO does
+probe's ECO would still fail ``make eco`` on it. ``make eco-probe`` at 7b5df2f, run
+again from the start into build/eco_probe/, took 17 min 26 s. It gave the
+same straps, moves, routes and marker round (489 s for the stage), and it
+stopped on the same V1.S.4 marker of the region DRC. This is left open: the ECO does
 not route the nets of the region DRC's markers again.
