@@ -319,6 +319,28 @@ the figure.
      - 41,376
      - 6,316
      - closure.rst, signoff_c7.rst, ir_eco.rst
+   * - whole-c7
+     - 6e4f639
+     - ``make signoff`` from a clean checkout with an empty build/, to its end (exit 0, 3 h 58 min), both levels SIGNOFF PASS
+     - +10.5 at sign-off
+     - 0
+     - +2.2 at FF, +7.8 at TT, +12.9 at SS at sign-off
+     - 0
+     - 0 router violations, 0 antenna, sign-off DRC clean; final DEF equal to route-c7's
+     - 41,376
+     - 6,316
+     - signoff_c7.rst
+   * - probe-c7
+     - 820e4d3
+     - IR-drop ECO on route-c7's database with the limit lowered to 2.0% (``make eco-probe``); sign-off of its database
+     - +10.5 at sign-off
+     - 0
+     - +2.5 at FF, +7.8 at TT at sign-off
+     - 
+     - 0 router violations, sign-off DRC clean; region DRC 1 new V1.S.4 marker
+     - 41,376
+     - 6,316
+     - ir_eco.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

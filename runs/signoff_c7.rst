@@ -59,8 +59,8 @@ and slew it repaired timing with 621 new, moved or resized cells and began
 routing 1,554 nets with the rest held. The run was stopped at 17:19, 3 h 43
 min after its start, in that routing, because the cause had been found and
 the timing ECO was changed; the views, the ``sge_eco`` run and the own checks
-of this pass were not run. ``make signoff`` has therefore not yet run to its
-end from a clean checkout.
+of this pass were not run. This pass therefore did not run ``make signoff``
+to its end; the whole run below did.
 
 Second pass: the changed stages over the kept build
 ---------------------------------------------------
@@ -171,3 +171,66 @@ the final stage and the GDS did not run again. Then:
 - Every own check passed, and each of their bad inputs failed as it must.
 
 Both runs wrote the same figures to runs/signoff.csv, which did not change.
+
+Whole run: make signoff from a clean checkout of 6e4f639
+--------------------------------------------------------
+
+The command was
+
+.. code-block:: text
+
+   make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff
+
+on a fresh clone of 6e4f639 with build/ linked to an empty folder, started
+at 19:11:29 UTC. It ran to its end at 23:09:03 and exited 0, after 237 min
+35 s (3 h 58 min) in all. The ECO stages at 6e4f639 have the marker rounds
+from before 820e4d3. Neither stage had a marker to repair here, so this
+makes no difference to the run. The probe and the third pass were run on
+the same machine at the same time, with 4 to 6 more cores busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Synthesis
+     - 80 s
+   * - Floorplan, power grid, scan, global and detailed placement
+     - 182 s
+   * - Clock trees
+     - 238 s
+   * - Global routing
+     - 417 s
+   * - Detailed routing
+     - 10,749 s (2 h 59 min)
+   * - Timing ECO
+     - 85 s
+   * - Final stage and GDS
+     - 90 s
+   * - Flow in all, 19:11:29 to 22:28:50
+     - 11,841 s (3 h 17 min)
+   * - ``signoff run signoff/sge.toml -j 8 --record``
+     - 14 min 0 s
+   * - IR-drop ECO, its GDS and region DRC
+     - 3 min 45 s (the stage 215 s)
+   * - Views
+     - 3 min 5 s
+   * - ``signoff run signoff/sge_eco.toml -j 8 --record``
+     - 11 min 45 s
+   * - Own checks, with their bad inputs
+     - 7 min 38 s
+
+.. code-block:: text
+
+   SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sge_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Every figure equals that of the second pass: setup +10.486 ps at SS, hold
++2.193 ps at FF and +7.804 ps at TT, clock-pin slew 56.627 ps at TT, VDD
+2.2883% and VSS 1.8204%, 40.14 mW, 0 routing violations and a clean deck.
+The detailed router's violation count after each of its 27 iterations
+equalled c7's. The final DEF and the ECO's DEF are byte for byte those of
+the kept build, and so are the four views that make views rebuilt, which
+[[rebuilt]] compared with the committed ones. Both runs wrote the same
+runs/signoff.csv as the one committed. The GDS files differ from the kept
+build's in bytes; their content was not compared.

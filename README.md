@@ -73,16 +73,12 @@ ECO level `sge_eco` (`make eco`) with its region DRC, the hand-off views
 (`make views`, and views/), the notes for chip integration
 (doc/integration.rst) and the project's own checks (`make check-*`). In c7
 both levels signed off with SIGNOFF PASS in both modes at SS, TT and FF, and
-every own check passed on the final database, so no row is pending.
+every own check passed on the final database, so no row is pending. `make
+signoff` has run to its end from a clean checkout with an empty build/ and
+rebuilt c7 with the same figures.
 
 Open, and noticed:
 
-- `make signoff` has not run to its end from a clean checkout. The first
-  pass of c7 did so from a clean checkout of 928ec97 with an empty build/
-  through the flow (3 h 14 min) and the `sge` run (16 min), and was stopped
-  in the IR-drop ECO once the timing ECO's failure had been found
-  (runs/signoff_c7.rst). The second pass reran the changed stages over the
-  kept build, step by step.
 - At the virus load no place is over the IR limit at the `sge` level, so
   the IR-drop ECO drew no strap and moved no buffer on c7, and VDD stands
   0.11 points under the limit, at the east edge of the south arm. `make
@@ -181,19 +177,26 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make eco-probe` | the IR-drop ECO with the limit lowered to 2.0% (tests/cases/ir_probe_limits.toml), into build/eco_probe/, so that its strap, buffer and routing steps run on the full-size database; no view is built from it |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
-`make signoff` has not yet run to its end from a clean checkout (Status).
-From a clean checkout of 928ec97 with an empty build/ at 8 threads (run c7,
-first pass), the flow took 61 s for synthesis, 155 s from the floorplan to
-detailed placement, 217 s for the clock trees, 373 s for global routing,
-2 h 54 min for detailed routing, 340 s for the timing ECO and 82 s for the
-final stage and GDS, 3 h 14 min in all, and the `sge` sign-off run 16
-minutes on 8 jobs. In the second pass over the kept build, the timing ECO
-took 91 s, the final stage and GDS 112 s, the `sge` run 16 minutes, the
-IR-drop ECO with its GDS and region DRC under 4 minutes, the views 5
-minutes (`make -j4 views`, of which 205 s went to the IR-drop ECO, run again
-because its thread count differed), the `sge_eco` run about 13 minutes and
-the own checks about 10 minutes beside it. Keep `ECO_THREADS` the same for `make eco` and
-`make views`, since the views depend on the ECO's database and its stamp
+`make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
+ran to its end from a clean checkout of 6e4f639 with an empty build/ and
+exited 0 after 3 h 58 min (runs/signoff_c7.rst, Whole run). The times were:
+
+- synthesis, 80 s;
+- floorplan to detailed placement, 182 s;
+- clock trees, 238 s;
+- global routing, 417 s;
+- detailed routing, 2 h 59 min;
+- timing ECO, 85 s;
+- final stage and GDS, 90 s (the flow 3 h 17 min in all);
+- the `sge` run, 14 minutes on 8 jobs;
+- the IR-drop ECO with its GDS and region DRC, 4 minutes;
+- the views, 3 minutes;
+- the `sge_eco` run, 12 minutes;
+- the own checks, 8 minutes.
+
+Both levels ended SIGNOFF PASS, with the same figures and views as run c7.
+
+Keep `ECO_THREADS` the same for `make eco` and `make views`, since the views depend on the ECO's database and its stamp
 holds the thread count.
 
 `signoff` is the project's sign-off: only its SIGNOFF PASS signs the block
