@@ -145,7 +145,9 @@ working tree from 18:10 to 18:23 UTC and ended:
 The record check compared the run's figures with those that the recorded
 run had written to runs/signoff.csv. Release 1.0 is commit 17db45c, tagged
 ``release-1.0``, which holds those views and that record; the runs above
-judged its content (the commits after it change only documents).
+judged its content (the commits after it up to 6e4f639 change only
+documents; 820e4d3 changed the ECO's marker rounds, and the third pass
+below shows that c7's databases, figures and views did not change with it).
 
 Third pass: the marker rounds of 820e4d3 over the kept build
 ------------------------------------------------------------
@@ -234,3 +236,15 @@ the kept build, and so are the four views that make views rebuilt, which
 [[rebuilt]] compared with the committed ones. Both runs wrote the same
 runs/signoff.csv as the one committed. The GDS files differ from the kept
 build's in bytes; their content was not compared.
+
+``signoff run signoff/sge_eco.toml -j 4 --release --out
+build/signoff/sge_eco_release`` then ran on that clean checkout's build
+from 23:30 to 23:52 UTC (1,297 s) and ended:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sge_eco: 31 passed; not applicable: antenna, levels, faults
+
+So the release bars hold on a build that started from nothing, with the
+record compared.
