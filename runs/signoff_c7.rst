@@ -239,7 +239,7 @@ build's in bytes; their content was not compared.
 
 ``signoff run signoff/sge_eco.toml -j 4 --release --out
 build/signoff/sge_eco_release`` then ran on that clean checkout's build
-from 23:30 to 23:52 UTC (1,297 s) and ended:
+from 23:11 to 23:33 UTC (1,297 s) and ended:
 
 .. code-block:: text
 
