@@ -59,10 +59,11 @@ check-bump-map-bad: $(BUMP_ODB)
 # run's drop and writes the sge_eco database, from which the views are built
 # before the sge_eco level judges it (its [[rebuilt]] entries compare them).
 # Every step runs even when an earlier one fails, and the target fails if any did.
-# The floorplan check reads the final database, because the clock-tree stage
+# The own checks read the IR-drop ECO's database, which is the one handed off.
+# The floorplan check cannot read an earlier one, because the clock-tree stage
 # stitches the chains again and rewrites the chain file that it checks.
 SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad check-bump-map check-bump-map-bad \
-  $(CHECK_STEPS) check-lef check-lef-bad
+  $(CHECK_STEPS) check-lef check-lef-bad check-ir-target check-ir-target-bad drc-region-bad
 
 # SIGNOFF_SGE_FLAGS and SIGNOFF_ECO_FLAGS pass options to the two runs, for
 # example --record, and --release for the ECO level. Each step prints the time
@@ -83,7 +84,7 @@ signoff: $(FLOW_RESULTS)/final.gds
 	$(MAKE) --no-print-directory views-maps || status=1; \
 	echo "$$(date -u +%T) own checks"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory CHECK_ODB=$(FLOW_RESULTS)/final.odb CHECKS_ODB=$(FLOW_RESULTS)/final.odb $$check || { echo "$$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory CHECK_ODB=$(ECO_ODB) CHECKS_ODB=$(ECO_ODB) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	echo "$$(date -u +%T) signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status

@@ -6,7 +6,9 @@ with the case that fails, its severity, the fix now in the design and the
 testbench run or flow check that covers it. R1 to R11 come from the review
 of the first plan and R12 and R13 from the review of the fixed plan.
 Testbench runs are named by their plusarg to ``sge_tb``. Each run named
-passed on the RTL with three engines. No run has been made on a netlist yet.
+passed on the RTL with three engines. Sign-off's gate-level simulation
+(gatesim) runs the testbench on the synthesised and the final netlist in
+every whole sign-off run.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ CHECKS_PYTHON = $(OPENROAD) -no_init -no_splash -python -exit
 CHECK_STEPS = check-utilization check-utilization-bad check-slvt check-slvt-bad \
   check-clocks check-clocks-bad check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
 
-.PHONY: $(CHECK_STEPS)
+.PHONY: $(CHECK_STEPS) check-ir-target check-ir-target-bad
 
 # Run a check on a bad input, and pass only when it fails with the expected line
 define expect_failure
@@ -87,3 +87,13 @@ check-scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@$(PYTHON) tests/cases/gate_netlist_bad.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cut-scan 5 \
 	  --out $(CHECKS_DIR)/scan_cut_bad.v
 	$(call expect_failure,FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/check_scan_shift.py --netlist $(CHECKS_DIR)/scan_cut_bad.v --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan_cut_bad,scan_cut_bad,chain 5 shift)
+
+# IR-drop design target on the sge_eco level's sign-off run
+IR_TARGET_RUN ?= build/signoff/sge_eco
+
+check-ir-target:
+	@$(PYTHON) scripts/check_ir_target.py --ir $(IR_TARGET_RUN)/ir --level sge_eco --target-pct $(ECO_IR_TARGET_PCT)
+
+# The sge level's own run, whose VDD drop lies over the target
+check-ir-target-bad:
+	$(call expect_failure,$(PYTHON) scripts/check_ir_target.py --ir build/signoff/sge/ir --level sge --target-pct $(ECO_IR_TARGET_PCT),ir_target_bad,VDD)

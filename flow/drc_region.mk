@@ -9,7 +9,9 @@ DRC_REFERENCE ?=
 DRC_OUT ?= build/drc_region/eco
 DRC_MARGIN ?= 3
 DRC_JOBS ?= 3
-DRC_REGION = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/drc_region.py --margin $(DRC_MARGIN) --jobs $(DRC_JOBS)
+DRC_STOCK_RULES ?=
+DRC_REGION = FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/drc_region.py --margin $(DRC_MARGIN) --jobs $(DRC_JOBS) \
+  $(if $(DRC_STOCK_RULES),--stock-rules $(DRC_STOCK_RULES))
 
 .PHONY: drc-region drc-region-bad
 
@@ -41,8 +43,10 @@ drc-region-bad: $(DRC_BAD_SOURCE)
 	@mkdir -p $(DRC_BAD_DIR)
 	$(PYTHON) tests/cases/drc_region_bad.py --gds $(DRC_BAD_SOURCE) --top sge --regions $(DRC_BAD_REGIONS) --out $(DRC_BAD_DIR)
 	$(call drc_region_case,strap_good,0,^PASS ,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/good.gds --regions $(DRC_BAD_REGIONS))
-	$(call drc_region_case,strap_close,1,^new +M9\.S\.8 ,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/bad.gds --regions $(DRC_BAD_REGIONS))
+	$(call drc_region_case,strap_close,1,^rose +M9\.S\.8 ,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/bad.gds --regions $(DRC_BAD_REGIONS))
+	$(call drc_region_case,wire_narrow,1,^judged +M9\.W\.1 ,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/narrow.gds --regions $(DRC_BAD_REGIONS))
+	$(call drc_region_case,stock_rules_missing,2,^ERROR +stock rules .*No such file,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/good.gds --regions $(DRC_BAD_REGIONS) --stock-rules $(DRC_BAD_DIR)/missing_stock_rules.txt)
 	$(call drc_region_case,no_regions,0,^N/A .*lists no region,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/good.gds --regions tests/cases/drc_region_empty.json)
 	$(call drc_region_case,no_regions_no_gds,2,^ERROR .*does not exist,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/missing.gds --regions tests/cases/drc_region_empty.json)
 	$(call drc_region_case,no_m8,2,^ERROR .*no shapes on deck layers m8,$(DRC_BAD_RUN) --gds $(DRC_BAD_DIR)/no_m8.gds --regions $(DRC_BAD_REGIONS))
-	@echo "drc-region-bad: the good strap passes, the empty list is N/A, and the close strap, the empty list without a layout and the missing layer fail"
+	@echo "drc-region-bad: the good strap passes, the empty list is N/A, and the close strap, the narrow wire, the missing stock rules, the empty list without a layout and the missing layer fail"

@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco
 ECO_REPORTS = $(ECO_DIR)/reports
 ECO_LOGS = $(ECO_DIR)/logs
 
-.PHONY: eco eco-timing eco-gds eco-ir-maps eco-probe
+.PHONY: eco eco-timing eco-gds eco-ir-maps
 
 # The timing ECO is the flow's stage 9_eco_timing, ahead of the final stage
 eco-timing: eco_timing
@@ -18,7 +18,22 @@ ECO_SIGNOFF ?= build/signoff/sge
 ECO_IR_DROP = $(ECO_SIGNOFF)/ir
 ECO_SPEF = $(ECO_SIGNOFF)/parasitics/SS.spef $(ECO_SIGNOFF)/parasitics/FF.spef
 ECO_LIMITS ?= signoff/sge_eco.limits.toml
+ECO_POWER = $(ECO_SIGNOFF)/power/instances.tsv
+ECO_BUMPS ?= signoff/sge_bumps.toml
 ECO_REFERENCE_GDS ?= $(FLOW_RESULTS)/final.gds
+
+# Design target of the IR-drop ECO
+# The specification holds each rail's static drop at this level to 2.0% of
+# the supply, 0.4 points under sign-off's limit. The passes clear every place
+# over the target less a guard, because sign-off works out the power again
+# after the ECO, and on a probe of the full-size database a place away from
+# every new strap rose by 0.06 mV (0.009 points) with it.
+ECO_IR_TARGET_PCT = 2.0
+ECO_IR_GUARD_PCT = 0.03
+ECO_IR_PASSES = 4
+
+# KLayout runs of the stage's region DRC at a time, one thread each
+ECO_DRC_JOBS ?= 6
 
 # Outputs, all under ECO_DIR
 ECO_ODB = $(ECO_DIR)/sge_eco.odb
@@ -32,9 +47,21 @@ ECO_ENV = $(FLOW_ENV) SGE_FAST_LIBS='$(strip $(FAST_LIBS))' \
   ECO_IR_DROP=$(abspath $(ECO_IR_DROP)) \
   ECO_SPEF='$(abspath $(ECO_SPEF))' \
   ECO_LIMITS=$(abspath $(ECO_LIMITS)) \
+  ECO_POWER=$(abspath $(ECO_POWER)) \
+  ECO_BUMPS=$(abspath $(ECO_BUMPS)) \
+  ECO_IR_TARGET_PCT=$(ECO_IR_TARGET_PCT) \
+  ECO_IR_GUARD_PCT=$(ECO_IR_GUARD_PCT) \
+  ECO_IR_PASSES=$(ECO_IR_PASSES) \
   ECO_DIR=$(abspath $(ECO_DIR)) \
   ECO_REPORTS=$(abspath $(ECO_REPORTS)) \
-  ECO_PYTHON=$(PYTHON)
+  ECO_PYTHON=$(PYTHON) \
+  ECO_GDS_TECHNOLOGY=$(ASAP7_PLATFORM)/KLayout/asap7.lyt \
+  ECO_GDS_LEFS='$(GDS_LEFS)' \
+  ECO_GDS_CELLS='$(GDS_CELLS)' \
+  ECO_REFERENCE_GDS=$(abspath $(ECO_REFERENCE_GDS)) \
+  ECO_DRC=$(abspath $(ECO_DRC)) \
+  ECO_DRC_MARGIN=$(DRC_MARGIN) \
+  ECO_DRC_JOBS=$(ECO_DRC_JOBS)
 
 # Run the IR-drop ECO, keeping its log and run time
 eco_command = mkdir -p $(ECO_LOGS) $(ECO_REPORTS); echo "== eco_ir"; start=$$(date +%s); \
@@ -45,14 +72,19 @@ eco_command = mkdir -p $(ECO_LOGS) $(ECO_REPORTS); echo "== eco_ir"; start=$$(da
   exit $$status
 
 # Stop with a hint when the sign-off run of the routed database is missing
-$(ECO_SIGNOFF)/report.json $(ECO_SPEF) $(addprefix $(ECO_IR_DROP)/,VDD.voltage.csv VSS.voltage.csv VDD.log):
+$(ECO_SIGNOFF)/report.json $(ECO_SPEF) $(ECO_POWER) $(addprefix $(ECO_IR_DROP)/,VDD.voltage.csv VSS.voltage.csv VDD.log):
 	@echo "$@ does not exist: run the sge sign-off on $(ECO_IR_IN) first (make signoff)"; exit 1
 
 # The stage writes the database, the DEF for the GDS and the regions it touched
 # The sign-off results come first, so that make stops at once without them.
+# The stage streams and checks its regions itself, so that it can repair the
+# markers that the region DRC finds.
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_ir.tcl eco_ir_steps.tcl eco_ir_drop.tcl eco_drc_markers.tcl \
+  eco_common.tcl eco_markers.tcl closure.tcl gds.py) scripts/ir_hotspots.py scripts/drc_region.py
+
 $(ECO_ODB) $(ECO_DEF) $(ECO_REGIONS) &: $(ECO_SIGNOFF)/report.json $(ECO_IR_DROP)/VDD.voltage.csv \
-    $(ECO_IR_DROP)/VSS.voltage.csv $(ECO_IR_DROP)/VDD.log $(ECO_SPEF) $(ECO_IR_IN) $(ECO_LIMITS) \
-    flow/scripts/eco_ir.tcl flow/scripts/eco_common.tcl flow/scripts/eco_markers.tcl flow/scripts/closure.tcl scripts/ir_hotspots.py $(FLOW_COMMON) FORCE
+    $(ECO_IR_DROP)/VSS.voltage.csv $(ECO_IR_DROP)/VDD.log $(ECO_SPEF) $(ECO_POWER) $(ECO_IR_IN) $(ECO_LIMITS) \
+    $(ECO_BUMPS) $(ECO_REFERENCE_GDS) $(ECO_SCRIPTS) $(FLOW_COMMON) FORCE
 	$(call when_changed,$(eco_command),OPENROAD ECO_THREADS ECO_ENV,$(ECO_ODB) $(ECO_DEF) $(ECO_REGIONS))
 
 # Stream the GDS as the flow's gds target does
@@ -96,14 +128,3 @@ $(ECO_MAPS) &: $(ECO_MAP_IR)/VDD.voltage.csv $(ECO_MAP_IR)/VSS.voltage.csv $(ECO
 	$(call when_changed,$(eco_map_command),PYTHON ECO_MAP_WIDTH,$(ECO_MAPS))
 
 eco-ir-maps: $(ECO_MAPS)
-
-# Probe of the ECO at full size
-# The routed database has no place over the level's limit, so the ECO adds
-# nothing there. The probe runs it again into a folder of its own with the
-# limit lowered to 2.0% (tests/cases/ir_probe_limits.toml), so that its strap,
-# via and clock-buffer steps and its region DRC run on the full-size database.
-# Its database is not signed off and no view is built from it.
-ECO_PROBE_DIR ?= build/eco_probe
-
-eco-probe:
-	$(MAKE) --no-print-directory eco ECO_DIR=$(ECO_PROBE_DIR) ECO_LIMITS=tests/cases/ir_probe_limits.toml

@@ -9,6 +9,7 @@ import html
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import textwrap
@@ -30,9 +31,21 @@ FAR_RULES = {
     "ACTIVE.LUP.1": "30 um latch-up reach, wider than any region margin",
 }
 
-# Rules reported but not failed: every via array of the platform's own grid
-# breaks these auxiliary rules, and sign-off's drc check does not judge them
-ARRAY_RULES = {f"V{level}.M{level + 1}.AUX.2": "via arrays under wide straps" for level in range(1, 8)}
+# Keep these out of the count comparison. Every via array under a wide strap
+# breaks them, the grid's own too, so each strap that the ECO draws adds markers.
+ARRAY_RULES = {f"V{level}.M{level + 1}.AUX.2": "via arrays under wide straps, the grid's own too" for level in range(1, 8)}
+
+# Print the stock rules of the installed sign-off tool, one a line
+STOCK_PROGRAM = """
+import sys
+sys.path.insert(0, sys.argv[1])
+import signoff.asap7 as module
+print("# " + module.__file__)
+print("\\n".join(sorted(module.STOCK)))
+"""
+
+LAYER_NAME = re.compile(r"(M[1-9]|V[0-9])$")
+RULE_NAME = re.compile(r"[A-Za-z0-9_.\-]+$")
 
 ROUTING_LAYERS = [f"m{level}" for level in range(1, 10)] + [f"v{level}" for level in range(0, 9)]
 
@@ -66,7 +79,77 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=1, help="KLayout runs at a time, one thread each")
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--timeout", type=float, default=3600.0, help="seconds for one KLayout run")
+    parser.add_argument("--stock-rules", help="file of stock rules, one a line (default: STOCK of the installed signoff)")
     return parser.parse_args()
+
+
+def parse_stock_rules(text, source):
+    rules = set()
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if not RULE_NAME.match(line):
+            raise RunError(f"stock rules {source}: line {number} is not a rule name: {line!r}")
+        rules.add(line)
+    if not rules:
+        raise RunError(f"stock rules {source}: no rule listed")
+    return rules
+
+
+def installed_stock_rules():
+    # Find the tool's package root above its bin folder
+    launcher = shutil.which("signoff")
+    if launcher is None:
+        raise RunError("stock rules: no signoff command on PATH")
+    script = Path(os.path.realpath(launcher))
+    if script.parent.name != "bin":
+        raise RunError(f"stock rules: {script} does not lie in a bin folder, so its package root is unknown")
+    root = script.parent.parent
+
+    # Use the interpreter that the launcher runs, which has the tool's klayout and numpy
+    try:
+        launcher_text = script.read_text(errors="replace")
+    except OSError as error:
+        raise RunError(f"stock rules: {script}: {error}")
+    match = re.search(r"^\s*exec\s+(\S+)", launcher_text, re.M)
+    if match is None or not os.access(match.group(1), os.X_OK):
+        raise RunError(f"stock rules: no executable interpreter after exec in {script}")
+    python = match.group(1)
+
+    # Import its ASAP7 module and print the set
+    command = [python, "-I", "-B", "-c", STOCK_PROGRAM, str(root)]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise RunError(f"stock rules: {python} on {root}: {error}")
+    if result.returncode != 0:
+        last = (result.stderr.strip().splitlines() or ["no message"])[-1]
+        raise RunError(f"stock rules: importing signoff.asap7 from {root} with {python} exited {result.returncode}: {last}")
+    lines = result.stdout.splitlines()
+    module = lines[0][2:] if lines and lines[0].startswith("# ") else str(root)
+    source = f"STOCK of {module} (signoff at {launcher})"
+    return parse_stock_rules(result.stdout, source), source
+
+
+def read_stock_rules(path):
+    if path is None:
+        return installed_stock_rules()
+    try:
+        text = Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        raise RunError(f"stock rules {path}: {error}")
+    return parse_stock_rules(text, path), path
+
+
+def rule_layer(rule):
+    token = rule.split(".")[0]
+    return token if LAYER_NAME.match(token) else None
+
+
+def join_words(words):
+    words = list(words)
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
 
 
 def read_regions(path):
@@ -311,6 +394,10 @@ def in_region(marker, box):
     return db.DBox(*marker[1:]).touches(box)
 
 
+def write_repairs(path, repairs):
+    path.write_text("[\n" + ",\n".join(f"  {json.dumps(repair)}" for repair in repairs) + "\n]\n" if repairs else "[]\n")
+
+
 def format_rules(rules, width=100):
     return textwrap.wrap(", ".join(rules), width=width, initial_indent="  ", subsequent_indent="  ")
 
@@ -322,6 +409,11 @@ def main():
     cache = out / "cache"
     cache.mkdir(parents=True, exist_ok=True)
 
+    # Remove the last run's results, so that a run that stops on an error
+    # leaves no list of markers behind for the ECO's marker round
+    for name in ("summary.txt", "markers.csv", "new_markers.json"):
+        (out / name).unlink(missing_ok=True)
+
     # Check the inputs
     if arguments.jobs < 1:
         raise RunError("--jobs must be at least 1")
@@ -329,21 +421,34 @@ def main():
         raise RunError(f"margin {arguments.margin} um is less than the {METAL_REACH} um reach of M8.W.5 and M9.W.5")
     regions = read_regions(arguments.regions)
 
+    # Read the rules that sign-off leaves unjudged
+    stock, stock_source = read_stock_rules(arguments.stock_rules)
+    say(f"drc_region: {len(stock)} stock rules from {stock_source}")
+    unjudged_arrays = sorted(set(ARRAY_RULES) - stock)
+    if unjudged_arrays:
+        raise RunError(f"stock rules {stock_source}: sign-off judges {', '.join(unjudged_arrays)}, which this check leaves out of the count")
+
     # Say so when the ECO touched nothing
     # The layout is still read, so that a missing or unreadable GDS fails.
     if not regions:
         if not Path(arguments.gds).is_file():
             raise RunError(f"{arguments.gds} does not exist")
+        write_repairs(out / "new_markers.json", [])
         lines = [f"Region DRC of {arguments.gds} (top {arguments.top})",
                  f"N/A  {arguments.regions} lists no region: the ECO drew no strap and added, moved or resized no cell other than fill, so no rule was run"]
         (out / "summary.txt").write_text("\n".join(lines) + "\n")
         say("\n".join(lines))
         return 0
     deck_text, layers, rules = derive_deck(arguments.deck)
+    missing = sorted(stock - set(rules))
+    if missing:
+        raise RunError(f"stock rules {stock_source}: {', '.join(missing)} not among the deck's rules")
+    judged_rules = [rule for rule in rules if rule not in stock]
     version = klayout_version(arguments.klayout)
     deck = out / "deck.drc"
     deck.write_text(f"# Derived by scripts/drc_region.py from {arguments.deck}\n{deck_text}")
-    say(f"drc_region: {plural(len(regions), 'region')}, margin {arguments.margin} um, {len(rules)} rules of {arguments.deck}")
+    say(f"drc_region: {plural(len(regions), 'region')}, margin {arguments.margin} um, {len(rules)} rules of {arguments.deck}, "
+        f"{len(judged_rules)} of them judged")
     say(f"drc_region: {version}, {arguments.jobs} runs at a time, one thread each")
 
     # Read the layouts
@@ -422,49 +527,72 @@ def main():
                 process.kill()
             raise
 
-    # Sort the markers inside each region into new and pre-existing
+    # Judge the markers inside each region
     rows = []
-    new_rules = Counter()
-    old_rules = Counter()
-    cleared_rules = Counter()
-    array_rules = Counter()
-    new_regions = {}
+    repairs = []
+    tallies = []
     for region in regions:
         box = region["box"]
         design = [marker for marker in entries[region["clips"]["design"]]["result"]["markers"] if in_region(marker, box)]
         reference = []
         if "reference" in region["clips"]:
             reference = [marker for marker in entries[region["clips"]["reference"]]["result"]["markers"] if in_region(marker, box)]
+        before = Counter(marker[0] for marker in reference)
+        after = Counter(marker[0] for marker in design)
+        rose = {rule for rule in after if rule in stock and rule not in ARRAY_RULES and after[rule] > before[rule]}
+
+        # Pair each design marker with a reference marker at the same place
         remaining = Counter(marker_key(marker) for marker in reference)
-        counts = Counter()
+        statuses = Counter()
         for marker in design:
+            rule = marker[0]
             key = marker_key(marker)
-            if remaining[key] > 0:
+            matched = remaining[key] > 0
+            if matched:
                 remaining[key] -= 1
-                status = "pre-existing"
-                old_rules[marker[0]] += 1
-            elif marker[0] in ARRAY_RULES:
+            if rule in ARRAY_RULES:
                 status = "not judged"
-                array_rules[marker[0]] += 1
+            elif rule not in stock:
+                status = "judged"
+            elif matched:
+                status = "pre-existing"
+            elif rule in rose:
+                status = "rose"
             else:
-                status = "new"
-                new_rules[marker[0]] += 1
-                new_regions.setdefault(marker[0], set()).add(region["name"])
-            counts[status] += 1
-            rows.append([region["name"], marker[0], status] + [f"{value:.4f}" for value in marker[1:]])
+                status = "unmatched"
+            statuses[rule, status] += 1
+            rows.append([region["name"], rule, status] + [f"{value:.4f}" for value in marker[1:]])
+            if status in ("judged", "rose"):
+                repairs.append({"region": region["name"], "rule": rule, "layer": rule_layer(rule),
+                                "box": [round(value, 4) for value in marker[1:]], "reason": status})
         for marker in reference:
             key = marker_key(marker)
             if remaining[key] > 0:
                 remaining[key] -= 1
-                counts["cleared"] += 1
-                cleared_rules[marker[0]] += 1
                 rows.append([region["name"], marker[0], "cleared"] + [f"{value:.4f}" for value in marker[1:]])
-        region["counts"] = counts
+
+        # Give every rule with a marker its before and after counts
+        for rule in set(before) | set(after):
+            if rule in ARRAY_RULES:
+                status, note = "not judged", f"({ARRAY_RULES[rule]})"
+            elif rule not in stock:
+                status, note = ("judged", "") if after[rule] else ("cleared", "")
+            elif rule in rose:
+                status, note = "rose", f"{statuses[rule, 'rose']} to repair"
+            else:
+                status, note = "stock", ""
+            tallies.append((status, rule, region["name"], before[rule], after[rule], note))
+        region["judged"] = sum(count for (_, status), count in statuses.items() if status == "judged")
+        region["rose"] = sorted(rose)
+        region["repair"] = region["judged"] + sum(statuses[rule, "rose"] for rule in rose)
+        region["before"] = len(reference)
+        region["after"] = len(design)
 
     with open(out / "markers.csv", "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(["region", "rule", "status", "xmin_um", "ymin_um", "xmax_um", "ymax_um"])
         writer.writerows(rows)
+    write_repairs(out / "new_markers.json", repairs)
 
     # Remove cache entries that this run did not use
     used = set(entries)
@@ -476,12 +604,13 @@ def main():
     lines = [
         f"Region DRC of {arguments.gds} (top {arguments.top})",
         f"Reference: {arguments.reference} (top {arguments.reference_top or arguments.top})" if arguments.reference
-        else "Reference: none, so every marker in a region counts as new",
+        else "Reference: none, so every stock rule with a marker in a region rose",
         f"Deck: {arguments.deck}, run flat with one thread a clip ({version})",
+        f"Stock rules: {len(stock)} from {stock_source}",
         f"Rules left out: " + ", ".join(f"{rule} ({reason})" for rule, reason in FAR_RULES.items()),
         f"Margin: {arguments.margin} um around each region",
         "",
-        f"{'Region':<20} {'Box (um)':<34} {'Design clip':<16} {'Reference clip':<16} {'New':>6} {'Pre-existing':>13} {'Cleared':>8}",
+        f"{'Region':<20} {'Box (um)':<34} {'Design clip':<16} {'Reference clip':<16} {'Judged':>6} {'Rose':>5} {'Repair':>7} {'Before':>7} {'After':>7}",
     ]
 
     def describe(key):
@@ -496,42 +625,48 @@ def main():
         design_key = region["clips"]["design"]
         reference_key = region["clips"].get("reference")
         reference_text = "same as design" if reference_key == design_key else describe(reference_key)
-        counts = region["counts"]
         lines.append(f"{region['name']:<20} {text_box:<34} {describe(design_key):<16} {reference_text:<16} "
-                     f"{counts['new']:>6} {counts['pre-existing']:>13} {counts['cleared']:>8}")
+                     f"{region['judged']:>6} {len(region['rose']):>5} {region['repair']:>7} {region['before']:>7} {region['after']:>7}")
 
-    lines += ["", "Markers inside the regions by rule"]
-    for rule in sorted(set(new_rules) | set(old_rules) | set(cleared_rules)):
-        if new_rules[rule]:
-            lines.append(f"new           {rule:<24} {new_rules[rule]:>6}  {' '.join(sorted(new_regions[rule]))}")
-    for rule in sorted(array_rules):
-        lines.append(f"not judged    {rule:<24} {array_rules[rule]:>6}  ({ARRAY_RULES[rule]})")
-    for rule in sorted(old_rules):
-        lines.append(f"pre-existing  {rule:<24} {old_rules[rule]:>6}")
-    for rule in sorted(cleared_rules):
-        lines.append(f"cleared       {rule:<24} {cleared_rules[rule]:>6}")
-    if not (new_rules or old_rules or cleared_rules or array_rules):
+    lines += ["", "Markers inside the regions by rule",
+              f"{'Status':<12} {'Rule':<24} {'Region':<20} {'Before':>7} {'After':>7}"]
+    order = ["judged", "rose", "not judged", "stock", "cleared"]
+    for status, rule, name, before, after, note in sorted(tallies, key=lambda tally: (order.index(tally[0]),) + tally[1:3]):
+        lines.append(f"{status:<12} {rule:<24} {name:<20} {before:>7} {after:>7}  {note}".rstrip())
+    if not tallies:
         lines.append("none")
 
     ran = [entry["result"]["seconds"] for entry in entries.values() if not entry["cached"]]
-    lines += ["", f"Rules run ({len(rules)}):"] + format_rules(rules) + [""]
+    lines += ["", f"Judged rules ({len(judged_rules)}):"] + format_rules(judged_rules)
+    lines += [f"Stock rules ({len(stock)}):"] + format_rules(sorted(stock)) + [""]
     timing = f"Time: {time.time() - started:.0f} s in all, {plural(len(ran), 'clip')} checked"
     if len(ran) == 1:
         timing += f" in {ran[0]:.0f} s"
     elif ran:
         timing += f" in {sum(ran) / len(ran):.0f} s each on average"
     lines.append(timing + f", {len(entries) - len(ran)} taken from the cache")
-    total_new = sum(new_rules.values())
-    if total_new:
-        failing = sum(1 for region in regions if region["counts"]["new"])
-        lines.append(f"FAIL  {plural(total_new, 'new marker')} in {failing} of {plural(len(regions), 'region')}")
+
+    # Name the rules that fail
+    judged_total = sum(region["judged"] for region in regions)
+    failed_judged = sorted({row[1] for row in rows if row[2] == "judged"})
+    failed_rose = sorted({rule for region in regions for rule in region["rose"]})
+    failing = sum(1 for region in regions if region["judged"] or region["rose"])
+    reasons = []
+    if judged_total:
+        kind = "judged rule" if len(failed_judged) == 1 else "judged rules"
+        reasons.append(f"{plural(judged_total, 'marker')} of {kind} {join_words(failed_judged)}")
+    if failed_rose:
+        reasons.append(f"{plural(len(failed_rose), 'rule')} that rose ({join_words(failed_rose)})")
+    if reasons:
+        lines.append(f"FAIL  {' and '.join(reasons)} in {failing} of {plural(len(regions), 'region')}, "
+                     f"{plural(len(repairs), 'marker')} to repair in new_markers.json")
     else:
-        lines.append(f"PASS  no new marker in {plural(len(regions), 'region')}")
+        lines.append(f"PASS  no marker of a judged rule and no rule that rose in {plural(len(regions), 'region')}")
 
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     say("")
     say("\n".join(lines))
-    return 1 if total_new else 0
+    return 1 if reasons else 0
 
 
 if __name__ == "__main__":
@@ -541,6 +676,6 @@ if __name__ == "__main__":
         say(f"ERROR  {error}")
         sys.exit(2)
     except Exception as error:
-        # Keep exit status 1 for new markers alone
+        # Keep exit status 1 for a failed judgement alone
         say(f"ERROR  {type(error).__name__}: {error}")
         sys.exit(2)

@@ -122,7 +122,9 @@ def merge(boxes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ir", required=True, type=pathlib.Path, help="the ir folder of a sign-off run")
-    parser.add_argument("--limits", required=True, type=pathlib.Path, help="the level's limits file")
+    threshold = parser.add_mutually_exclusive_group(required=True)
+    threshold.add_argument("--limits", type=pathlib.Path, help="the level's limits file")
+    threshold.add_argument("--threshold-pct", type=float, help="drop in % of the supply over which a place is hot")
     parser.add_argument("--margin", required=True, type=float,
                         help="reach between places of one hot spot, and the margin around it, in um")
     parser.add_argument("--fed", type=float, default=0.25,
@@ -139,14 +141,19 @@ def main():
         check_database(arguments.ir.parent / "report.json", arguments.database)
 
     # Read the limit and the supply
-    with open(arguments.limits, "rb") as stream:
-        limits = tomllib.load(stream).get("limits", {})
-    if "ir_drop_pct" not in limits:
-        fail(f"{arguments.limits} has no [limits] ir_drop_pct")
-    limit_pct = float(limits["ir_drop_pct"])
+    if arguments.limits:
+        with open(arguments.limits, "rb") as stream:
+            limits = tomllib.load(stream).get("limits", {})
+        if "ir_drop_pct" not in limits:
+            fail(f"{arguments.limits} has no [limits] ir_drop_pct")
+        limit_pct = float(limits["ir_drop_pct"])
+    else:
+        limit_pct = arguments.threshold_pct
+    if not (math.isfinite(limit_pct) and limit_pct > 0):
+        fail(f"threshold of {limit_pct}% is not a positive figure")
     supply = supply_volts(arguments.ir)
     limit = supply * limit_pct / 100
-    print(f"ir_hotspots: limit {limit_pct}% of {supply} V = {limit * 1000:.2f} mV")
+    print(f"ir_hotspots: threshold {limit_pct}% of {supply} V = {limit * 1000:.2f} mV")
 
     result = {"limit_pct": limit_pct, "supply_v": supply, "margin_um": arguments.margin, "rails": {},
               "regions": [], "map": {"cell_um": arguments.cell}}
@@ -158,7 +165,7 @@ def main():
         # List the worst places
         places.sort(key=lambda place: place[0], reverse=True)
         over = [place for place in places if place[0] > limit]
-        print(f"{net}: {len(places)} places, {len(over)} over the limit, worst {places[0][0] * 1000:.2f} mV "
+        print(f"{net}: {len(places)} places, {len(over)} over the threshold, worst {places[0][0] * 1000:.2f} mV "
               f"({places[0][0] / supply * 100:.2f}%)")
         print(f"  {'drop (mV)':>10} {'%':>6} {'x (um)':>9} {'y (um)':>9}  instance")
         for drop, x, y, instance in places[:arguments.count]:
@@ -191,7 +198,7 @@ def main():
                       "places": len(inside), "worst_mv": round(worst[0] * 1000, 3),
                       "worst_at": [worst[1], worst[2]], "worst_instance": worst[3]}
             result["regions"].append(region)
-            print(f"region {region['name']}: {len(inside)} places over the limit in "
+            print(f"region {region['name']}: {len(inside)} places over the threshold in "
                   f"({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}) um, worst "
                   f"{region['worst_mv']:.2f} mV at ({worst[1]:.1f}, {worst[2]:.1f}) um")
 

@@ -46,12 +46,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the eight chains stitched after synthesis"
 
-# Core reset, on the request interface's budget
+# Unread AHB-Lite input
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave decodes only htrans[1], because it treats NONSEQ like SEQ and BUSY like IDLE"
 
+# Crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request", "u_handshake.acknowledge"]
@@ -72,6 +73,7 @@ scheme = "qualified"
 from = ["u_handshake.acknowledge_data", "u_handshake.acknowledge_abort"]
 reason = "held by the core while its acknowledge is high, and loaded by the AHB-Lite side once the synchronised acknowledge rises"
 
+# Core reset, on the request interface's budget
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

@@ -1,6 +1,7 @@
 # Salzwedel-SGE IR-drop ECO
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_ir_steps.tcl]
 package require json::write
 
 set ::clock_tree_built 1
@@ -44,16 +45,6 @@ set upper [$upper_layer getName]
 set top [$top_layer getName]
 puts "straps on $strap between $lower and $upper, joined to $top"
 
-# Measure the pitch of a net's straps on a layer, across their direction
-proc strap_pitch {net layer} {
-  set index [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL" ? 0 : 1}]
-  set bands [lsort -integer -unique [lmap strap [net_straps $net $layer] {lindex $strap $index}]]
-  set steps {}
-  for {set i 1} {$i < [llength $bands]} {incr i} {
-    lappend steps [expr {[lindex $bands $i] - [lindex $bands [expr {$i - 1}]]}]
-  }
-  return [lindex [lsort -integer $steps] [expr {[llength $steps] / 2}]]
-}
 set pitch [strap_pitch [$block findNet VDD] $upper]
 puts [format "%s straps of each net stand %.2f um apart" $upper [um $pitch]]
 set grid_pitch [strap_pitch [$block findNet VDD] $strap]
@@ -62,17 +53,7 @@ if {$grid_pitch eq ""} {
 }
 puts [format "%s straps of each net stand %.2f um apart" $strap [um $grid_pitch]]
 
-# Find the hot spots
-# Places over the limit within one upper strap pitch of each other form one hot
-# spot, and its region reaches one pitch further, so that the new straps meet
-# the existing mesh beyond it on every side.
-exec $::env(ECO_PYTHON) [file join [file dirname [info script]] ../../scripts/ir_hotspots.py] \
-  --ir $::env(ECO_IR_DROP) --limits $::env(ECO_LIMITS) --margin [um $pitch] --database $::env(ECO_IR_IN) \
-  --out $out/ir_hotspots.json >@ stdout 2>@ stderr
-set hotspots [read_json $out/ir_hotspots.json]
-eco_step "found [llength [dict get $hotspots regions]] hot spots"
-
-# Add straps and vias in each region
+# Size the straps
 # Vertical straps have the power grid's own width on their layer, the widest
 # of the layer's width table that the deck's maximum of 0.64 um allows. They
 # stand a quarter of the grid's pitch on that layer apart (2.7 um), which cleared
@@ -80,10 +61,9 @@ eco_step "found [llength [dict get $hotspots regions]] hot spots"
 # New upper straps also take vias to the grid's own vertical straps. The via
 # arrays keep the cut pitches that the power grid uses (78 nm on V6 and V7,
 # 114 nm on V8), which meet the deck's cut spacing.
-set strap_width [microns [dict get [settings] power m7_width_um]]
-set strap_pitch [expr {$grid_pitch / 4}]
+set grid [dict create strap $strap lower $lower upper $upper top $top pitch $pitch \
+  strap_width [microns [dict get [settings] power m7_width_um]] strap_step [expr {$grid_pitch / 4}]]
 set core [$block getCoreArea]
-set regions {}
 set added [dict create]
 foreach layer [list $strap $upper] {
   dict set added $layer [dict create straps 0 length_um 0.0]
@@ -91,161 +71,119 @@ foreach layer [list $strap $upper] {
 foreach cut [list [[$strap_layer getLowerLayer] getName] [[$strap_layer getUpperLayer] getName] [[$upper_layer getUpperLayer] getName]] {
   dict set added $cut [dict create arrays 0 cuts 0]
 }
-foreach region [dict get $hotspots regions] {
-  set name [dict get $region name]
-  set net [$block findNet [dict get $region net]]
-  lassign [dict get $region box] x0 y0 x1 y1
-  set box [list [expr {max([microns $x0], [$core xMin])}] [expr {max([microns $y0], [$core yMin])}] \
-    [expr {min([microns $x1], [$core xMax])}] [expr {min([microns $y1], [$core yMax])}]]
-  set shapes [layer_shapes [list $strap $upper] [bloat $box $pitch]]
-  set strap_obstacles [lmap shape [dict get $shapes $strap] {lrange $shape 0 3}]
-  set upper_shapes [lmap shape [dict get $shapes $upper] {lrange $shape 0 3}]
-  set upper_others [lmap shape [dict get $shapes $upper] {
-    if {[lindex $shape 4] eq [$net getName]} continue
-    lrange $shape 0 3
-  }]
 
-  # Extend the net's upper straps across the region, then fill the gaps
-  set pieces [strap_extensions $upper $box [net_straps $net $upper] $upper_others]
-  set upper_width [expr {[lindex [net_straps $net $upper] 0 3] - [lindex [net_straps $net $upper] 0 1]}]
-  set gaps [gap_straps $upper $box $upper_width [concat $upper_shapes $pieces] [concat $upper_shapes $pieces]]
-
-  # Place the vertical straps across the lower and upper straps
-  set above [concat [net_straps $net $upper] $pieces $gaps]
-  set verticals [vertical_straps $strap $box $strap_width $strap_pitch $strap_obstacles [net_straps $net $lower] $above]
-
-  # Keep the gap straps that a vertical strap of the grid or the ECO, or a top strap, joins
-  set top_straps [net_straps $net $top]
-  set grid_verticals [net_straps $net $strap]
-  set gaps [lmap gap $gaps {
-    if {![llength [crossings $gap [concat $grid_verticals $verticals]]] && ![llength [crossings $gap $top_straps]]} continue
-    set gap
-  }]
-
-  # Draw the straps and their vias
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach piece [concat $pieces $gaps] {
-    odb::dbSBox_create $swire $upper_layer {*}$piece STRIPE
-  }
-  foreach vertical $verticals {
-    odb::dbSBox_create $swire $strap_layer {*}$vertical STRIPE
-  }
-  set vias [dict create]
-  foreach vertical $verticals {
-    dict lappend vias [[$strap_layer getLowerLayer] getName] {*}[crossings $vertical [net_straps $net $lower]]
-    dict lappend vias [[$strap_layer getUpperLayer] getName] {*}[crossings $vertical $above]
-  }
-  foreach piece [concat $pieces $gaps] {
-    dict lappend vias [[$strap_layer getUpperLayer] getName] {*}[crossings $piece $grid_verticals]
-    dict lappend vias [[$upper_layer getUpperLayer] getName] {*}[crossings $piece $top_straps]
-  }
-  set placed [dict create]
-  foreach {cut spacing enclosure} [list \
-      [[$strap_layer getLowerLayer] getName] 46 11 \
-      [[$strap_layer getUpperLayer] getName] 46 11 \
-      [[$upper_layer getUpperLayer] getName] 74 20] {
-    set crossings [expr {[dict exists $vias $cut] ? [dict get $vias $cut] : {}}]
-    lassign [place_vias $swire $cut $crossings $spacing $enclosure] arrays cut_count
-    dict set placed $cut $arrays
-    dict set added $cut arrays [expr {[dict get $added $cut arrays] + $arrays}]
-    dict set added $cut cuts [expr {[dict get $added $cut cuts] + $cut_count}]
-  }
-  foreach {layer boxes} [list $upper [concat $pieces $gaps] $strap $verticals] {
-    set length 0.0
-    foreach piece $boxes {
-      lassign $piece bx0 by0 bx1 by1
-      set length [expr {$length + [um [expr {max($bx1 - $bx0, $by1 - $by0)}]]}]
-    }
-    dict set added $layer straps [expr {[dict get $added $layer straps] + [llength $boxes]}]
-    dict set added $layer length_um [expr {[dict get $added $layer length_um] + $length}]
-  }
-  lappend regions [list $name [$net getName] $box]
-  eco_step [format "%s (%s): %d %s extensions, %d %s gap straps, %d %s straps, via arrays %s" \
-    $name [$net getName] [llength $pieces] $upper [llength $gaps] $upper [llength $verticals] $strap $placed]
-}
-
-# Check that each supply is still one piece
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-# Spread the clock buffers in the hot spots
-# A leaf buffer of a clock tree that stands where the drop map is over the limit
-# moves to the coolest map cell within one upper strap pitch that no other
-# moved buffer has taken. Its leaf net then grows by at most that pitch.
-set map [dict get $hotspots map]
-lassign [dict get $map origin_um] map_x map_y
-set cell [dict get $map cell_um]
-set shares [dict get $map share]
-proc share_at {column row} {
-  upvar shares shares
-  if {$row < 0 || $row >= [llength $shares] || $column < 0 || $column >= [llength [lindex $shares 0]]} {
-    return ""
-  }
-  return [lindex $shares $row $column]
-}
-set reach [expr {int(ceil([um $pitch] / $cell))}]
-set taken [dict create]
+# Clear the design target in passes
+# Places over the threshold within one upper strap pitch of each other form one
+# hot spot, and its region reaches one pitch further, so that the new straps
+# meet the existing mesh beyond it on every side. The clock leaf buffers in
+# the hot places move out of them. Each pass then analyses the drop again on
+# the changed grid and placement, and the next pass takes what is still over.
+# The first pass reads the sge level's sign-off run, which must have judged
+# the input database.
+set target $::env(ECO_IR_TARGET_PCT)
+set threshold [expr {$target - $::env(ECO_IR_GUARD_PCT)}]
+set supply [exec sed -n {s/^Supply voltage *: *\([0-9.eE+-]*\) V$/\1/p} $::env(ECO_IR_DROP)/VDD.log]
+puts "design target $target% of $supply V, passes clear every place over $threshold%"
+set regions {}
+set passes {}
 set moves {}
 set snapshot [cell_snapshot]
 remove_fillers
 start_incremental_route
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set output [$inst findITerm Y]
-  if {![string match BUF* [$master getName]] || $output eq "NULL" || [$output getNet] eq "NULL" \
-      || [[$output getNet] getSigType] ne "CLOCK" || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
+set drop $::env(ECO_IR_DROP)
+for {set pass 1} {1} {incr pass} {
+  set folder $out/pass_$pass
+  file mkdir $folder
+  set options [list --ir $drop --threshold-pct $threshold --margin [um $pitch] --out $folder/ir_hotspots.json]
+  if {$pass == 1} {
+    lappend options --database $::env(ECO_IR_IN)
   }
-  set leaf 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 1
-    }
+  exec $::env(ECO_PYTHON) [file join $::eco_scripts ../../scripts/ir_hotspots.py] {*}$options >@ stdout 2>@ stderr
+  set hotspots [read_json $folder/ir_hotspots.json]
+  set record [dict create pass $pass drop [expr {$pass == 1 ? "sign-off run" : "pass [expr {$pass - 1}] analysis"}]]
+  foreach net {VDD VSS} {
+    set rail [dict get $hotspots rails $net]
+    set worst [lindex [dict get $rail worst] 0]
+    dict set record $net [dict create worst_pct [dict get $rail worst_pct] worst_mv [dict get $rail worst_mv] over [dict get $rail over] \
+      worst_at "[dict get $worst instance] ([dict get $worst x], [dict get $worst y])"]
   }
-  set bbox [$inst getBBox]
-  set x [um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
-  set y [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
-  set column [expr {int(($x - $map_x) / $cell)}]
-  set row [expr {int(($y - $map_y) / $cell)}]
-  set share [share_at $column $row]
-  if {!$leaf || $share eq "" || $share <= 1.0} {
-    continue
+  if {![llength [dict get $hotspots regions]]} {
+    lappend passes $record
+    eco_step "pass $pass: no place over $threshold%"
+    break
   }
-  set best ""
-  set best_share $share
-  for {set other_row [expr {$row - $reach}]} {$other_row <= $row + $reach} {incr other_row} {
-    for {set other_column [expr {$column - $reach}]} {$other_column <= $column + $reach} {incr other_column} {
-      set other [share_at $other_column $other_row]
-      set distance [expr {hypot(($other_column - $column) * $cell, ($other_row - $row) * $cell)}]
-      if {$other ne "" && $other > 0 && $other < $best_share && $distance <= [um $pitch] \
-          && ![dict exists $taken $other_column,$other_row]} {
-        set best [list $other_column $other_row]
-        set best_share $other
+  if {$pass > $::env(ECO_IR_PASSES)} {
+    lappend passes $record
+    utl::error FLW 112 "after $::env(ECO_IR_PASSES) passes [dict get $record VDD over] VDD and [dict get $record VSS over] VSS places\
+      are over $threshold%, worst VDD [dict get $record VDD worst_pct]% and VSS [dict get $record VSS worst_pct]%, see $folder/ir_hotspots.json"
+  }
+
+  # Add straps and vias in each region
+  set pass_straps [dict create $strap 0 $upper 0]
+  set pass_vias [dict create]
+  foreach region [dict get $hotspots regions] {
+    set name p${pass}_[dict get $region name]
+    set net [$block findNet [dict get $region net]]
+    lassign [dict get $region box] x0 y0 x1 y1
+    set box [list [expr {max([microns $x0], [$core xMin])}] [expr {max([microns $y0], [$core yMin])}] \
+      [expr {min([microns $x1], [$core xMax])}] [expr {min([microns $y1], [$core yMax])}]]
+    set drawn [draw_straps $net $box $grid]
+    foreach layer [list $upper $strap] {
+      set length 0.0
+      foreach piece [dict get $drawn $layer] {
+        lassign $piece bx0 by0 bx1 by1
+        set length [expr {$length + [um [expr {max($bx1 - $bx0, $by1 - $by0)}]]}]
       }
+      dict set added $layer straps [expr {[dict get $added $layer straps] + [llength [dict get $drawn $layer]]}]
+      dict set added $layer length_um [expr {[dict get $added $layer length_um] + $length}]
+      dict incr pass_straps $layer [llength [dict get $drawn $layer]]
     }
+    dict for {cut placed} [dict get $drawn vias] {
+      lassign $placed arrays cuts
+      dict set added $cut arrays [expr {[dict get $added $cut arrays] + $arrays}]
+      dict set added $cut cuts [expr {[dict get $added $cut cuts] + $cuts}]
+      dict incr pass_vias $cut $arrays
+    }
+    lappend regions [list $name [$net getName] $box]
+    eco_step [format "pass %d, %s (%s, %d places, worst %.2f mV): %d %s extensions, %d %s gap straps, %d %s straps, via arrays %s" \
+      $pass $name [$net getName] [dict get $region places] [dict get $region worst_mv] [dict get $drawn extensions] $upper \
+      [dict get $drawn gaps] $upper [llength [dict get $drawn $strap]] $strap [dict get $drawn vias]]
   }
-  if {$best eq ""} {
-    continue
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
   }
-  dict set taken [join $best ,] 1
-  lassign $best new_column new_row
-  set new_x [expr {$map_x + ($new_column + 0.5) * $cell}]
-  set new_y [expr {$map_y + ($new_row + 0.5) * $cell}]
-  $inst setLocation [expr {[microns $new_x] - [$master getWidth] / 2}] [expr {[microns $new_y] - [$master getHeight] / 2}]
-  lappend moves [list [$inst getName] $x $y $share $best_share]
+
+  # Move the clock leaf buffers out of the hot places
+  set pass_moves [move_clock_buffers [dict get $hotspots map] $pitch]
+  set moved [changed_cells $snapshot]
+  if {[llength $moved]} {
+    legalise_only $moved
+  }
+  foreach move $pass_moves {
+    lassign $move inst x y share new_share
+    set bbox [$inst getBBox]
+    set new_x [um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+    set new_y [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+    puts [format "moved %-45s from (%.2f, %.2f) to (%.2f, %.2f) um, drop map %.2f to %.2f of the threshold" \
+      [$inst getName] $x $y $new_x $new_y $share $new_share]
+    lappend moves [list [$inst getName] $pass $x $y $new_x $new_y $share $new_share]
+  }
+  dict set record regions [lmap region [dict get $hotspots regions] {
+    list p${pass}_[dict get $region name] [dict get $region net] [dict get $region places] [dict get $region worst_mv]
+  }]
+  dict set record straps $pass_straps
+  dict set record via_arrays $pass_vias
+  dict set record clock_buffers_moved [lmap move $pass_moves {[lindex $move 0] getName}]
+  lappend passes $record
+  eco_step "pass $pass: [llength [dict get $hotspots regions]] hot spots, [llength $pass_moves] clock buffers moved"
+
+  # Analyse the drop again
+  write_db $folder/sge.odb
+  analyse_drop $folder/sge.odb $folder/ir $supply
+  file delete $folder/sge.odb
+  set drop $folder/ir
+  eco_step "pass $pass: analysed the drop again"
 }
-set moved [changed_cells $snapshot]
-if {[llength $moved]} {
-  legalise_only $moved
-}
-foreach move $moves {
-  lassign $move name x y share new_share
-  set bbox [[$block findInst $name] getBBox]
-  puts [format "moved %-45s from (%.2f, %.2f) to (%.2f, %.2f) um, drop map %.2f to %.2f of the limit" $name $x $y \
-    [um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]] [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]] $share $new_share]
-}
-eco_step "moved [llength $moves] clock buffers"
 
 # Repair the timing where it fails
 repair_violations
@@ -317,6 +255,14 @@ foreach net [signal_nets $changed] {
       [expr {[tcl::mathfunc::max {*}$xs] + 1}] [expr {[tcl::mathfunc::max {*}$ys] + 1}]]
   }
 }
+# Two overlapping boxes join only where their bounding box is no larger than
+# the two apart, because the region DRC's time grows with the area: on c7 the
+# clock nets of two hot spots 50 um apart joined into one box of 69 x 74 um,
+# whose clips took longer than all the others together.
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {($x1 - $x0) * ($y1 - $y0)}]
+}
 set merged {}
 foreach box $boxes {
   set joined 1
@@ -324,9 +270,10 @@ foreach box $boxes {
     set joined 0
     set kept {}
     foreach other $merged {
-      if {[boxes_overlap $box $other]} {
-        set box [list [expr {min([lindex $box 0], [lindex $other 0])}] [expr {min([lindex $box 1], [lindex $other 1])}] \
-          [expr {max([lindex $box 2], [lindex $other 2])}] [expr {max([lindex $box 3], [lindex $other 3])}]]
+      set union [list [expr {min([lindex $box 0], [lindex $other 0])}] [expr {min([lindex $box 1], [lindex $other 1])}] \
+        [expr {max([lindex $box 2], [lindex $other 2])}] [expr {max([lindex $box 3], [lindex $other 3])}]]
+      if {!$joined && [boxes_overlap $box $other] && [box_area $union] <= [box_area $box] + [box_area $other]} {
+        set box $union
         set joined 1
       } else {
         lappend kept $other
@@ -348,6 +295,29 @@ puts $handle [json::write array {*}[lmap region $touched {
 }]]
 close $handle
 puts "wrote $out/eco_regions.json with [llength $touched] regions"
+
+# Check the touched regions and repair what the check finds
+# The region DRC compares each region with the routed layout before the ECO.
+# The markers that it hands back are routed around in marker rounds, and the
+# layout is streamed and checked again. make eco runs the same check once more
+# on the stage's final DEF.
+set drc_rounds 0
+if {[llength $touched]} {
+  for {set round 1} {1} {incr round} {
+    stream_gds $out/sge_eco.def $out/sge_eco.gds $reports/eco_gds_$round.log
+    set markers [region_drc $out/sge_eco.gds $out/eco_regions.json $::env(ECO_DRC) $reports/drc_region_$round.log]
+    eco_step "region DRC round $round: [llength $markers] markers to repair"
+    if {![llength $markers]} {
+      break
+    }
+    if {$round > $::eco_drc_rounds} {
+      utl::error FLW 126 "[llength $markers] region DRC markers are left after $::eco_drc_rounds rounds, see $reports/drc_region_$round.log"
+    }
+    file copy -force $::env(ECO_DRC)/new_markers.json $reports/drc_markers_$round.json
+    repair_drc_markers_apart $out/sge_eco.odb $reports $reports/drc_markers_$round.json $round
+    incr drc_rounds
+  }
+}
 
 # Report both corners on the extracted routing
 extract_apart $out/sge_eco.odb $out/sge_eco.spef
@@ -378,16 +348,42 @@ proc json_dict {values} {
   }
   return [json::write object {*}$pairs]
 }
+proc pass_json {record} {
+  set pairs [list pass [dict get $record pass] drop [json::write string [dict get $record drop]]]
+  foreach net {VDD VSS} {
+    set rail [dict get $record $net]
+    lappend pairs $net [json::write object worst_pct [dict get $rail worst_pct] worst_mv [dict get $rail worst_mv] \
+      over [dict get $rail over] worst_at [json::write string [dict get $rail worst_at]]]
+  }
+  if {[dict exists $record regions]} {
+    lappend pairs regions [json::write array {*}[lmap region [dict get $record regions] {
+      lassign $region name net places worst
+      json::write object name [json::write string $name] net [json::write string $net] places $places worst_mv $worst
+    }]]
+    lappend pairs straps [json_dict [dict get $record straps]] via_arrays [json_dict [dict get $record via_arrays]]
+    lappend pairs clock_buffers_moved [json::write array {*}[lmap name [dict get $record clock_buffers_moved] {json::write string $name}]]
+  }
+  return [json::write object {*}$pairs]
+}
 set handle [open $out/eco_summary.json w]
 puts $handle [json::write object \
   input [json::write string $::env(ECO_IR_IN)] \
+  target_pct $target \
+  threshold_pct $threshold \
   regions [json::write array {*}[lmap region $regions {
     lassign $region name net box
     json::write object name [json::write string $name] net [json::write string $net] \
       box [json::write array {*}[lmap value $box {format %.3f [um $value]}]]
   }]] \
   added [json::write object {*}[concat {*}[lmap {key value} $added {list $key [json_dict $value]}]]] \
-  clock_buffers_moved [llength $moves] \
+  passes [json::write array {*}[lmap record $passes {pass_json $record}]] \
+  clock_buffers_moved [llength [lsort -unique [lmap move $moves {lindex $move 0}]]] \
+  moves [json::write array {*}[lmap move $moves {
+    lassign $move name pass x y new_x new_y share new_share
+    json::write object name [json::write string $name] pass $pass from [json::write array $x $y] \
+      to [json::write array [format %.3f $new_x] [format %.3f $new_y]] share_before $share share_after $new_share
+  }]] \
+  region_drc_rounds $drc_rounds \
   cells_new $new_cells \
   cells_resized $resized \
   nets_rerouted $rerouted \

@@ -1,4 +1,4 @@
-"""Clips of the routed GDS with an added M9 strap, for the region DRC"""
+"""Clips of the routed GDS with added M9 shapes, for the region DRC"""
 
 import argparse
 import json
@@ -12,6 +12,9 @@ M9 = (90, 0)
 CLIP_MARGIN = 6.0
 GOOD_GAP = 1.1
 BAD_GAP = 0.5
+
+# M9.W.1 asks for 40 nm, and sign-off judges it
+NARROW_WIDTH = 0.03
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--gds", required=True, help="routed GDS")
@@ -57,7 +60,7 @@ def write(name, strap=None, without=None):
     top = copy.cell(arguments.top)
     if strap is not None:
         top.shapes(copy.find_layer(*M9)).insert(strap)
-        print(f"{name}: M9 strap {strap}")
+        print(f"{name}: M9 shape {strap}")
     if without is not None:
         copy.clear_layer(copy.find_layer(*without))
         print(f"{name}: layer {without[0]}/{without[1]} removed")
@@ -75,3 +78,7 @@ write("reference")
 write("good", db.DBox(left.right + GOOD_GAP, strap_bottom, left.right + GOOD_GAP + width, strap_top))
 write("bad", db.DBox(left.right + BAD_GAP, strap_bottom, left.right + BAD_GAP + width, strap_top))
 write("no_m8", without=M8)
+
+# Write a wire below the minimum width midway between the grid straps
+middle = round((left.right + right.left) / 2, 3)
+write("narrow", db.DBox(middle - NARROW_WIDTH / 2, strap_bottom, middle + NARROW_WIDTH / 2, strap_top))
