@@ -20,7 +20,10 @@ ones.
 
 Figures named with a run belong to the database of that run. Run c7 is
 release 1.0, signed off at both levels, and figures of the earlier runs c5
-and route-f5 stand where c7 has not renewed them. Take the exact positions
+and route-f5 stand where c7 has not renewed them. Release 1.1 keeps c7's
+routed ``sge`` database and renews only its IR-drop ECO, so its figures are
+c7's except for the IR drop below, nine M8 obstructions in the LEF and
+changes of at most 0.26 ps or fF in any value of the timing views. Take the exact positions
 and delays of the release that you integrate from its views.
 
 Outline
@@ -187,16 +190,19 @@ is therefore shared out between the levels, and the drop that your level
 causes at the bumps of ``sge`` must stay within 2.4% less the figure of the
 block.
 
-In the sign-off runs of c7, at both levels, the block's own worst static
-drop at the virus power is 2.29% (16.0 mV) on VDD, on the M1 rail at
-(234.1, 77.0) µm beside the clock leaf buffer ``clkbuf_leaf_129_clk`` at the
-east edge of the south arm, and 1.82% (12.7 mV) on VSS, beside the clock
-tree's delay buffer ``clock_delay_845`` at (148.6, 38.3) µm. With the block
-at these figures, the drop that your level causes at the bumps of ``sge``
-must stay within 0.11% on VDD and 0.58% on VSS. No place of the block was
-over the limit, so the IR-drop ECO of level ``sge_eco`` added no strap and
-moved no buffer, and these figures are those of the released database
-(runs/ir_eco.rst). ``make views-maps`` draws the drop of both rails.
+The block's own design target is 2.0% per rail at the ``sge_eco`` level
+(doc/specification.rst, Power), which holds 0.4 points of the limit for the
+estimated memory power and for your level. In the ``sge_eco`` sign-off run
+of release 1.1, the block's own worst static drop at the virus power is
+1.87% (13.1 mV) on VDD, on the M1 rail at (234.1, 89.9) µm beside the clock
+leaf buffer ``clkbuf_leaf_120_clk`` at the east edge of the south arm, and
+1.82% (12.7 mV) on VSS, beside the clock tree's delay buffer
+``clock_delay_845`` at (148.6, 38.3) µm. The IR-drop ECO took VDD there from
+the 2.29% of the routed ``sge`` database by 12 M7 straps, 9 M8 straps and
+three moved clock buffers (runs/ir_eco.rst). With the block at these
+figures, the drop that your level causes at the bumps of ``sge`` must stay
+within 0.53% on VDD and 0.58% on VSS. ``make views-maps`` draws the
+drop of both rails.
 
 Clocks and resets
 -----------------

@@ -941,6 +941,16 @@ those files under ``build/`` with internal power and leakage removed, and the
 macro power of a power run must equal 24.8 mW. The IR-drop figures of the
 block rest on these memory figures and are estimates.
 
+The block's design target is tighter than the sign-off limit. At the
+``sge_eco`` level the static drop at the virus power must be at most 2.0% per
+rail (14.0 mV at 0.7 V). The 0.4 points below the sign-off limit are held for
+the memory power, which is estimated because the SRAMs are abstract models,
+and for the chip's share of the drop at the block's bumps. The sign-off limit
+of 2.4% does not change. You measure the target with ``make
+check-ir-target``, which reads the drop files of the ``sge_eco`` level's
+sign-off run and fails when a place on either rail lies over the target or
+when an input cannot be read.
+
 Hot spot and ECO
 ~~~~~~~~~~~~~~~~
 
@@ -954,10 +964,14 @@ the vector and engine buses need, so the grid of ``sge`` is not widened for
 the hot spot.
 
 The ECO level ``sge_eco`` clears the hot spots that the virus run shows over
-the limit. It works on the routed ``sge`` database by a script, which adds
-straps and vias in the hot regions and spreads the clock buffers there. It
-keeps setup and hold met at SS and FF and adds no DRC error, checked by
-design-rule checking of the regions it touches and of the whole layout. The
+the design target. It works on the routed ``sge`` database by a script, which
+adds straps and vias in the hot regions and moves the clock leaf buffers out
+of them. It works in passes, and each pass analyses the drop again with
+sign-off's layer resistances and feed points, until no place is over the
+target. It keeps setup and hold met at SS, TT and FF and adds no DRC error.
+Design-rule checking of the regions it touches must find no marker of a rule
+that sign-off judges, and no more markers of any other rule than before the
+ECO, and sign-off checks the whole layout. The
 frozen RTL and scripts stay as they are. ``sge_eco`` has a separate sign-off
 configuration with the same limits, and its run record gives the ten worst
 drops on each rail before and after.

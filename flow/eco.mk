@@ -106,8 +106,9 @@ $(ECO_DRC)/summary.txt: $(ECO_GDS) $(ECO_REGIONS) $(ECO_REFERENCE_GDS) scripts/d
 eco: $(ECO_DRC)/summary.txt
 
 # Maps of the static drop of both rails from a sign-off run's IR results
-# The die size comes from the routed database's DEF, so the maps before and
-# after the ECO share a scale.
+# The colour runs from no drop to the design target, and the die size comes
+# from the routed database's DEF, so the maps before and after the ECO share
+# a scale.
 ECO_MAP_IR ?= $(ECO_IR_DROP)
 ECO_MAP_DIR ?= $(ECO_DIR)/maps
 ECO_MAP_WIDTH ?= 960
@@ -119,12 +120,12 @@ eco_map_command = mkdir -p $(ECO_MAP_DIR); \
     /^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;/ {print $$7 / unit, $$8 / unit}' $(FLOW_RESULTS)/final.def); \
   test -n "$$die" || { echo "no rectangular DIEAREA in $(FLOW_RESULTS)/final.def"; exit 1; }; \
   for net in VDD VSS; do \
-    $(PYTHON) scripts/ir_map.py --ir $(ECO_MAP_IR) --net $$net --limits $(ECO_LIMITS) --die $$die \
+    $(PYTHON) scripts/ir_map.py --ir $(ECO_MAP_IR) --net $$net --scale-pct $(ECO_IR_TARGET_PCT) --die $$die \
       --width $(ECO_MAP_WIDTH) --out $(ECO_MAP_DIR)/$(ECO_MAP_RUN)_$$net.png || exit 1; \
   done
 
 $(ECO_MAPS) &: $(ECO_MAP_IR)/VDD.voltage.csv $(ECO_MAP_IR)/VSS.voltage.csv $(ECO_MAP_IR)/VDD.log \
-    $(FLOW_RESULTS)/final.def $(ECO_LIMITS) scripts/ir_map.py scripts/ir_hotspots.py FORCE
-	$(call when_changed,$(eco_map_command),PYTHON ECO_MAP_WIDTH,$(ECO_MAPS))
+    $(FLOW_RESULTS)/final.def scripts/ir_map.py scripts/ir_hotspots.py FORCE
+	$(call when_changed,$(eco_map_command),PYTHON ECO_MAP_WIDTH ECO_IR_TARGET_PCT,$(ECO_MAPS))
 
 eco-ir-maps: $(ECO_MAPS)

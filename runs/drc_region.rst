@@ -4,12 +4,56 @@ Region DRC for the ECO
 The ECO changes the routed database only where it adds straps and vias or
 moves clock buffers. ``scripts/drc_region.py`` runs the platform's KLayout
 deck (``platforms/asap7/drc/asap7.lydrc`` of the installed flow) on a clip
-around each region that the ECO touched, and reports the markers that lie
-inside the region by rule. When you give it the layout from before the ECO,
-a marker that the same region of that layout also has at the same place
-counts as pre-existing, and only new markers fail. It answers in minutes
-where a whole-die run takes hours. The sign-off's own drc check stays the
-judge of the finished ECO level.
+around each region that the ECO touched, and judges the markers that lie
+inside each region against the same region of the layout from before the
+ECO. It answers in minutes where a whole-die run takes hours. The sign-off's
+own drc check stays the judge of the finished ECO level.
+
+How markers are judged
+----------------------
+
+Sign-off's drc check judges every rule of the deck except a set of rules
+that stock blocks also break. The sign-off tool's help on decks (section
+ASAP7) names that set STOCK. The script reads it from the installed
+``signoff`` at every run, so the two checks cannot drift apart. It follows
+``signoff`` on ``PATH`` to the real script, takes the folder above its
+``bin`` folder as the package root, and imports ``signoff.asap7`` there with
+the interpreter that the launcher runs. It prints the source it used:
+
+.. code-block:: text
+
+   drc_region: 48 stock rules from STOCK of /opt/signoff/signoff/asap7.py (signoff at /usr/local/bin/signoff)
+
+With those 48 rules the check judges 209 of the 257 rules that it runs.
+Each region is then judged rule by rule:
+
+- A marker of a judged rule (any rule not in STOCK) fails the check, whether
+  or not the layout before the ECO has it too. Its status is ``judged``.
+- For a stock rule the markers inside the region are counted before and
+  after the ECO. When the count after is higher, the rule ``rose`` in that
+  region and fails. Its markers that the reference has at the same place
+  stay pre-existing, and the others are the ones to repair.
+- The auxiliary rules of via arrays (V1.M2.AUX.2 to V7.M8.AUX.2) are left
+  out of the count. Every via array under a wide strap breaks them, the
+  platform's own grid included, so each strap that the ECO draws raises
+  their count. They are reported with both counts as ``not judged``. They
+  are in STOCK, so sign-off does not judge them either, and the script stops
+  if the tool's set ever leaves one of them out.
+
+Every marker to repair, that is every marker of a judged rule and every
+marker of a rose rule without a match in the reference, goes into
+``new_markers.json`` for the ECO's marker rounds. The list is written on
+every run that gets as far as the judgement, and is empty for a pass or N/A:
+
+.. code-block:: json
+
+   [
+     {"region": "strap_gap", "rule": "M9.S.8", "layer": "M9", "box": [172.0, 85.0, 172.5, 91.0], "reason": "rose"}
+   ]
+
+``layer`` is the rule's first name part when that is a metal or via layer
+(M1 to M9, V0 to V9), and null otherwise. ``box`` is in um, and ``reason``
+is ``judged`` or ``rose``.
 
 Running it
 ----------
@@ -32,13 +76,15 @@ Then run, from the repository's root:
      DRC_REFERENCE=<routed GDS before the ECO> DRC_OUT=build/drc_region/eco
 
 The target calls the script as below. ``DRC_JOBS`` (default 3) and
-``DRC_MARGIN`` (default 3 um) set ``--jobs`` and ``--margin``.
+``DRC_MARGIN`` (default 3 um) set ``--jobs`` and ``--margin``, and
+``DRC_STOCK_RULES`` sets ``--stock-rules`` when it is given.
 
 .. code-block:: text
 
    scripts/drc_region.py --gds GDS --top CELL --regions JSON --out DIR
                          [--reference GDS] [--reference-top CELL] [--margin UM]
                          [--deck LYDRC] [--jobs N] [--klayout PATH] [--timeout S]
+                         [--stock-rules FILE]
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +109,9 @@ The target calls the script as below. ``DRC_JOBS`` (default 3) and
      - KLayout runs at a time, each with one thread (default 1)
    * - ``--timeout``
      - seconds allowed for one KLayout run (default 3600)
+   * - ``--stock-rules``
+     - file of stock rules, one a line, read in place of the installed
+       tool's set (for tests)
 
 The folder given by ``--out`` receives these files:
 
@@ -73,10 +122,13 @@ The folder given by ``--out`` receives these files:
    * - File
      - Contents
    * - ``summary.txt``
-     - regions, rules run, markers by rule (new, pre-existing, cleared),
-       time, and a last line ``PASS`` or ``FAIL``
+     - the stock rules' source, each region's counts, the counts before and
+       after of every rule with a marker in a region, the judged and stock
+       rules, time, and a last line ``PASS``, ``FAIL`` or ``N/A``
    * - ``markers.csv``
      - one row a marker inside a region: region, rule, status and box in um
+   * - ``new_markers.json``
+     - the markers to repair, as above
    * - ``deck.drc``
      - the deck as it was run
    * - ``cache/``
@@ -90,23 +142,31 @@ The folder given by ``--out`` receives these files:
    * - Exit status
      - Meaning
    * - 0
-     - no new marker in any region
+     - no marker of a judged rule and no rule that rose, or N/A
    * - 1
-     - at least one new marker
+     - a marker of a judged rule or a rule that rose in some region
    * - 2
-     - the check could not run: an empty or malformed region list, a missing
-       file, cell or deck, a routing layer without shapes, a region outside
-       the layout, a KLayout error or time-out, or a crash
+     - the check could not run: a malformed region list, a missing file,
+       cell or deck, stock rules that cannot be read or that the deck does
+       not run, a routing layer without shapes, a region outside the layout,
+       a KLayout error or time-out, or a crash
 
-A "cleared" marker is one that the reference has and the ECO removed. It is
-listed and does not fail.
+The summary ends with a line that names the failing rules, for example
+``FAIL  1 rule that rose (M9.S.8) in 1 of 1 region, 1 marker to repair in
+new_markers.json``. The statuses in ``markers.csv`` are ``judged``, ``rose``,
+``pre-existing``, ``not judged``, ``unmatched`` (a stock rule's marker
+without a match in a rule whose count did not rise, which does not fail) and
+``cleared`` (a marker of the reference that the ECO removed). A run that
+stops on an error first removes the last run's ``summary.txt``,
+``markers.csv`` and ``new_markers.json``, so that no stale list is left for
+the marker round.
 
 Each clip is hashed over its flattened shapes on the deck's layers, the
 derived deck and the KLayout version. A clip whose hash has markers in
 ``cache/`` from the last run in the same folder is not run again, and the
 script prints ``unchanged since the last run, not rerun`` for it. A
-reference clip equal to its design clip runs once, and all its markers are
-pre-existing. Entries that a run did not use are removed at its end.
+reference clip equal to its design clip runs once. Its markers then all
+match, so only a marker of a judged rule can fail that region. Entries that a run did not use are removed at its end.
 
 What it runs
 ------------
@@ -165,8 +225,8 @@ Timing
 
 Five regions of 20 x 20 um beside the notch were run on the routed GDS of
 route-f5 (``final.gds``, top ``sge``), with the same file as reference and
-three jobs. Each reference clip equals its design clip, so every region ran
-once, and all markers are pre-existing.
+three jobs, before the judgement above was written. Each reference clip
+equals its design clip, so every region ran once.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +278,6 @@ for each layout. A second run on the same folder took 22 s:
    region south_arm_west: design clip 3997c603f4970e2a unchanged since the last run, not rerun
    region south_arm_west: reference clip 3997c603f4970e2a is the same as the design clip, checked once
    Time: 22 s in all, 0 clips checked, 5 taken from the cache
-   PASS  no new marker in 5 regions
 
 Most of a region's time goes to the V1 rules (149 of the 325 s on the 24 um
 clip, mostly V1.M1.EN.1 and V1.M2.AUX.2), then V0 and M1.
@@ -235,111 +294,128 @@ the die), the same 22 as the region check. The three that the region check
 lacks are V7.M7.EN.1 markers. That rule alone, run flat on the whole GDS,
 gives no marker at all, so they are not lost by clipping.
 
-Bad case
---------
+Bad cases
+---------
 
 ``make drc-region-bad`` runs ``tests/cases/drc_region_bad.py``, which clips
 the routed GDS 6 um around the region ``strap_gap`` of
 ``tests/cases/drc_region_bad.json`` (8 x 8 um south of the notch, under the
 bump column at x = 175 um). The generator finds the two M9 straps that cross
-the region on either side of its centre and takes their width from the clip.
-It writes four GDS files to ``build/drc_region/bad``: the clip as reference,
-the clip with an M9 strap as wide as the grid's 1.1 um east of the western
-strap (``good``), the same strap 0.5 um from it (``bad``), and the clip
-without M8. M9.S.8 asks for 1 um beside an edge of 1 um or more. The target
-passes only when every case ends as below.
+the region on either side of its centre (x = 170 to 172 um and 178 to
+180 um) and takes their width from the clip. It writes these GDS files to
+``build/drc_region/bad``:
 
-The case was first written for M8, between two straps of the route-f5 grid.
-On the grid of run c3 the M8 straps are 1.6 um wide and alternate between
-VDD and VSS every 2.7 um, so neighbouring straps are 1.1 um apart and any M8
-shape between them breaks M8.S.8. The generator stopped with no room for its
-strap. The case now uses the 6 um gap between the two M9 straps of a bump
-column, which holds no other M9 shape.
+- ``reference.gds``, the clip itself, which is the reference of every case.
+- ``good.gds``, with an M9 strap as wide as the grid's 1.1 um east of the
+  western strap.
+- ``bad.gds``, with the same strap 0.5 um from it. M9.S.8 asks for 1 um
+  beside an edge of 1 um or more, and it is a stock rule.
+- ``narrow.gds``, with an M9 wire 30 nm wide and 6 um long midway between
+  the straps. M9.W.1 asks for 40 nm and is judged.
+- ``no_m8.gds``, the clip without M8.
 
-.. list-table::
-   :header-rows: 1
-
-   * -
-     - route-f5
-     - c3
-   * - Layer and rule of the strap
-     - M8, M8.S.8
-     - M9, M9.S.8
-   * - Region (um)
-     - 160 84 168 92
-     - 171 84 179 92
-   * - Grid straps beside the strap (um)
-     - y = 85.765 to 87.365 and 91.165 to 92.765
-     - x = 170 to 172 and 178 to 180
-   * - Pre-existing markers in the region
-     - 195
-     - 499
-   * - Target time, three jobs
-     - 93 s
-     - 75 s
-
-The run on the routed GDS of c3 (``final.gds``, top ``sge``) ended as
-expected in every case:
+The gap between the two M9 straps of a bump column holds no other M9 shape.
+The grid's M8 straps lie 1.1 um apart, so M8.S.8 leaves no room for a test
+shape between them. The target passes only when every case ends with the
+expected exit status and line. It ran on the routed GDS of the current build
+(``build/flow/sge/final.gds``, top ``sge``) with three jobs and an empty
+cache, and took 99 s. Each KLayout run of a clip took 26 to 33 s. The region
+holds 486 markers before the ECO, all of stock rules, of which 458 are in
+the via-array rules.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 30 50
 
    * - Case
      - Expected exit and line
      - Result
-   * - good strap
-     - 0, ``PASS``
-     - 0 new, 499 pre-existing
-   * - strap 0.5 um from the grid
-     - 1, ``new  M9.S.8``
-     - 1 new M9.S.8, 499 pre-existing
-   * - empty region list
-     - 2, ``ERROR ... no region listed``
+   * - strap_good
+     - 0, ``^PASS``
+     - 0, no judged marker, every count as before
+   * - strap_close
+     - 1, ``^rose +M9.S.8``
+     - 1, M9.S.8 from 0 to 1, one marker to repair
+   * - wire_narrow
+     - 1, ``^judged +M9.W.1``
+     - 1, one M9.W.1 and two M9.L.1 markers to repair
+   * - stock_rules_missing
+     - 2, ``^ERROR +stock rules .*No such file``
      - as expected
-   * - layout without M8
-     - 2, ``ERROR ... no shapes on deck layers m8``
+   * - no_regions
+     - 0, ``^N/A .*lists no region``
+     - as expected
+   * - no_regions_no_gds
+     - 2, ``^ERROR .*does not exist``
+     - as expected
+   * - no_m8
+     - 2, ``^ERROR .*no shapes on deck layers m8``
      - as expected
 
-Lines of the failing case:
+Lines of the run (the via-array and stock rules, whose counts did not
+change, are left out here):
 
 .. code-block:: text
 
-   == strap_close, expecting exit 1 and a line matching '^new +M9\.S\.8 '
-   region strap_gap: design clipped to (168,81;182,95) in 0.7 s, clip 2cf8bb52bb97db99
-   region strap_gap: reference clip 58d3cf30b2c200a7 unchanged since the last run, not rerun
-   region strap_gap design: clip 2cf8bb52bb97db99 checked in 35 s, 3613 markers in the clip
-   strap_gap            171.00 84.00 179.00 92.00          35 s             cached                1           499        0
-   new           M9.S.8                        1  strap_gap
-   FAIL  1 new marker in 1 of 1 region
-   strap_close: exit 1, as expected
+   == strap_good, expecting exit 0 and a line matching '^PASS '
+   strap_gap            171.00 84.00 179.00 92.00          27 s             26 s                  0     0       0     486     486
+   PASS  no marker of a judged rule and no rule that rose in 1 region
+   == strap_close, expecting exit 1 and a line matching '^rose +M9\.S\.8 '
+   strap_gap            171.00 84.00 179.00 92.00          33 s             cached                0     1       1     486     487
+   rose         M9.S.8                   strap_gap                  0       1  1 to repair
+   FAIL  1 rule that rose (M9.S.8) in 1 of 1 region, 1 marker to repair in new_markers.json
+   == wire_narrow, expecting exit 1 and a line matching '^judged +M9\.W\.1 '
+   strap_gap            171.00 84.00 179.00 92.00          28 s             cached                3     0       3     486     489
+   judged       M9.L.1                   strap_gap                  0       2
+   judged       M9.W.1                   strap_gap                  0       1
+   FAIL  3 markers of judged rules M9.L.1 and M9.W.1 in 1 of 1 region, 3 markers to repair in new_markers.json
+   == stock_rules_missing, expecting exit 2 and a line matching '^ERROR +stock rules .*No such file'
+   ERROR  stock rules build/drc_region/bad/missing_stock_rules.txt: [Errno 2] No such file or directory: 'build/drc_region/bad/missing_stock_rules.txt'
+   == no_m8, expecting exit 2 and a line matching '^ERROR .*no shapes on deck layers m8'
+   ERROR  design build/drc_region/bad/no_m8.gds: no shapes on deck layers m8 (80/0)
 
-The marker in ``markers.csv`` is the gap itself,
-``strap_gap,M9.S.8,new,172.0000,85.0000,172.5000,91.0000``. The whole target
-took 75 s with three jobs, of which the good case took 34 s (its design and
-reference clips ran side by side in 33 and 32 s) and the close strap 36 s.
-The deck with a Ruby error, a missing deck, a missing KLayout and a 5 s
-time-out were tried by hand on the earlier case only, and each ended with
-exit status 2.
+The two M9.L.1 markers are the wire's 30 nm ends. Run again by hand on the
+close strap, the check wrote the ``new_markers.json`` shown above, whose box
+is the gap between the grid strap and the added one.
+
+These failures of the stock rules were tried by hand on the same clips, and
+each ended with exit status 2: a file with a line that is not a rule name,
+an empty file, a file with a rule that the deck lacks, a file without
+V3.M4.AUX.2, ``PATH`` without ``signoff``, and a launcher whose root holds no
+``signoff`` package. With the installed set written to a file and passed by
+``--stock-rules``, the close strap gave the same result. With M9.S.8 taken
+out of that file, it failed as ``judged M9.S.8``. Without ``--reference``
+the good strap failed with five rules that rose from 0 (LIG.S.4-5, M1.S.2,
+M4.S.5, V0.S.1 and V1.S.4) and 28 markers to repair.
+
+Earlier versions of this check ran the deck with a Ruby error, a missing
+deck, a missing KLayout and a 5 s time-out by hand, and each ended with exit
+status 2. Those paths have not changed and were not run again.
 
 Limits
 ------
 
-- Without ``--reference`` every marker inside a region is new. The stock
-  cells and the grid's vias alone give 1,300 to 2,000 markers in a 20 um
-  region, so you must give the layout from before the ECO for a useful
-  verdict.
+- Without ``--reference`` every count before the ECO is zero, so every
+  stock rule with a marker in a region rises. The stock cells and the
+  grid's vias alone give 1,300 to 2,000 markers in a 20 um region, so you
+  must give the layout from before the ECO for a useful verdict.
 - Only shapes inside a region are judged. The regions must cover every shape
   that the ECO adds, moves or removes.
-- A marker is pre-existing only when its rule and box agree to 0.1 nm. A
-  marker that the ECO moves counts as new.
+- A stock rule fails on its count alone. An ECO that removes one marker
+  of a rule and adds another elsewhere in the same region passes, and the
+  added marker is listed as ``unmatched`` in ``markers.csv``. A marker is
+  matched only when its rule and box agree to 0.1 nm.
+- A marker of a judged rule fails even when the layout before the ECO has
+  it. The region of the bad cases has none, and neither have the two
+  regions of the probe in IR-drop ECO of c7 (section Probe at full size),
+  before or after that ECO.
 - ACTIVE.LUP.1 and the grid section are not run.
 - An empty region list, which the IR ECO writes when it adds, moves or
   resizes nothing, gives N/A and runs no rule. It still fails when the
   layout is missing (``make drc-region-bad``, cases no_regions and
-  no_regions_no_gds, run on c5's GDS).
-- The bad-input case judges one spacing rule on one layer (M9.S.8). The
-  M8 straps of the c3 grid leave no room for a test shape between them, so
-  no bad input exercises the M8 rules.
-- The auxiliary rules of via arrays (V1.M2.AUX.2 to V7.M8.AUX.2) are
-  reported as not judged and do not fail the check, because every via array
-  of the platform's grid breaks them and sign-off's drc does not judge them.
+  no_regions_no_gds).
+- The bad inputs exercise one stock rule (M9.S.8) and two judged rules
+  (M9.W.1 and M9.L.1), all on M9. The grid's M8 straps leave no room for a
+  test shape between them, so no bad input exercises the M8 rules.
+- The via-array rules (V1.M2.AUX.2 to V7.M8.AUX.2) never fail the check,
+  whatever their count.

@@ -341,6 +341,17 @@ the figure.
      - 41,376
      - 6,316
      - ir_eco.rst
+   * - eco-t1
+     - cc6e75f
+     - IR-drop ECO on route-c7's database to the design target of 2.0% (one pass, 12 M7 and 9 M8 straps, 3 clock buffers moved), views, whole ``sge_eco`` sign-off run (SIGNOFF PASS), own checks
+     - +10.5 at sign-off
+     - 0
+     - +2.1 at FF, +7.8 at TT, +12.9 at SS at sign-off
+     - 
+     - 0 router violations, sign-off DRC clean; region DRC 1 V1.S.4 marker added and repaired in one round
+     - 41,376
+     - 6,316
+     - ir_eco.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

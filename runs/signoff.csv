@@ -28,12 +28,12 @@ sge_eco,core_area_um2,44024.3
 sge_eco,die_area_um2,45875.4
 sge_eco,excepted_endpoints,332
 sge_eco,exceptions,10
-sge_eco,hold_slack_ns,0.002193
+sge_eco,hold_slack_ns,0.002125
 sge_eco,lookup_interval_engines,7.98
 sge_eco,max_delays_ns,0.941
 sge_eco,period_ns,0.941
-sge_eco,power_mw,40.1352
+sge_eco,power_mw,40.1402
 sge_eco,setup_slack_ns,0.010486
 sge_eco,synth_cells,35408
 sge_eco,timed_endpoints,36602
-sge_eco,wire_length_um,480154
+sge_eco,wire_length_um,480181

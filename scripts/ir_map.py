@@ -41,7 +41,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ir", required=True, type=pathlib.Path, help="the ir folder of a sign-off run")
     parser.add_argument("--net", required=True, choices=["VDD", "VSS"])
-    parser.add_argument("--limits", required=True, type=pathlib.Path, help="the level's limits file")
+    scale = parser.add_mutually_exclusive_group(required=True)
+    scale.add_argument("--limits", type=pathlib.Path, help="the level's limits file, whose IR limit ends the scale")
+    scale.add_argument("--scale-pct", type=float, help="drop in % of the supply that ends the scale")
     parser.add_argument("--die", type=float, nargs=2, default=None, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um; the places' extent when not given")
     parser.add_argument("--width", type=int, default=320, help="picture width in pixels")
@@ -49,8 +51,11 @@ def main():
     arguments = parser.parse_args()
 
     # Read the limit and the rail
-    with open(arguments.limits, "rb") as stream:
-        limit_pct = float(tomllib.load(stream)["limits"]["ir_drop_pct"])
+    if arguments.limits:
+        with open(arguments.limits, "rb") as stream:
+            limit_pct = float(tomllib.load(stream)["limits"]["ir_drop_pct"])
+    else:
+        limit_pct = arguments.scale_pct
     supply = supply_volts(arguments.ir)
     limit = supply * limit_pct / 100
     places = read_drops(arguments.ir / f"{arguments.net}.voltage.csv", supply, arguments.net == "VDD")
@@ -80,7 +85,7 @@ def main():
     write_png(arguments.out, pixels, width, height)
     over = sum(1 for drop, *_ in places if drop > limit)
     print(f"ir_map: {arguments.net}, worst {max(places)[0] * 1000:.2f} mV against {limit * 1000:.2f} mV, "
-          f"{over} places over the limit, wrote {arguments.out} ({width} x {height})")
+          f"{over} places over it, wrote {arguments.out} ({width} x {height})")
     sys.exit(0)
 
 

@@ -13,10 +13,24 @@ outline.
 
 ![sge after the IR-drop ECO](runs/routed.png)
 
-The picture is the routed, filled database of level `sge_eco` in run c7
-(build/eco/sge_eco.odb, flow to detailed routing at 928ec97, timing ECO and
-final stage at 0765bba, IR-drop ECO at babb07f): the notch is shaded, SRAMs
-are blue, and standard cells are coloured by unit.
+The picture is the routed, filled database of level `sge_eco` in release
+1.1 (build/eco/sge_eco.odb, run eco-t1: c7's routed database with the
+IR-drop ECO of cc6e75f): the notch is shaded, SRAMs are blue, and standard
+cells are coloured by unit. The ECO's straps are not drawn.
+
+## Release 1.1
+
+Release 1.1 gives the block margin on IR drop. It keeps c7's routed `sge`
+database and sets a design target of at most 2.0% static drop per rail at
+the virus power at the `sge_eco` level, 0.4 points under sign-off's limit of
+2.4%, which is unchanged (doc/specification.rst, Power). The IR-drop ECO
+clears every place over the target in passes, each analysing the drop again
+with sign-off's layer resistances and feed points. On c7 one pass drew 12 M7
+and 9 M8 straps and moved three clock leaf buffers, and VDD went from 2.29%
+to 1.87% by sign-off. The region DRC found that the ECO's routing added one
+V1.S.4 marker, which a marker round then removed (runs/ir_eco.rst). Both
+levels end SIGNOFF PASS, and `make check-ir-target` passes on the `sge_eco`
+run.
 
 ## Release 1.0
 
@@ -32,15 +46,16 @@ pending.
 ## Targets and results
 
 Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-locked uncertainty, hold also at TT and FF, from the whole sign-off runs of
-c7 (runs/signoff_c7.rst, Second pass): `sge` on build/flow/sge/final.odb and
-`sge_eco` on the IR-drop ECO's database, which read the same figures, and
-from the own checks on the final database.
+locked uncertainty, hold also at TT and FF. They come from the whole
+sign-off run of `sge` on build/flow/sge/final.odb in c7 (runs/signoff_c7.rst,
+Second pass), from the whole `sge_eco` run on the IR-drop ECO's database in
+eco-t1 (runs/ir_eco.rst), and from the own checks on that database. Rows
+that name only c7 read the same at both levels.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup (func and shift) | 941 ps, no violation | +10.5 ps | c7 `sge` and `sge_eco`, babb07f |
-| Hold (func and shift) | no violation | +2.2 ps at FF, +7.8 ps at TT, +12.9 ps at SS | c7, babb07f |
+| Core clock, setup (func and shift) | 941 ps, no violation | +10.5 ps | c7 `sge`, babb07f; eco-t1 `sge_eco`, cc6e75f |
+| Hold (func and shift) | no violation | `sge_eco`: +2.1 ps at FF, +7.8 ps at TT, +12.9 ps at SS (`sge`: +2.2 ps at FF) | eco-t1, cc6e75f; c7, babb07f |
 | Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, c7 |
 | Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, c7 |
 | Engines | 1 to 3 | 3 | runs/synthesis_engines.rst |
@@ -55,7 +70,8 @@ from the own checks on the final database.
 | Pin slew | at most 320 ps | 304.4 ps | c7 |
 | `clk` insertion and spread at SS (the project's own) | 470.5 ps and 94.1 ps | 457.8 ps, spread 86.5 ps (FF: 285.5 ps, 66.9 ps) | `make check-clocks`, c7 |
 | Power at the virus load | | 40.1 mW at TT | c7 |
-| Static IR drop at the virus load | at most 2.4% per rail | VDD 2.29%, VSS 1.82% | c7 `sge` and `sge_eco` |
+| Static IR drop at the virus load | at most 2.4% per rail | `sge`: VDD 2.29%, VSS 1.82%; `sge_eco`: VDD 1.87%, VSS 1.82% | c7 `sge`, babb07f; eco-t1 `sge_eco`, cc6e75f |
+| IR-drop design target (the project's own) | at most 2.0% per rail at `sge_eco` | VDD 1.87%, VSS 1.82% | `make check-ir-target`, eco-t1, cc6e75f |
 | Routing | clean | 0 violations, 0 opens, 0 shorts | c7 |
 | DRC | clean | clean on the 95 of 475 windows that sign-off draws | c7 |
 | Antennas, LVS | clean | clean (no antenna rules in asap7; LVS traces metal to pins) | c7 |
@@ -69,33 +85,37 @@ table (doc/), the reference model and its cases (model/, tests/cases/), the
 full RTL, frozen (rtl/), the self-checking testbench (tb/), the constraints by
 mode (constraints/), the flow from synthesis to GDS (flow/) with a timing ECO
 on the routed database that repairs by threshold-voltage swaps, the IR-drop
-ECO level `sge_eco` (`make eco`) with its region DRC, the hand-off views
-(`make views`, and views/), the notes for chip integration
-(doc/integration.rst) and the project's own checks (`make check-*`). In c7
-both levels signed off with SIGNOFF PASS in both modes at SS, TT and FF, and
-every own check passed on the final database, so no row is pending. `make
-signoff` has run to its end from a clean checkout with an empty build/ and
-rebuilt c7 with the same figures.
+ECO level `sge_eco` (`make eco`) to the design target of 2.0% with its region
+DRC, the hand-off views (`make views`, and views/), the notes for chip
+integration (doc/integration.rst) and the project's own checks (`make
+check-*`). Both levels signed off with SIGNOFF PASS in both modes at SS, TT
+and FF, every own check passed on the ECO's database, the design target
+among them, and no row is pending.
 
 Open, and noticed:
 
-- At the virus load no place is over the IR limit at the `sge` level, so
-  the IR-drop ECO drew no strap and moved no buffer on c7, and VDD stands
-  0.11 points under the limit, at the east edge of the south arm. `make
-  eco-probe` runs the ECO on c7 with the limit lowered to 2.0%, a test
-  input. It drew 5 M7 straps and 9 M8 straps, moved 7 clock buffers and
-  routed 25 nets. Every sign-off check but `rebuilt` passed on its
-  database, and `rebuilt` failed only because no views were built from it.
-  Two things stay open (runs/ir_eco.rst, Probe at full size). The ECO's
-  region DRC found one new V1.S.4 marker, a rule that sign-off does not
-  judge. And one new VDD place is 0.04 mV over the probe's limit, which a
-  second pass would have to clear. Before commit 820e4d3, the marker rounds
-  of its routing did not converge at full size.
-- Hold at FF is +2.2 ps and setup +10.5 ps: the margins are small, and the
-  tops's own wires will move them (doc/integration.rst).
+- Hold at FF is +2.1 ps and setup +10.5 ps: the margins are small, and the
+  top's own wires will move them (doc/integration.rst).
+- VDD stands 0.13 points under the design target, at the clock leaf buffer
+  `clkbuf_leaf_120_clk` and the buffer `place8186` at the east edge of the
+  south arm. The first pass left `clkbuf_leaf_120_clk` in place, because the
+  coolest free map cell within reach stood at 0.91 of the threshold, over
+  the ceiling of 0.9, and after that pass no place was over the threshold.
+- The ECO's own drop analysis runs on the database before routing and fill,
+  with the `sge` run's instance power. On eco-t1 it read VDD 0.013 points
+  above sign-off. The guard of 0.03 points under the target covers a rise
+  of sign-off's figure after the ECO up to that much, and no more.
+- The region DRC takes the rules that sign-off does not judge from the
+  installed tool's list of rules that stock blocks break. It reports the
+  via-array rules V1.M2.AUX.2 to V7.M8.AUX.2 and does not count them,
+  because every strap that the ECO draws adds to them, as the grid's own
+  do. Its boxes around the changed nets span whole clock leaf nets, up to
+  60 um, which costs most of its time.
 - Sign-off's DRC draws 95 of the die's 475 windows; the others were not run.
 - The memories are the kit's fakeram abstracts without layout, so their
   power and the IR drop are estimates.
+- `make views` reruns the IR-drop ECO when `ECO_THREADS` differs from the
+  value that `make eco` used.
 
 ## RTL freeze
 
@@ -173,8 +193,9 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make check-floorplan`, `check-bump-map` | the floorplan, scan and bump-map checks |
 | `make check-utilization`, `check-slvt`, `check-clocks`, `check-reset-x`, `check-scan-shift`, `check-lef` | the own checks on build/flow/sge/final.odb, each with a `-bad` twin |
 | `make signoff-early` | `signoff run --early` on the placed database |
-| `make eco` | the IR-drop ECO of level `sge_eco` on build/flow/sge/final.odb, from the sign-off run of that database in build/signoff/sge, with its GDS in build/eco/ and the region DRC of what it changed |
-| `make eco-probe` | the IR-drop ECO with the limit lowered to 2.0% (tests/cases/ir_probe_limits.toml), into build/eco_probe/, so that its strap, buffer and routing steps run on the full-size database; no view is built from it |
+| `make eco` | the IR-drop ECO of level `sge_eco` on build/flow/sge/final.odb, from the sign-off run of that database in build/signoff/sge, to the design target `ECO_IR_TARGET_PCT` (2.0%, flow/eco.mk), with its GDS in build/eco/ and the region DRC of what it changed |
+| `make check-ir-target` | the design target on the `sge_eco` run's drop files, with a `-bad` twin on the `sge` run's |
+| `make drc-region-bad` | the region DRC on its bad inputs: a marker of a judged rule, one more marker of a stock rule, and inputs that cannot be read |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
 `make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
