@@ -425,7 +425,9 @@ Probe at full size
 ~~~~~~~~~~~~~~~~~~
 
 Since c7 has no place over the limit, the ECO's strap, via, clock-buffer and
-routing steps did nothing above. ``make eco-probe`` runs the stage again on
+routing steps did nothing above. The probe's target and its limits file were
+removed at commit cc6e75f, once ``make eco`` itself worked to the design
+target. ``make eco-probe`` runs the stage again on
 the same routed database and the same sign-off results into
 build/eco_probe/, with the limit lowered to 2.0% (14.0 mV) by
 tests/cases/ir_probe_limits.toml. The lowered limit is a test input and no
