@@ -24,7 +24,13 @@ the unchanged database this analysis gave every node of both rails exactly
 the voltage of the ``sge`` run (0 V largest difference over 124,481 nodes a
 rail), in 36 s a rail at 1.2 GB. The next pass takes what is still over,
 and the stage stops with FLW-0112 after four passes. The first pass reads
-the ``sge`` run itself.
+the ``sge`` run itself. With no pass allowed (``make eco
+ECO_DIR=build/eco_passes0 ECO_IR_PASSES=0``) the stage stopped at once and
+said what was left:
+
+.. code-block:: text
+
+   [ERROR FLW-0112] after 0 passes 30 VDD and 0 VSS places are over 1.97%, worst VDD 2.288% and VSS 1.82%, see /work/main/build/eco_passes0/pass_1/ir_hotspots.json
 
 The threshold is the target less a guard of 0.03 points (1.97%, 13.79 mV),
 because sign-off works out the power again after the ECO. On the probe of
