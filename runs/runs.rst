@@ -352,6 +352,17 @@ the figure.
      - 41,376
      - 6,316
      - ir_eco.rst
+   * - whole-1.1
+     - 93282cb for the flow, 39a9bff for ``make signoff``
+     - the flow from a clean checkout with an empty build/, then ``make signoff`` to its end (exit 0, 4 h 24 min in all), both levels SIGNOFF PASS, then ``--release`` of ``sge_eco``
+     - +10.5 at sign-off
+     - 0
+     - +2.1 at FF, +7.8 at TT, +12.9 at SS at sign-off
+     - 0
+     - 0 router violations, 0 antenna, sign-off DRC clean; final and ECO DEFs equal to c7's and eco-t1's
+     - 41,376
+     - 6,316
+     - signoff_c7.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

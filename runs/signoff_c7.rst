@@ -248,3 +248,88 @@ from 23:11 to 23:33 UTC (1,297 s) and ended:
 
 So the release bars hold on a build that started from nothing, with the
 record compared.
+
+Whole run of release 1.1
+------------------------
+
+A fresh clone of 93282cb with build/ linked to an empty folder ran the flow
+to GDS from 03:57:15 UTC:
+
+.. code-block:: text
+
+   make JOBS=8 FLOW_THREADS=8 build/flow/sge/final.gds
+
+The clone was then brought to 39a9bff, the code of release 1.1, whose flow
+inputs are those of 93282cb. In the same build it ran
+
+.. code-block:: text
+
+   make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff
+
+which found every flow stage's stamp matching and rebuilt none, and ended at
+08:21:57 with exit 0. The whole took 4 h 24 min. It is the release's run from
+a clean checkout in two commands, because the ECO of release 1.1 was written
+while the flow ran. The kept build's eco-t1 and CI ran on the same machine
+at the same time, with 4 to 6 more cores busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Synthesis
+     - 75 s
+   * - Floorplan, power grid, scan, global and detailed placement
+     - 192 s
+   * - Clock trees
+     - 278 s
+   * - Global routing
+     - 547 s
+   * - Detailed routing
+     - 11,209 s (3 h 7 min)
+   * - Timing ECO
+     - 78 s
+   * - Final stage and GDS
+     - 86 s
+   * - Flow in all, 03:57:15 to 07:25:21
+     - 12,466 s (3 h 28 min)
+   * - ``signoff run signoff/sge.toml -j 8 --record``
+     - 15 min 5 s
+   * - IR-drop ECO, its GDS and region DRC
+     - 18 min 7 s (the stage 1,060 s)
+   * - Views
+     - 3 min 20 s
+   * - ``signoff run signoff/sge_eco.toml -j 8 --record`` and the drop maps
+     - 11 min 26 s
+   * - Own checks, with their bad inputs
+     - 8 min 38 s
+   * - ``make signoff`` in all
+     - 3,396 s (56 min 36 s)
+
+.. code-block:: text
+
+   SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS sge_eco: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  VDD 1.8713% within the target of 2.0% (13.10 mV at (234.144, 89.91) um, clkbuf_leaf_120_clk, 0 places over)
+   PASS  VSS 1.8204% within the target of 2.0% (12.74 mV at (148.635, 38.34) um, clock_delay_845, 0 places over)
+
+The detailed router's violation count after each of its 27 iterations
+equalled c7's. The final DEF and the ECO's DEF are byte for byte those of
+the kept build (c7 and eco-t1), and so are the four views that ``make
+views`` rebuilt. The figures equal eco-t1's: setup +10.486 ps at SS, hold
++2.125 ps at FF, VDD 1.8713%, VSS 1.8204%, 3 cells moved and 15 nets
+rerouted by the frozen check. Both runs left runs/signoff.csv as committed,
+and every own check passed.
+
+The largest process was detailed routing, whose peak resident memory was
+39.2 GB (VmHWM, sampled every 30 s), reached in its eighth iteration, the
+router's stubborn-tiles pass. After the flow no sampled process went over
+8.7 GB, the tiles of sign-off's routing check being the largest.
+
+``signoff run signoff/sge_eco.toml -j 8 --release`` on that build, from
+08:30:36 to 08:43:27 UTC, ended:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sge_eco: 31 passed; not applicable: antenna, levels, faults

@@ -30,7 +30,11 @@ and 9 M8 straps and moved three clock leaf buffers, and VDD went from 2.29%
 to 1.87% by sign-off. The region DRC found that the ECO's routing added one
 V1.S.4 marker, which a marker round then removed (runs/ir_eco.rst). Both
 levels end SIGNOFF PASS, and `make check-ir-target` passes on the `sge_eco`
-run.
+run. `signoff run signoff/sge_eco.toml --release` on the clean checkout's
+build then ended SIGNOFF PASS (31 passed, the record compared), and `make
+signoff` ran whole from that clean checkout with exit 0 (runs/signoff_c7.rst,
+Whole run of release 1.1). The code of release 1.1 is commit 39a9bff. The
+release is the commit tagged `release-1.1`, which adds only these records.
 
 ## Release 1.0
 
@@ -41,7 +45,10 @@ the hand-off views in views/ (runs/signoff_c7.rst). Release 1.0 is commit
 17db45c, tagged `release-1.0`, which holds the release's views and the
 recorded figures of both runs. `signoff run signoff/sge_eco.toml --release`
 on its content ended SIGNOFF PASS, and `sge` ended SIGNOFF PASS with no row
-pending.
+pending. Its routed `sge` database is release 1.1's too, and the whole run
+of release 1.1 rebuilt it byte for byte. A clean clone of the tag passed
+CI's 16 steps in 12 minutes. Check out the tag to build release 1.0 as it
+was, with its ECO to the limit of 2.4%.
 
 ## Targets and results
 
@@ -166,9 +173,10 @@ to the floorplan and scan targets, runs `signoff run --early` on it, and runs
 the own checks on it (utilization, SLVT share, the four-state reset run, the
 scan shift through every chain, and the LEF check's bad input), each check
 also on a bad input that it must reject. Each step is a make target of its
-own. A clean clone of 17db45c passed all 16 steps in 12 minutes on this
-machine (`JOBS=4 FLOW_THREADS=4`, with an empty HOME), beside a sign-off
-run on 8 jobs. The flow to detailed placement took 4 minutes and the
+own. A clean clone of 39a9bff passed all 16 steps in 13 minutes on this
+machine (`JOBS=4 FLOW_THREADS=4`, with an empty HOME), beside detailed
+routing on 8 threads, and a clean clone of the tag `release-1.0` passed all
+16 in 12 minutes. The flow to detailed placement took 4 minutes and the
 gate-level scan shift 4, and the bench, mutants and coverage together 3. The clock check and the
 views need a clock tree or a routed database, so CI does not run them.
 
@@ -199,23 +207,36 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
 `make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
-ran to its end from a clean checkout of 6e4f639 with an empty build/ and
-exited 0 after 3 h 58 min (runs/signoff_c7.rst, Whole run). The times were:
+rebuilds and signs off release 1.1 from a clean checkout in about 4 h 25 min
+on this machine (runs/signoff_c7.rst, Whole run of release 1.1). A fresh
+clone with an empty build/ ran the flow at 93282cb, whose flow inputs are
+the release's, and then `make signoff` at 39a9bff, which rebuilt no flow
+stage. The times were:
 
-- synthesis, 80 s;
-- floorplan to detailed placement, 182 s;
-- clock trees, 238 s;
-- global routing, 417 s;
-- detailed routing, 2 h 59 min;
-- timing ECO, 85 s;
-- final stage and GDS, 90 s (the flow 3 h 17 min in all);
-- the `sge` run, 14 minutes on 8 jobs;
-- the IR-drop ECO with its GDS and region DRC, 4 minutes;
+- synthesis, 75 s;
+- floorplan to detailed placement, 192 s;
+- clock trees, 278 s;
+- global routing, 547 s;
+- detailed routing, 3 h 7 min;
+- timing ECO, 78 s;
+- final stage and GDS, 86 s (the flow 3 h 28 min in all);
+- the `sge` run, 15 minutes on 8 jobs;
+- the IR-drop ECO with its GDS and region DRC, 18 minutes;
 - the views, 3 minutes;
-- the `sge_eco` run, 12 minutes;
-- the own checks, 8 minutes.
+- the `sge_eco` run, 11 minutes;
+- the own checks, 9 minutes.
 
-Both levels ended SIGNOFF PASS, with the same figures and views as run c7.
+Both levels ended SIGNOFF PASS, with the same figures, DEFs and views as the
+kept build.
+
+A build needs about 40 GB of memory. Detailed routing on 8 threads peaked at
+39.2 GB resident in that run, in its stubborn-tiles iteration, and no later
+step went over 8.7 GB. This machine has 47 GB and a 32 GB swap file outside
+the repository, which that run did not need. On a machine with less, add
+swap to reach about 40 GB, or route on a machine that has it and run `make
+signoff` on the smaller one over that build/, since the stamps then find the
+flow done. A change of `FLOW_THREADS` changes the router's result, so the
+database would then have to be signed off anew.
 
 Keep `ECO_THREADS` the same for `make eco` and `make views`, since the views depend on the ECO's database and its stamp
 holds the thread count.
