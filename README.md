@@ -33,8 +33,11 @@ levels end SIGNOFF PASS, and `make check-ir-target` passes on the `sge_eco`
 run. `signoff run signoff/sge_eco.toml --release` on the clean checkout's
 build then ended SIGNOFF PASS (31 passed, the record compared), and `make
 signoff` ran whole from that clean checkout with exit 0 (runs/signoff_c7.rst,
-Whole run of release 1.1). The code of release 1.1 is commit 39a9bff. The
-release is the commit tagged `release-1.1`, which adds only these records.
+Whole run of release 1.1). The code of release 1.1 is commit 39a9bff. Release
+1.1 is commit 073bd5a, tagged `release-1.1`, which adds only these records.
+Tags may not travel with every copy of the repository, so the commits are
+named here: `git tag release-1.1 073bd5a` and `git tag release-1.0 17db45c`
+make them again.
 
 ## Release 1.0
 
