@@ -100,10 +100,12 @@ every whole sign-off run.
        side never saw it, and the core ignored the request that it found
        high, so ``hreadyout`` stayed low for good.
      - medium
-     - After its reset the core side waits 16 ``clk`` cycles, then answers a
-       request that it finds high with an abort, which the AHB side returns
-       as ERROR. The wait holds for an ``hclk`` period up to about 3.3 ns
-       (specification, section Four-phase handshake).
+     - Releases 1.0 and 1.1: after its reset the core side waits 16 ``clk``
+       cycles, then answers a request that it finds high with an abort,
+       which the AHB side returns as ERROR. The wait holds for an ``hclk``
+       period up to about 3.3 ns (specification, section Four-phase
+       handshake). Release 1.2 replaces it by the restart exchange (R16,
+       R18).
      - ``+test=core_reset``: two-cycle core resets at eight points of a
        waiting counter write, expecting ERROR and then a normal transfer
    * - R8
@@ -192,3 +194,130 @@ Three changes made in the RTL after the review have not been through it:
 three engines in place of two, with engine 2 placed southwest of the inner
 corner, a front end that takes one request every two cycles, and the
 16-cycle wait of the handshake after a core reset.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 changes the restart of the AHB-Lite handshake after a core
+reset, as a functional ECO at level ``sge_reset_eco``. The plan of that
+change was reviewed first (R14 to R18). One reviewer then read the
+requirements, the plan and the changed specification before the RTL was
+written, and worked the restart cycle by cycle with ``hclk`` ten times
+slower than ``clk``, equal to it and at 400 MHz, with synchronisers of two
+and three edges (R19 to R23). The flush that answers R19 was added after
+that review and has not been reviewed itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - With ``rtl/`` changed in place, the start database of the ECO needed
+       the RTL of an older commit, every ordinary target built a new
+       implementation, and ``sge_eco``'s ``equiv`` and ``frozen`` checks
+       failed against the patched netlist.
+     - high
+     - ``rtl/``, ``tb/``, the model and the scripts of ``sge`` and
+       ``sge_eco`` stay as released. The RTL and bench changes are patches
+       in ``eco/`` that make applies to a copy, and the new level
+       ``sge_reset_eco`` holds the ECO.
+     - The whole ``make signoff`` from a clean clone, in which ``sge`` and
+       ``sge_eco`` give release 1.1's figures and ``sge_reset_eco`` signs
+       off. Not yet run for release 1.2.
+   * - R15
+     - Two new bench runs, for a slow and a fast ``hclk``, made 13 runs,
+       over sign-off's limit of twelve.
+     - high
+     - One run, ``+test=clock_ratio``, changes the ``hclk`` period during
+       the run and holds the short and repeated resets.
+     - ``signoff run signoff/sge_reset_eco.toml --only lock,design,bench``
+       in CI
+   * - R16
+     - The planted fault of R7 edits the 16-cycle wait, which the patch
+       removes, so it cannot be planted at the new level.
+     - medium
+     - The new level plants a fault of the new exchange: the core side
+       looks at requests before it has seen the AHB side's not-ready
+       acknowledge.
+     - The ``faults`` check of ``sge_reset_eco``, which must see
+       ``+test=clock_ratio`` fail
+   * - R17
+     - The ECO reroutes nets at the middle of the south edge, where a new
+       DRC marker lies in a window that sign-off does not draw with a
+       probability of about 0.8.
+     - high
+     - The region DRC checks the boxes of the new cells and rerouted nets,
+       allows no new marker, and the ECO's marker rounds repair what it
+       finds.
+     - The stage's region DRC, in the run record of the ECO
+   * - R18
+     - With the core's copy of the AHB side's acknowledge reset to 1, a long
+       core reset with no traffic cleared the not-ready flag at once, and
+       the request copy, still at its reset value of 1, made the core
+       perform the last transfer again (a write of ``SET_ENABLE``).
+     - high
+     - The copy resets to 0, and the core side looks at requests only once
+       it has seen the acknowledge and its request copy reads 0.
+     - ``+test=clock_ratio``: a long core reset after a write of
+       ``SET_ENABLE``, which must then read 0
+   * - R19
+     - After a one-cycle AHB-Lite reset with ``hclk`` equal to ``clk``, the
+       core side, which saw the request fall late, answered the cut read of
+       ``INFO`` just after the AHB side had raised the next transfer's
+       request, and that transfer (a read of ``SET_ENABLE``) returned
+       ``INFO``. Releases 1.0 and 1.1 have the same fault whenever the
+       ``hclk`` period is under 1.5 times the ``clk`` period.
+     - high
+     - After every request that falls without its acknowledge, the AHB side
+       sends a flush, a request that the core side performs as a read of
+       ``INFO``, and raises the next transfer only after the flush's
+       acknowledge has fallen.
+     - ``+test=clock_ratio``: AHB-Lite resets in each phase of a transfer
+       with ``hclk`` equal to ``clk``, each followed by a transfer in the
+       first cycle after the reset
+   * - R20
+     - The release-1.2 outcomes rested on the AHB side's copy of the core
+       reset, which a core reset shorter than one ``hclk`` cycle may never
+       move, so a transfer in its address phase at the reset got ERROR
+       where the table promised a normal answer.
+     - medium
+     - The interface specification gives the outcomes by when a transfer
+       starts against the reset's first and last ``clk`` edges, in cycles
+       of ``hclk``, and says that a short reset may leave the copy high.
+     - ``+test=clock_ratio``: one-cycle core resets at each phase of a
+       transfer with ``hclk`` ten times slower than ``clk``
+   * - R21
+     - A transfer whose acknowledge the core raised just before a one-cycle
+       reset got a normal answer that no row of the table allowed, and no
+       rule said which wins when the AHB side sees the flag and an
+       acknowledge in the same cycle.
+     - medium
+     - The table allows ERROR or a normal answer for a transfer pending at
+       the reset. The flag wins, and the read data beside the acknowledge
+       changes only when an access completes.
+     - ``+test=clock_ratio``: core resets at each phase, with every read
+       checked against the data of its own transfer
+   * - R22
+     - The bound on the wait after a core reset covered only transfers that
+       start after it, and the bound of 100 ``hclk`` cycles held only at
+       the functional clocks.
+     - low
+     - Every transfer completes within 40 cycles of ``hclk`` plus 80
+       cycles of ``clk`` after it starts or after the reset, at any clocks.
+     - ``+test=clock_ratio``: the completion bound on every transfer
+   * - R23
+     - The specification cited R18 while this table ended at R13, R7 gave
+       the 16-cycle wait with no release, and the stated reason for the
+       acknowledge copy's reset value could not occur under the stated
+       rule.
+     - low
+     - This table gains R14 to R23, R7 names its releases, and the reason
+       is restated: the flag stays set until an acknowledge sampled after
+       the reset arrives.
+     - None: a change of the documents
+

@@ -230,7 +230,8 @@ Clocks and resets
      - 112.4 ps (107.9 to 118.1 ps)
 
 Hold uncertainty is 8 ps on both clocks. The two clocks are asynchronous and
-need no phase relation, within the ratio given below. Every crossing inside
+need no phase relation, and in release 1.2 any ratio of their periods
+serves (section Clock ratio). Every crossing inside
 the block goes through a two-flop synchroniser or a handshake with held data
 and is bounded inside the block. Declare the clocks asynchronous at the top,
 and add nothing for the crossings of the block. The Liberty views carry each
@@ -261,9 +262,12 @@ After power-up, assert both resets.
        does a transfer that was waiting on the core when the reset began. A
        write of that transfer takes effect at most once.
    * - After ``rst_n`` rises
-     - ``request_ready`` rises within 4 cycles of ``clk``. An AHB-Lite
-       transfer that starts in the first 4 cycles of ``hclk`` gets either a
-       normal response or ERROR with no effect.
+     - ``request_ready`` rises within 4 cycles of ``clk``. In release 1.2 an
+       AHB-Lite transfer that starts more than 3 cycles of ``hclk`` later is
+       answered normally, and one that starts earlier gets ERROR with no
+       effect or waits and is answered normally. In release 1.1 one that
+       starts in the first 4 cycles of ``hclk`` gets either a normal
+       response or ERROR with no effect.
    * - ``hresetn`` low alone
      - ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0, and no transfer is
        accepted. Lookups go on. A core access already started completes, a
@@ -277,31 +281,31 @@ The full reset behaviour is given in the interface specification
 Clock ratio
 ~~~~~~~~~~~
 
-After a core reset the core side of the AHB-Lite handshake waits 16 cycles
-of ``clk`` before it looks at its synchronised copy of the request. A request
-still high then belongs to a transfer that waits for an answer, and the core
-answers it with an abort, which the slave returns as ERROR. This ends a
-waiting transfer even after a core reset too short for the AHB-Lite side to
-see. The wait is correct only if every request that does not wait for an
-answer has fallen by then and the fall has passed the synchroniser.
+Release 1.2 (level ``sge_reset_eco``) puts no limit on the ratio of the
+``hclk`` and ``clk`` periods. After a core reset the core side keeps a
+not-ready flag until the AHB-Lite side has answered through its own
+synchroniser that it sees the flag and that its request is low, so no step of
+the recovery counts cycles of either clock (Salzwedel-SGE specification,
+section Four-phase handshake). The bench runs it with ``hclk`` ten times
+slower than ``clk``, as fast as ``clk`` and at 400 MHz (bench run
+``+test=clock_ratio``).
 
-An AHB-Lite side that saw the reset, or took an acknowledge just before it,
-lowers its request within four cycles of ``hclk``. The two-flop synchroniser
-of the core side shows the fall two cycles of ``clk`` later. The condition is
-therefore
+Releases 1.0 and 1.1 (levels ``sge`` and ``sge_eco``) end the recovery after
+a fixed wait of 16 ``clk`` cycles, which holds only while
 
 .. code-block:: text
 
    4 × T_hclk + 2 × T_clk ≤ 16 × T_clk,  so  T_hclk ≤ 3.5 × T_clk
 
 At T_clk = 941 ps this allows an ``hclk`` period of up to 3.29 ns (about
-304 MHz). At 400 MHz the two steps take 11.9 ns of the 15.1 ns wait. Keep the
-``hclk`` period at most 3.5 times the ``clk`` period at every functional
-operating point, also where you run ``hclk`` below 400 MHz. With a slower
+304 MHz). With one of those releases, keep the ``hclk`` period at most 3.5
+times the ``clk`` period at every functional operating point. With a slower
 ``hclk`` the core can abort a request that the AHB-Lite side has already
-answered, and the next transfer can then get ERROR. That case is outside the
-supported ratio and is not tested (Salzwedel-SGE specification, section
-Four-phase handshake).
+answered, and the next transfer can then get ERROR with no effect. Keep the
+``hclk`` period also at least 1.5 times the ``clk`` period with those
+releases: with a faster ``hclk`` the first transfer after an AHB-Lite reset
+that cut a transfer can get the cut transfer's response. Release 1.2 closes
+the handshake with a flush after such a reset, so that case is gone too.
 
 Port budgets
 ------------

@@ -241,8 +241,8 @@ wait-state OKAY. Every started transfer is answered by one of these:
    * - Address not in the map below, or not word aligned
      - ERROR
      - none
-   * - Core in reset when the transfer starts, or core reset while it waits
-     - ERROR
+   * - A core reset while the transfer is pending, or before it starts
+     - ERROR, or OKAY after wait states
      - see Resets
    * - Any other transfer
      - OKAY after wait states
@@ -251,7 +251,8 @@ wait-state OKAY. Every started transfer is answered by one of these:
 An ERROR response takes two cycles, the first with ``hreadyout`` low and the
 second with it high, ``hresp`` high in both. Every mapped transfer crosses to
 the core clock and back, so it inserts wait states. A transfer completes
-within 100 cycles of ``hclk`` at the functional clocks. ``hrdata`` is valid
+within 100 cycles of ``hclk`` at the functional clocks, and in release 1.2
+within 40 cycles of ``hclk`` plus 80 cycles of ``clk`` at any clocks. ``hrdata`` is valid
 in the last cycle of an OKAY read and is 0 otherwise.
 
 Register and memory map
@@ -402,6 +403,8 @@ Resets
 
 ``rst_n`` and ``hresetn`` are active low and synchronous to their own clocks.
 Either can be asserted alone, at any time, for any number of its own cycles.
+Below, C0 is the first ``clk`` edge at which ``rst_n`` is sampled low, and
+C1 the first at which it is sampled high again.
 
 .. list-table::
    :header-rows: 1
@@ -412,15 +415,12 @@ Either can be asserted alone, at any time, for any number of its own cycles.
      - ``request_ready`` and ``verdict_valid`` are 0. Lookups in flight are
        dropped without a verdict. ``SET_ENABLE`` and ``SET_BUSY`` read 0
        afterwards. Table words, upper boundaries, protocol entries, counters
-       and action words keep their contents. AHB-Lite transfers get ERROR.
-   * - A transfer waiting on the core when a core reset starts
-     - ERROR. A write may or may not have taken effect. It never takes effect
-       twice.
+       and action words keep their contents. AHB-Lite transfers get ERROR
+       or wait, as the release's table below gives.
    * - First cycles after the core reset ends
      - ``request_ready`` rises within 4 cycles of ``clk``, and the first
-       request is handled normally. An AHB-Lite transfer that starts in the
-       first 4 cycles of ``hclk`` after ``rst_n`` rises gets either ERROR with
-       no effect or a normal response.
+       request is handled normally. AHB-Lite transfers: see the release's
+       table below.
    * - AHB-Lite reset (``hresetn`` low)
      - ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0. No transfer is
        accepted. The core side and lookups go on.
@@ -428,9 +428,72 @@ Either can be asserted alone, at any time, for any number of its own cycles.
      - Its response is lost. A write in progress completes at most once.
    * - First cycle after the AHB-Lite reset ends
      - A transfer may start there and is answered normally.
-   * - Core reset shorter than the AHB-Lite side can see
-     - A transfer that waits on the core gets ERROR, and the next transfer is
-       answered normally. The bus never hangs.
+
+AHB-Lite transfers around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (level ``sge_reset_eco``) ends the recovery after a core reset by
+an exchange between the two sides and holds at any ratio of the ``clk`` and
+``hclk`` periods. A transfer starts at the ``hclk`` edge that samples its
+address phase, and it is pending from then until the slave gives its
+response. The slave sees the core's not-ready flag 2 or 3 ``hclk`` edges
+after C0, however short the reset is. Its copy of the core reset falls at
+about the same time if an ``hclk`` edge samples ``rst_n`` low, so a core
+reset shorter than one ``hclk`` cycle may leave it high, and it rises again
+2 or 3 ``hclk`` edges after C1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Response and effect in release 1.2
+   * - Pending at C0, or started at one of the first 3 ``hclk`` edges after
+       C0
+     - ERROR, or a normal response once the recovery has ended. After ERROR
+       a write may or may not have taken effect. It never takes effect
+       twice, and a read never returns the data of another transfer.
+   * - Started later, while the slave's copy of the core reset is low
+     - ERROR with no effect.
+   * - Started later, up to the third ``hclk`` edge after C1
+     - ERROR with no effect, or a normal response once the recovery has
+       ended.
+   * - Started after the third ``hclk`` edge after C1
+     - A normal response.
+
+So a transfer that starts more than 3 cycles of ``hclk`` after C1 never gets
+ERROR from that reset, and one that starts more than 3 cycles of ``hclk``
+after C0 never gets ERROR with an effect. Every transfer completes within
+40 cycles of ``hclk`` plus 80 cycles of ``clk`` after it starts or after C1,
+whichever is later. A transfer after an AHB-Lite reset, or after a transfer
+that got ERROR during a core reset, takes a few wait states more, because
+the slave first closes the handshake with a flush that performs no access.
+
+This holds for a core reset of any length, one ``clk`` cycle included, and
+for a second reset of either side at any point of the recovery. The bus
+never hangs, and a transfer never gets the answer of another.
+
+Releases 1.0 and 1.1 (levels ``sge`` and ``sge_eco``) end the recovery after
+a fixed wait of 16 ``clk`` cycles. They hold only while the ``hclk`` period
+is at most 3.5 times the ``clk`` period, and after an AHB-Lite reset only
+while it is at least 1.5 times the ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Response and effect in releases 1.0 and 1.1
+   * - Starts in the first 4 cycles of ``hclk`` after ``rst_n`` rises
+     - ERROR with no effect, or answered normally.
+   * - Waits on the core during a core reset shorter than the slave can see
+     - ERROR, and the next transfer is answered normally.
+   * - Any transfer, with an ``hclk`` period over 3.5 times the ``clk``
+       period
+     - Not supported. The transfer after a core reset can get ERROR with no
+       effect.
+   * - The first transfer after an AHB-Lite reset that cut a transfer, with
+       an ``hclk`` period under 1.5 times the ``clk`` period
+     - Not supported. It can get the response of the cut transfer
+       (design review, R19).
 
 After power-up, assert both resets. Every rule set is disabled until you
 enable it, and the tables and counters hold unknown values until you write

@@ -14,7 +14,9 @@ the 64-bit verdicts in request order, and an AHB-Lite slave on its own
 400 MHz clock loads the tables and reads the counters. The block is
 implemented in ASAP7 as one flat level, ``sge``, at a core clock period of
 941 ps. An ECO level, ``sge_eco``, clears IR-drop hot spots on the routed
-``sge`` database.
+``sge`` database. Release 1.2 adds a functional ECO level,
+``sge_reset_eco``, on the ``sge_eco`` database, which changes the restart
+of the AHB-Lite handshake after a core reset (section Four-phase handshake).
 
 The ports, fields, registers and the outcome of colliding requests are given
 in the interface specification (Salzwedel-SGE interface), and this document
@@ -190,7 +192,9 @@ address and the write flag from the address phase and the write data in the
 data phase into hold registers, and passes the transfer to the core through
 the handshake. It answers OKAY or ERROR when the acknowledge returns. While
 its copy of the core reset is asserted it answers new and waiting transfers
-with ERROR.
+with ERROR. In release 1.2 it also ends a transfer whose request is high
+with ERROR when it sees the core's not-ready flag, and keeps a transfer that
+has not yet raised its request waiting while it sees the flag.
 
 Four-phase handshake
 ~~~~~~~~~~~~~~~~~~~~
@@ -202,8 +206,8 @@ through a two-flop synchroniser (``sge_sync``).
    until its copy of the acknowledge is low, then raises the request and
    keeps the hold registers stable.
 #. The core side copies the held address and data into core registers,
-   performs the access, and raises the acknowledge with the read data and an
-   abort flag held beside it.
+   performs the access, and raises the acknowledge with the read data held
+   beside it (in release 1.1 with an abort flag too).
 #. The AHB side sees the acknowledge, answers the transfer and lowers the
    request.
 #. The core side sees the request fall and lowers the acknowledge.
@@ -231,25 +235,92 @@ after an AHB-Lite reset is not refused. If the core is in fact in reset, the
 AHB side's copy shows it two cycles later and the waiting transfer gets
 ERROR.
 
-After a core reset the core side waits 16 cycles of ``clk`` before it looks
-at the request, with its abort flag set. Its request copy reads 1 out of
-reset, and an AHB side that saw the reset, or took an acknowledge just before
-it, can need up to four ``hclk`` cycles (about 11 ``clk`` cycles) to lower
-its request. A request still high after the wait belongs to a transfer that
-waits for an answer, and the core side answers it with an abort, which the
-AHB side returns as ERROR. This covers a core reset too short for the AHB
-side's synchroniser to see (design review, R7). A transfer that starts within
-three ``hclk`` cycles of the end of the core reset can be caught by this
-abort, and it then gets ERROR with no effect.
+Restart after a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Note that the wait is a fixed count of ``clk`` cycles, sized for the
-functional clocks. It holds while four ``hclk`` cycles and the two
-synchroniser cycles fit in 16 ``clk`` cycles, which at a ``clk`` period of
-941 ps allows an ``hclk`` period up to about 3.3 ns (about 300 MHz). With a
-slower ``hclk``, or a faster ``clk``, the core side can find high a request
-that the AHB side has already answered and is about to lower. It then raises
-an abort that no transfer waits for, and the next transfer can be answered
-with ERROR. This case is outside the supported clock ratio and is not tested.
+The restart exchange below belongs to release 1.2, level ``sge_reset_eco``.
+Releases 1.0 and 1.1 (levels ``sge`` and ``sge_eco``) use the fixed wait
+described after it.
+
+A core reset sets the core side's not-ready flag (``not_ready``), a flop
+that nothing but the exchange clears. The AHB side copies the flag through a
+two-flop synchroniser (``not_ready_seen``), which resets to 1, so it sees the
+flag however short the core reset was. It answers with its own flop, the
+not-ready acknowledge (``not_ready_acknowledge``), which is 1 while its copy
+of the flag is 1 and its request is 0. The core side copies the acknowledge
+through a two-flop synchroniser that resets to 0. The exchange runs in four
+steps:
+
+#. The core reset sets the flag. The core side does not look at the
+   request.
+#. The AHB side sees the flag. It ends a transfer whose request is already
+   high with ERROR and lowers the request, and it keeps a transfer that has
+   not yet raised its request waiting.
+#. With the request low and its copy of the flag high, the AHB side raises
+   the acknowledge. The core side clears the flag once it sees the
+   acknowledge and its own copy of the request also reads 0. From then on it
+   looks at requests.
+#. The AHB side sees the flag fall and lowers the acknowledge in the same
+   cycle in which it raises the request of a waiting transfer. That
+   transfer is answered normally.
+
+The core side needs both conditions in step 3. Its copy of the request
+resets to 1, and the hold registers still carry the last transfer, so a
+copy that had not yet filled would capture that transfer again (design
+review, R18). Its copy of the not-ready acknowledge resets to 0, so that the
+flag stays set until an acknowledge sampled after the reset arrives. The AHB
+side therefore sees every core reset, one ``clk`` cycle long or longer.
+
+When the AHB side sees the flag and an acknowledge in the same cycle, the
+flag wins and the transfer gets ERROR. The read data beside the acknowledge
+changes only when an access completes.
+
+Release 1.2 also closes the handshake after every request that falls
+without its acknowledge: on an AHB-Lite reset, and when the AHB side ends a
+raised transfer with ERROR. The core side sees such a fall 2 or 3 ``clk``
+edges late and can still answer the request, and with ``hclk`` as fast as
+``clk`` that late acknowledge could meet the next transfer's request and
+answer it with the old data (design review, R19). The AHB side therefore
+sends one flush before its next transfer: a request whose held flush bit
+(``request_flush``) is 1, which the core side copies as a read of ``INFO``
+and answers like any read. A late acknowledge of the old request answers
+the flush instead, and the next transfer raises its request only after the
+flush's acknowledge has fallen, which the core side lowers only once it has
+seen the request low. The flush bit changes only while the request is low.
+Its answer is discarded, and the flush is invisible at the ports but for its
+wait states.
+
+None of the steps counts cycles, so the exchange holds at any ratio of the
+two clock periods. The core side never answers with an abort, and the abort
+flag of release 1.1 is gone. The AHB side's copy of the core reset stays as
+before. A transfer that starts while it reads 0 gets ERROR with no effect,
+and a transfer that waits gets ERROR once it reads 0.
+
+A second reset of either side at any step leaves the two sides in step:
+
+* A core reset sets the flag again and restarts the exchange at step 1. If
+  it falls in step 4, before the AHB side has lowered its acknowledge, the
+  core side can take the old acknowledge as the answer and finish the
+  exchange after a few cycles. A flag that short may pass between two
+  ``hclk`` edges. A request that the AHB side raised in that window is then
+  performed after the reset and answered normally, or, if the AHB side does
+  see the flag, ended with ERROR, and the access is performed at most once.
+* An AHB-Lite reset lowers the request, sets the not-ready acknowledge and
+  the AHB side's copy of the flag to 1 and sets the flush bit. The AHB side
+  keeps a new transfer waiting until its copy shows the flag low and the
+  flush has completed.
+
+In release 1.1 the core side waits 16 cycles of ``clk`` after its reset
+before it looks at the request, with its abort flag set, and answers a
+request that it finds high then with an abort, which the AHB side returns as
+ERROR. An AHB side that saw the reset, or took an acknowledge just before
+it, can need up to four ``hclk`` cycles to lower its request, so the wait
+holds while four ``hclk`` cycles and the two synchroniser cycles fit in 16
+``clk`` cycles. At a ``clk`` period of 941 ps this allows an ``hclk`` period
+up to about 3.3 ns (about 300 MHz). With a slower ``hclk`` the core side can
+find high a request that the AHB side has already answered, raise an abort
+that no transfer waits for, and the next transfer then gets ERROR with no
+effect. Release 1.2 removes that limit.
 
 Core-side registers and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,8 +712,9 @@ given in the interface specification, section Resets.
        active, done, stall and access flags of each engine, the counter
        pipeline valid bits, the reorder valid bits, head and
        ``verdict_valid``, ``SET_ENABLE``, the configuration state, and the
-       core side of the handshake (waiting state with its count at 0,
-       acknowledge 0, abort flag 1, request copy 1). The lookups in flight
+       core side of the handshake (acknowledge 0, request copy 1; in release
+       1.1 the waiting state with its count at 0 and the abort flag 1; in
+       release 1.2 the not-ready flag 1 and the copy of its acknowledge 0). The lookups in flight
        are dropped without a verdict.
      - Memory contents, upper boundaries, protocol entries, the staging
        register (contents undefined to software), the reorder entries and
@@ -650,14 +722,16 @@ given in the interface specification, section Resets.
        through its copy and answers ERROR.
    * - ``hresetn`` alone
      - AHB side state, request 0, ``hreadyout`` 1, ``hresp`` 0, ``hrdata``
-       0, acknowledge copy 1, core reset copy 1 (released).
+       0, acknowledge copy 1, core reset copy 1 (released); in release 1.2
+       also the copy of the not-ready flag 1 and its acknowledge 0.
      - The core side and all lookups. A core access already started
        completes, and its answer is discarded.
 
 After either reset, no unit accepts a transfer while the logic behind it is
 in reset. ``request_ready`` is 0 during a core reset and rises on the first
 edge after it, an engine takes no access in the first cycle after it, and the
-core side of the handshake answers nothing for 16 cycles after it. All sets
+core side of the handshake answers nothing until the restart exchange has
+ended (in release 1.1, for 16 cycles after it). All sets
 are disabled after a core reset, so a lookup sent before software writes
 ``SET_ENABLE`` returns code 3 and touches no table or counter (design review,
 R5). A four-state simulation (Icarus) is to show that no control output

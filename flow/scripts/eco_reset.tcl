@@ -1,0 +1,706 @@
+# Salzwedel-SGE functional ECO of the core-reset recovery
+
+source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_ir_steps.tcl]
+package require json::write
+
+set ::clock_tree_built 1
+load_corners $::env(RESET_ECO_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set out $::env(RESET_ECO_DIR)
+set reports $::env(RESET_ECO_REPORTS)
+file mkdir $out $reports
+eco_step "read $::env(RESET_ECO_IN)"
+
+# Time the input on the parasitics that sign-off extracted
+foreach corner {slow fast} spef $::env(RESET_ECO_SPEF) {
+  read_spef -corner $corner $spef
+}
+time_ports_on_parasitics
+report_corners "before the reset ECO"
+set timing_before [dict create]
+foreach {corner side} {slow max slow min fast min} {
+  dict set timing_before "${corner}_$side" [format %.1f [worst_slack $corner $side]]
+}
+eco_step "timed the input"
+
+# Read the difference of the two syntheses
+set cones [read_json $::env(RESET_ECO_CONES)]
+set chains [read_json $::env(RESET_ECO_CHAINS)]
+puts "[llength [dict get $cones removed]] registers removed, [llength [dict get $cones added]] added,\
+  [llength [dict get $cones changed]] changed, [llength [dict get $cones gates]] gates in the new cones"
+
+# Index the start's registers by their names without Yosys's suffix
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master isSequential]} {
+    dict set registers [lindex [split [plain [$inst getName]] \$] 0] $inst
+  }
+}
+proc start_register {base} {
+  if {![dict exists $::registers $base]} {
+    utl::error FLW 130 "the start database has no register $base"
+  }
+  return [dict get $::registers $base]
+}
+
+# Name new objects apart from the start's
+# Yosys numbers its anonymous cells and nets afresh in every run, so the
+# patched synthesis reuses names that the start gives to other objects.
+proc new_name {name} {
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {[[ord::get_db_block] findInst $escaped] eq "NULL" && [[ord::get_db_block] findNet $escaped] eq "NULL"} {
+    return $escaped
+  }
+  return "reset_eco_$escaped"
+}
+
+# Record every net whose pins change
+set touched_nets [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+proc connect_pin {iterm net} {
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+remove_fillers
+start_incremental_route
+set snapshot [cell_snapshot]
+
+# Create the added registers as scan flops
+set added [dict create]
+foreach entry [dict get $cones added] {
+  set base [dict get $entry register]
+  set twin [scan_twin [dict get $entry master]]
+  if {$twin eq ""} {
+    utl::error FLW 131 "register $base is a [dict get $entry master], which has no scan twin"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $twin] [new_name [dict get $entry instance]]]
+  dict set added $base $inst
+}
+
+# Map the patched netlist's nets onto the database
+set tie_cells [dict create]
+proc database_net {name} {
+  global cones block added
+  if {[dict exists $::net_map $name]} {
+    return [dict get $::net_map $name]
+  }
+  set net ""
+  if {[dict exists [dict get $cones leaves] $name]} {
+    set leaf [dict get [dict get $cones leaves] $name]
+    switch -- [lindex $leaf 0] {
+      register {
+        lassign $leaf - base pin
+        set inst [expr {[dict exists $added $base] ? [dict get $added $base] : [start_register $base]}]
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block [new_name "${base}_$pin"]]
+          $iterm connect $net
+        }
+      }
+      port {
+        set net [[$block findBTerm [lindex $leaf 1]] getNet]
+      }
+      memory {
+        lassign $leaf - inst_name pin
+        set net [[[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm $pin] getNet]
+      }
+      net {
+        set net [$block findNet [string map {[ \\[ ] \\]} [lindex $leaf 1]]]
+      }
+      constant {
+        set net [tie_net [lindex $leaf 1]]
+      }
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      utl::error FLW 132 "net $name of the patched netlist ($leaf) has no net in the database"
+    }
+  } else {
+    set net [odb::dbNet_create $block [new_name $name]]
+  }
+  dict set ::net_map $name $net
+  return $net
+}
+set net_map [dict create]
+
+# Give constants a tie cell of their own
+proc tie_net {value} {
+  if {![dict exists $::tie_cells $value]} {
+    set master [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] "reset_eco_tie_$value"]
+    set net [odb::dbNet_create $::block "reset_eco_tie_net_$value"]
+    [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+    dict set ::tie_cells $value [list $inst $net]
+  }
+  return [lindex [dict get $::tie_cells $value] 1]
+}
+
+# Copy the new cones
+set new_cells {}
+foreach gate [dict get $cones gates] {
+  set master [$db findMaster [dict get $gate master]]
+  if {$master eq "NULL"} {
+    utl::error FLW 133 "the database has no master [dict get $gate master]"
+  }
+  set inst [odb::dbInst_create $block $master [new_name [dict get $gate name]]]
+  dict for {pin name} [dict get $gate pins] {
+    if {[string match "1'*" $name]} {
+      set net [tie_net [string index $name end]]
+    } else {
+      set net [database_net $name]
+    }
+    connect_pin [$inst findITerm $pin] $net
+  }
+  lappend new_cells $inst
+}
+eco_step "copied [llength $new_cells] gates of the new cones"
+
+# Connect the added registers, all but their clock and scan pins
+foreach entry [dict get $cones added] {
+  set inst [dict get $added [dict get $entry register]]
+  dict for {pin name} [dict get $entry pins] {
+    if {$pin ne "CLK"} {
+      connect_pin [$inst findITerm $pin] [database_net $name]
+    }
+  }
+  lappend new_cells $inst
+}
+
+# Move the changed registers' inputs to the new cones
+# A clock gate's copies made by the clock tree share its enable and follow it.
+foreach entry [dict get $cones changed] {
+  set inst [start_register [dict get $entry register]]
+  set copies [list $inst]
+  foreach other [$block getInsts] {
+    if {[string match "[$inst getName]_clone_*" [$other getName]]} {
+      lappend copies $other
+    }
+  }
+  dict for {pin name} [dict get $entry pins] {
+    if {$pin eq "CLK"} {
+      utl::error FLW 134 "the patch changes the clock of [dict get $entry register]"
+    }
+    foreach copy $copies {
+      connect_pin [$copy findITerm $pin] [database_net $name]
+    }
+  }
+}
+foreach value [dict keys $tie_cells] {
+  lappend new_cells [lindex [dict get $tie_cells $value] 0]
+}
+eco_step "connected [llength [dict get $cones added]] added and [llength [dict get $cones changed]] changed registers"
+
+# Place the new cells beside the cells they connect to
+# Each new cell starts at the mean of the placed cells on its nets, taken
+# again as its new neighbours find their places, and is then legalised with
+# every other cell held.
+proc neighbour_centre {inst placed} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [dict exists $placed $neighbour]} {
+        lassign [dict get $placed $neighbour] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return ""
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    dict set placed $inst [$inst getLocation]
+  }
+}
+# Keep the new cells within the box of the slave's and the handshake's own
+# cells, from the 5th to the 95th percentile of their places, because a new
+# synchroniser stage otherwise follows its far end across the die.
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(ahb|handshake)\.} [$inst getName]] && [$inst isPlaced]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set low [expr {[llength $xs] / 20}]
+set high [expr {[llength $xs] - 1 - [llength $xs] / 20}]
+set slave_box [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+puts [format "slave box (%.1f, %.1f) to (%.1f, %.1f) um" {*}[lmap value $slave_box {um $value}]]
+set centre [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_cells {
+    set found [neighbour_centre $inst $placed]
+    if {$found ne ""} {
+      dict set centre $inst $found
+    }
+  }
+  foreach inst [dict keys $centre] {
+    lassign [dict get $centre $inst] x y
+    lassign $slave_box x0 y0 x1 y1
+    dict set centre $inst [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+    dict set placed $inst [dict get $centre $inst]
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $centre $inst]} {
+    utl::error FLW 135 "new cell [$inst getName] has no placed neighbour"
+  }
+  lassign [dict get $centre $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+legalise_only $new_cells
+eco_step "placed [llength $new_cells] new cells"
+
+# Clock each added register from the nearest leaf of its own tree
+# The leaf is that of the nearest register of the same clock whose clock pin
+# hangs on a clock buffer, not on a clock gate, and the scan enable is that
+# register's too.
+set domain [dict create]
+foreach chain [dict get $chains chains] {
+  foreach flop [dict get $chain flops] {
+    dict set domain [lindex [split $flop \$] 0] [dict get $chain clock]
+  }
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc nearest_register {inst clock} {
+  set best ""
+  foreach {base other} $::registers {
+    if {![dict exists $::domain $base] || [dict get $::domain $base] ne $clock} {
+      continue
+    }
+    set clock_net [[$other findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {$best eq "" || [distance $inst $other] < [distance $inst $best]} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+set leaves {}
+foreach entry [dict get $cones added] {
+  set base [dict get $entry register]
+  set inst [dict get $added $base]
+  set clock [lindex [dict get [dict get $cones leaves] [dict get $entry pins CLK]] 1]
+  if {[lindex [dict get [dict get $cones leaves] [dict get $entry pins CLK]] 0] ne "port"} {
+    utl::error FLW 136 "added register $base is not clocked from a clock port"
+  }
+  dict set domain $base $clock
+  set neighbour [nearest_register $inst $clock]
+  connect_pin [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
+  connect_pin [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
+  lappend leaves [list $base $clock [[[$neighbour findITerm CLK] getNet] getName] [$neighbour getName]]
+  puts "clocked $base from [[[$neighbour findITerm CLK] getNet] getName], the leaf of [$neighbour getName]"
+}
+
+# Take the removed registers out of their chains
+# The next flop's scan input takes the removed flop's scan input net.
+set order [dict create]
+set chain_list {}
+foreach chain [dict get $chains chains] {
+  lappend chain_list [lmap flop [dict get $chain flops] {lindex [split $flop \$] 0}]
+}
+set removed_names [lmap entry [dict get $cones removed] {dict get $entry register}]
+set kept_chains {}
+foreach flops $chain_list {
+  set kept {}
+  foreach flop $flops {
+    if {$flop ni $removed_names} {
+      lappend kept $flop
+      continue
+    }
+    set index [lsearch -exact $flops $flop]
+    if {$index == [llength $flops] - 1} {
+      utl::error FLW 137 "removed register $flop ends its scan chain"
+    }
+    set next [start_register [lindex $flops [expr {$index + 1}]]]
+    set source [[[start_register $flop] findITerm SI] getNet]
+    connect_pin [$next findITerm SI] $source
+  }
+  lappend kept_chains $kept
+}
+foreach entry [dict get $cones removed] {
+  set inst [start_register [dict get $entry register]]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  dict unset registers [dict get $entry register]
+  odb::dbInst_destroy $inst
+}
+eco_step "removed [llength $removed_names] registers"
+
+# Put the added registers on a chain of their own clock
+# A synchroniser's stages go in together, first stage first, so no chain ends
+# on a first stage. Each group goes between the two neighbouring flops of its
+# clock's chains where it adds the least wire, never after a first stage and
+# never at a chain's end.
+proc register_inst {base} {
+  return [expr {[dict exists $::added $base] ? [dict get $::added $base] : [start_register $base]}]
+}
+set groups {}
+foreach entry [dict get $cones added] {
+  set base [dict get $entry register]
+  if {[string match *.stage1 $base]} {
+    continue
+  }
+  regsub {\.data_out$} $base .stage1 first
+  if {$first ne $base && [dict exists $added $first]} {
+    lappend groups [list $first $base]
+  } else {
+    lappend groups [list $base]
+  }
+}
+foreach group $groups {
+  set head [dict get $added [lindex $group 0]]
+  set clock [dict get $domain [lindex $group 0]]
+  set best ""
+  set chain_index 0
+  foreach flops $kept_chains {
+    set chain_clock [dict get [lindex [dict get $chains chains] $chain_index] clock]
+    if {$chain_clock eq $clock} {
+      for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+        set before [lindex $flops $index]
+        if {[string match *.stage1 $before]} {
+          continue
+        }
+        set a [register_inst $before]
+        set b [register_inst [lindex $flops [expr {$index + 1}]]]
+        set cost [expr {[distance $a $head] + [distance $head $b] - [distance $a $b]}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $chain_index $index]
+        }
+      }
+    }
+    incr chain_index
+  }
+  lassign $best cost chain_index index
+  set flops [lindex $kept_chains $chain_index]
+  set next [register_inst [lindex $flops [expr {$index + 1}]]]
+  set source [[$next findITerm SI] getNet]
+  foreach base $group {
+    set inst [dict get $added $base]
+    connect_pin [$inst findITerm SI] $source
+    set source [[$inst findITerm QN] getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block [new_name "${base}_QN"]]
+      [$inst findITerm QN] connect $source
+    }
+  }
+  connect_pin [$next findITerm SI] $source
+  lset kept_chains $chain_index [linsert $flops [expr {$index + 1}] {*}$group]
+  puts "chain $chain_index: [join $group {, }] after [lindex $flops $index]"
+}
+
+# Write the chains as the scan checks read them, with the database's names
+set chain_records {}
+set chain_index 0
+foreach flops $kept_chains {
+  set chain [lindex [dict get $chains chains] $chain_index]
+  set names [lmap base $flops {plain [[register_inst $base] getName]}]
+  lappend chain_records [json::write object chain [dict get $chain chain] clock [json::write string [dict get $chain clock]] \
+    scan_in [json::write string [dict get $chain scan_in]] scan_out [json::write string [dict get $chain scan_out]] \
+    flops [json::write array {*}[lmap name $names {json::write string $name}]]]
+  incr chain_index
+}
+set handle [open $out/scan_chains.json w]
+puts $handle [json::write object cell_output [json::write string [dict get $chains cell_output]] \
+  chains [json::write array {*}$chain_records]]
+close $handle
+eco_step "wrote $out/scan_chains.json"
+
+# Remove the cells that nothing reads any more
+# A cell goes when none of its outputs has a load or a port and one of them
+# lost a pin to the change, and the sweep repeats until no cell goes.
+# Registers, clock gates and memories stay, and so do the clock tree's dummy
+# loads, whose outputs were open before the change.
+proc has_load {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+set swept {}
+set sweeping 1
+while {$sweeping} {
+  set sweeping 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {![llength $outputs]} {
+      continue
+    }
+    set used 0
+    set lost 0
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {[has_load $net]} {
+        set used 1
+        break
+      }
+      if {$net ne "NULL" && [dict exists $touched_nets [$net getName]]} {
+        set lost 1
+      }
+    }
+    if {!$used && $lost} {
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      lappend swept [list [$inst getName] [[$inst getMaster] getName]]
+      odb::dbInst_destroy $inst
+      set sweeping 1
+    }
+  }
+}
+set emptied 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset touched_nets $name
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+eco_step "swept [llength $swept] cells that nothing reads and $emptied empty nets"
+
+# Stop on a net that something reads and nothing drives
+set undriven {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || ![has_load $net]} {
+    continue
+  }
+  set driven 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driven 1
+    }
+  }
+  if {!$driven} {
+    lappend undriven [$net getName]
+  }
+}
+if {[llength $undriven]} {
+  utl::error FLW 138 "[llength $undriven] nets are read and not driven, such as [lrange $undriven 0 9]"
+}
+write_db $reports/netlist.odb
+eco_step "wrote the changed netlist to $reports/netlist.odb"
+
+# Repair the timing where it fails
+report_corners "after the netlist change, before repair"
+repair_violations
+set changed [changed_cells $snapshot]
+legalise_only $changed
+report_corners "after the reset ECO's repair, before routing"
+eco_step "[llength $changed] cells new, moved or resized"
+
+# Route the nets whose pins changed
+set nets {}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend nets $net
+  }
+}
+destroy_wires $nets
+set rerouted [reroute_cells $changed $reports]
+eco_step "routed [llength $nets] changed nets and the $rerouted nets of the new and changed cells"
+
+# Fill the rows again
+set fill {}
+foreach cell_name [dict get [settings] closure fill_cells] {
+  foreach library [$db getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match ${cell_name}_ASAP7_75t_* [$master getName]]} {
+        lappend fill [$master getName]
+      }
+    }
+  }
+}
+filler_placement $fill
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations > 0} {
+  utl::error FLW 139 "$violations placement violations after fill"
+}
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+eco_step "filled"
+
+# Write the database and the DEF
+# The markers of the router's checker are repaired on the written database.
+write_stage $out/sge_reset_eco.odb
+write_def $out/sge_reset_eco.def
+set ::env(ECO_MARKER_DEF) $out/sge_reset_eco.def
+repair_markers_apart $out/sge_reset_eco.odb $reports
+
+# List the boxes of the new cells and the rerouted nets for the region DRC
+# Boxes that overlap join where their union is no larger than the two apart.
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {($x1 - $x0) * ($y1 - $y0)}]
+}
+set boxes {}
+foreach inst [changed_cells $snapshot] {
+  set bbox [$inst getBBox]
+  lappend boxes [list [expr {[um [$bbox xMin]] - 1}] [expr {[um [$bbox yMin]] - 1}] \
+    [expr {[um [$bbox xMax]] + 1}] [expr {[um [$bbox yMax]] + 1}]]
+}
+foreach net [dict keys $::eco_routed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    lassign [wire_box $wire] x0 y0 x1 y1
+    lappend boxes [list [expr {[um $x0] - 1}] [expr {[um $y0] - 1}] [expr {[um $x1] + 1}] [expr {[um $y1] + 1}]]
+  }
+}
+set merged {}
+foreach box $boxes {
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set kept {}
+    foreach other $merged {
+      set union [list [expr {min([lindex $box 0], [lindex $other 0])}] [expr {min([lindex $box 1], [lindex $other 1])}] \
+        [expr {max([lindex $box 2], [lindex $other 2])}] [expr {max([lindex $box 3], [lindex $other 3])}]]
+      if {!$joined && [boxes_overlap $box $other] && [box_area $union] <= [box_area $box] + [box_area $other]} {
+        set box $union
+        set joined 1
+      } else {
+        lappend kept $other
+      }
+    }
+    set merged $kept
+  }
+  lappend merged $box
+}
+set index 0
+set touched {}
+foreach box $merged {
+  lappend touched [list "reset_$index" $box]
+  incr index
+}
+set handle [open $out/eco_regions.json w]
+puts $handle [json::write array {*}[lmap region $touched {
+  lassign $region name box
+  json::write object name [json::write string $name] box [json::write array {*}[lmap value $box {format %.3f $value}]]
+}]]
+close $handle
+eco_step "wrote $out/eco_regions.json with [llength $touched] regions"
+
+# Check the regions and repair what the check finds
+set drc_rounds 0
+set drc_first ""
+for {set round 1} {1} {incr round} {
+  stream_gds $out/sge_reset_eco.def $out/sge_reset_eco.gds $reports/eco_gds_$round.log
+  set markers [region_drc $out/sge_reset_eco.gds $out/eco_regions.json $::env(ECO_DRC) $reports/drc_region_$round.log]
+  if {$drc_first eq ""} {
+    set drc_first [llength $markers]
+  }
+  eco_step "region DRC round $round: [llength $markers] markers to repair"
+  if {![llength $markers]} {
+    break
+  }
+  if {$round > $::eco_drc_rounds} {
+    utl::error FLW 140 "[llength $markers] region DRC markers are left after $::eco_drc_rounds rounds, see $reports/drc_region_$round.log"
+  }
+  file copy -force $::env(ECO_DRC)/new_markers.json $reports/drc_markers_$round.json
+  repair_drc_markers_apart $out/sge_reset_eco.odb $reports $reports/drc_markers_$round.json $round
+  incr drc_rounds
+}
+
+# Report both corners on the extracted routing
+extract_apart $out/sge_reset_eco.odb $out/sge_reset_eco.spef
+report_corners "after the reset ECO"
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set timing_after [dict create]
+foreach {corner side} {slow max slow min fast min} {
+  dict set timing_after "${corner}_$side" [format %.1f [worst_slack $corner $side]]
+}
+eco_step "timed the output"
+
+# Write the summary
+proc json_dict {values} {
+  set pairs {}
+  dict for {key value} $values {
+    lappend pairs $key [expr {[string is double -strict $value] ? $value : [json::write string $value]}]
+  }
+  return [json::write object {*}$pairs]
+}
+set handle [open $out/eco_summary.json w]
+puts $handle [json::write object \
+  input [json::write string $::env(RESET_ECO_IN)] \
+  registers_removed [json::write array {*}[lmap name $removed_names {json::write string $name}]] \
+  registers_added [json::write array {*}[lmap entry [dict get $cones added] {json::write string [dict get $entry register]}]] \
+  registers_changed [json::write array {*}[lmap entry [dict get $cones changed] {json::write string [dict get $entry register]}]] \
+  gates_copied [llength [dict get $cones gates]] \
+  cells_swept [json::write array {*}[lmap cell $swept {json::write array {*}[lmap value $cell {json::write string $value}]}]] \
+  cells_changed [llength [changed_cells $snapshot]] \
+  clock_leaves [json::write array {*}[lmap leaf $leaves {json::write array {*}[lmap value $leaf {json::write string $value}]}]] \
+  nets_changed [llength $nets] \
+  nets_routed [dict size $::eco_routed_nets] \
+  region_drc_first_markers $drc_first \
+  region_drc_rounds $drc_rounds \
+  slack_before_ps [json_dict $timing_before] \
+  slack_after_ps [json_dict $timing_after] \
+  seconds [expr {([clock milliseconds] - $::eco_start) / 1000}]]
+close $handle
+puts "wrote $out/eco_summary.json"
