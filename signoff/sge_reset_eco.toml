@@ -18,7 +18,7 @@ gds = "build/reset_eco/sge_reset_eco.gds"
 [frozen]
 start = "build/eco/sge_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = REMOVED_CELLS
+except = ["u_handshake.settle*", "u_handshake.acknowledge_abort*", "u_ahb.response_abort*", "_60098_", "_60099_", "_60100_"]
 reason = "the patch removes the registers of the release 1.1 wait (u_handshake.settle, the abort flags u_handshake.acknowledge_abort and u_ahb.response_abort, and the three unnamed state bits of u_ahb that the patched synthesis encodes afresh), and the stage sweeps the cells that only their cones and the replaced cones of the changed registers read"
 
 # Size of the change
