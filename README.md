@@ -151,9 +151,9 @@ The outline follows from the areas measured on the frozen RTL's synthesis
 | L core area | 35,767 um2 |
 | L die area | 37,595 um2 |
 
-The outline is to be fixed at these figures. The floorplan stage derives it
-from the netlist each time it runs, so a change of the figures shows in its
-log.
+The outline was fixed at these figures at the freeze. The floorplan stage
+derives it from the netlist each time it runs, so a change of the figures
+shows in its log.
 
 ## Using the repository
 
