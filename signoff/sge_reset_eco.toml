@@ -1,8 +1,13 @@
 # Salzwedel-SGE sign-off, level sge_reset_eco
 
 include = ["signoff/sge_reset_eco.limits.toml", "signoff/sge_bumps.toml"]
-design = "build/reset_eco/src/design.json"
+design = "$source/design.json"
 patience = 4
+
+# The patched copy; make reset-eco-released-bench points it at a copy of the
+# released RTL with the bench patch alone
+[vars]
+source = "build/reset_eco/src"
 
 # The functional ECO's database, on the sge_eco database, and the patched
 # copy's synthesis
