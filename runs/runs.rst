@@ -363,6 +363,28 @@ the figure.
      - 41,376
      - 6,316
      - signoff_c7.rst
+   * - reset-r1
+     - 3c7e6e7 less the sweep fix
+     - functional ECO of release 1.2 on eco-t1's database, stopped by hand after the sweep had removed clock-tree delay cells and dummy loads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_eco.rst
+   * - reset-r2
+     - 3c7e6e7
+     - functional ECO of release 1.2: 174 gates and 11 flops in, 9 flops and 145 cells out, 89 hold buffers, changed nets routed; stopped by hand in the third marker round
+     - +10.5 before routing
+     - 0
+     - +10.0 at FF, +17.8 at SS before routing
+     - 
+     - 0 router violations after routing; the checker's markers went 138, 64, 120
+     - 
+     - 
+     - reset_eco.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

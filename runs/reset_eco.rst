@@ -1,0 +1,152 @@
+Functional ECO of the core-reset recovery (release 1.2)
+=======================================================
+
+Release 1.2 changes the restart of the AHB-Lite handshake after a core reset
+(Salzwedel-SGE specification, section Four-phase handshake) as a functional
+ECO on the ``sge_eco`` database of release 1.1. The RTL and bench changes
+are patches in ``eco/``, and the level is ``sge_reset_eco``. This record
+keeps the runs of the change. The level is not signed off yet, and the
+sections below say what was run and what was not.
+
+The failing run on release 1.1's RTL
+------------------------------------
+
+``make reset-eco-released-bench`` applies the bench patch alone to a copy of
+the released RTL and runs the bench under ``signoff``. It passes only when
+``+test=clock_ratio`` fails and the other eleven runs pass. It passed, so
+the released RTL fails the new run:
+
+.. code-block:: text
+
+   BENCH FAIL clock_ratio: write of a509014b to 0160 answered ERROR, started at
+   hclk edge 12692, 6 edges after C0 and 5 after C1 of the last core reset (1 clk cycles)
+   SIGNOFF FAIL sge_reset_eco (not signed off): 2 passed; failed: bench
+
+The ``hclk`` period was 9.7 ns against 0.941 ns of ``clk``. The transfer
+started more than 3 ``hclk`` edges after the one-cycle core reset and got
+ERROR with no effect: release 1.1's 16-cycle wait ended before the slave had
+lowered the request of the transfer before it, so the core aborted a request
+that was already answered, and the abort met the next transfer. This is the
+failure that the interface specification of release 1.1 puts outside its
+clock ratio, and the reason for an RTL change after the freeze. The patched
+copy passes all twelve runs (``make reset-eco-bench``: lock, design and
+bench PASS, 40 s for the bench).
+
+The change
+----------
+
+``make reset-eco-cones`` synthesises the patched copy with the flow's
+settings and compares it with the released synthesis, register by register,
+by simulating each register's input cone on 4,096 random patterns of the
+cone's leaves (register outputs, ports and memory outputs). A structural
+comparison found 3,086 changed registers, because ABC maps unchanged logic
+differently from one run to the next, so the comparison is by function. A
+cone stops at a gate output whose function the released netlist has on a
+net that the start database still holds. The ``equiv`` check of the level
+is what proves the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Names
+   * - Added
+     - 11
+     - ``u_handshake.not_ready``, ``u_handshake.u_not_ready_acknowledge_sync``
+       (two stages), ``u_ahb.u_not_ready_sync`` (two stages),
+       ``u_ahb.not_ready_acknowledge``, ``u_ahb.request_flush``,
+       ``u_ahb.flush_active``, three state bits of ``u_ahb`` that the
+       synthesis encodes afresh
+   * - Removed
+     - 9
+     - ``u_handshake.settle[3:0]``, ``u_handshake.acknowledge_abort``,
+       ``u_ahb.response_abort``, the three old state bits of ``u_ahb``
+   * - Changed
+     - 93
+     - ``u_ahb``: ``hrdata[31:0]``, ``state``, ``request``, ``hreadyout``,
+       ``hresp`` and the enables of the address and response clock gates;
+       ``u_handshake``: ``acknowledge_data[31:0]``,
+       ``access_address[15:2]``, ``access_write``, ``state``,
+       ``acknowledge``
+
+The new cones hold 174 gates and read 354 nets. 186 released gates are read
+only by the replaced cones. The size targets of the level follow from these
+figures (signoff/sge_reset_eco.toml). They were written after the two trial
+runs below, not before the stage first ran.
+
+Trial runs of the stage
+-----------------------
+
+Run reset-r1 swept 581 cells that nothing read, among them 131 delay
+inverters of the clock tree and four of its dummy loads, whose outputs are
+open by design.
+It was stopped by hand. The sweep now removes a cell only when one of its
+outputs lost a pin to the change: run reset-r2 swept 145 cells and 154
+empty nets.
+
+Run reset-r2 (commit 3c7e6e7, 6 threads) took the stage through routing
+and into the marker rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Read and time the start on sign-off's parasitics
+     - 46 s
+     - setup +10.5 ps at SS, hold +12.9 ps at SS and +2.1 ps at FF
+   * - Copy the cones, connect, place, chain, clock, sweep
+     - 24 s
+     - 174 gates and 11 flops placed, 9 flops removed, 145 cells swept
+   * - Repair where timing fails
+     - 13 s
+     - hold -14.9 ps at FF on 98 endpoints before, 89 hold buffers, then
+       setup +10.5 ps, hold +17.8 ps at SS and +10.0 ps at FF (changed nets
+       without parasitics)
+   * - Route the changed nets with the others held
+     - 8 min
+     - 530 nets of changed cells and 267 nets over them, 11.7 mm of wire,
+       446 violations after the first iteration, 0 after repair, no
+       antenna violation
+   * - Check the routed nets with the router's checker
+     - 33 min
+     - 138 markers: 52 end-of-line keep-out, 48 shorts, 10 corner
+       spacing, 9 metal spacing
+   * - Marker rounds
+     - 27 min
+     - 138, then 64, then 120 markers; the router left 23 and then 78
+       violations in its rounds
+
+The rounds did not converge, so the run was stopped by hand in round 3.
+Neither the region DRC, the drop, the IR-drop ECO's passes, the GDS, the
+views nor the sign-off of the level ran.
+
+The markers lie far from the slave, on nets of the engines and the vector
+memories, and the routed nets span the die. Three choices of the stage made
+them so:
+
+* The new cells were held to the box of the slave's and the handshake's
+  cells from the 5th to the 95th percentile, 100 to 153 um by 2 to 59 um,
+  which takes in the south arm's engine. The core side's new flops landed
+  among engine 1's registers, and the acknowledge synchroniser at
+  (161, 33) um.
+* Each new flop went on its clock's chain where it added the least wire,
+  which put the core side's new flops between engine registers, and took
+  the scan enable net of the nearest register, a net of 104 pins.
+* Every net with a changed pin is routed whole again, the scan enable and
+  clock leaf nets included.
+
+The next run places each new cell by its own module's cells, chains it next
+to a register of its own module and takes that register's scan enable and
+clock leaf, so that the rerouted nets stay at the middle of the south edge.
+
+Not run yet
+-----------
+
+The region DRC of the new cells, the drop and the IR-drop ECO's passes, the
+views of the level, ``signoff run signoff/sge_reset_eco.toml`` (``equiv``,
+``rtl``, ``crossings``, ``frozen`` and the timing checks among them), the
+own checks on the level's database, and the whole ``make signoff`` from a
+clean clone.

@@ -18,6 +18,33 @@ The picture is the routed, filled database of level `sge_eco` in release
 IR-drop ECO of cc6e75f): the notch is shaded, SRAMs are blue, and standard
 cells are coloured by unit. The ECO's straps are not drawn.
 
+## Release 1.2, in progress
+
+Release 1.2 makes the recovery of the AHB-Lite handshake after a core reset
+independent of the ratio of the two clocks. Releases 1.0 and 1.1 wait a
+fixed 16 `clk` cycles after a core reset, which holds only while the `hclk`
+period is at most 3.5 times the `clk` period, and after an AHB-Lite reset
+only while it is at least 1.5 times. In release 1.2 the core side keeps a
+not-ready flag until the AHB-Lite side acknowledges it with its request low,
+and the AHB-Lite side closes the handshake with a flush after every request
+that falls unanswered (doc/specification.rst, Four-phase handshake; the
+outcomes at the ports are in doc/interface.rst, Resets). The change goes in
+as a functional ECO on release 1.1's `sge_eco` database, at a new level
+`sge_reset_eco`: `rtl/`, `tb/`, the model and the scripts of `sge` and
+`sge_eco` stay as released, and make applies the patches in `eco/` to a copy
+in build/reset_eco/src.
+
+What has landed: the specification and its review (doc/design_review.rst,
+R14 to R23), the RTL and bench patches, the new bench run
+`+test=clock_ratio`, which fails on release 1.1's RTL (`make
+reset-eco-released-bench`) and passes on the patched copy with the other
+eleven runs, the level's configuration with its size targets and the
+planted fault of R16, and the ECO stage (`make reset-eco`). The stage has not
+yet produced a database: its marker rounds did not converge in run reset-r2
+(runs/reset_eco.rst). Release 1.2 is not signed off and has no views, and
+the row `sge_reset_eco:*` in signoff/pending says so. Release 1.1 below is
+the current release.
+
 ## Release 1.1
 
 Release 1.1 gives the block margin on IR drop. It keeps c7's routed `sge`
@@ -175,7 +202,9 @@ the design from synthesis to detailed placement, holds the placed database
 to the floorplan and scan targets, runs `signoff run --early` on it, and runs
 the own checks on it (utilization, SLVT share, the four-state reset run, the
 scan shift through every chain, and the LEF check's bad input), each check
-also on a bad input that it must reject. Each step is a make target of its
+also on a bad input that it must reject. For the `sge_reset_eco` level it runs
+the bench, mutants and coverage on the patched copy, and `signoff run --early`
+on the patched copy's synthesis. Each step is a make target of its
 own. A clean clone of 39a9bff passed all 16 steps in 13 minutes on this
 machine (`JOBS=4 FLOW_THREADS=4`, with an empty HOME), beside detailed
 routing on 8 threads, and a clean clone of the tag `release-1.0` passed all
@@ -200,7 +229,7 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make views` | from the IR-drop ECO's database: GDS, LEF with the L outline, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, the SDC of each mode and the virus window's switching activity (SAIF) in build/views/ |
 | `make views-copy` | copies the LEF and the three Liberty views into views/, where they are committed and held to the rebuilt ones by the `sge_eco` level |
 | `make views-maps` | drop maps of both rails from the `sge_eco` level's sign-off run, in build/views/maps/ |
-| `make signoff` | the flow to GDS, `signoff run signoff/sge.toml` whole, the IR-drop ECO, the views, `signoff run signoff/sge_eco.toml` whole, the views' drop maps and every own check; `SIGNOFF_SGE_FLAGS` and `SIGNOFF_ECO_FLAGS` pass options such as `--record` and `--release` to the two runs |
+| `make signoff` | the flow to GDS, `signoff run signoff/sge.toml` whole, the IR-drop ECO, the views, `signoff run signoff/sge_eco.toml` whole, the views' drop maps and every own check, then the functional ECO, its views, `signoff run signoff/sge_reset_eco.toml` whole and its own checks; `SIGNOFF_SGE_FLAGS`, `SIGNOFF_ECO_FLAGS` and `SIGNOFF_RESET_FLAGS` pass options such as `--record` and `--release` to the three runs |
 | `make check-floorplan`, `check-bump-map` | the floorplan, scan and bump-map checks |
 | `make check-utilization`, `check-slvt`, `check-clocks`, `check-reset-x`, `check-scan-shift`, `check-lef` | the own checks on build/flow/sge/final.odb, each with a `-bad` twin |
 | `make signoff-early` | `signoff run --early` on the placed database |
@@ -208,6 +237,12 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make check-ir-target` | the design target on the `sge_eco` run's drop files, with a `-bad` twin on the `sge` run's |
 | `make drc-region-bad` | the region DRC on its bad inputs: a marker of a judged rule, one more marker of a stock rule, and inputs that cannot be read |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
+| `make reset-eco-src` | the copy of the RTL, bench and design description with the patches of eco/ applied, in build/reset_eco/src |
+| `make reset-eco-bench`, `reset-eco-mutants`, `reset-eco-coverage` | the `sge_reset_eco` level's bench, mutants and coverage on the patched copy |
+| `make reset-eco-released-bench` | the patched bench on release 1.1's RTL, which passes only when `+test=clock_ratio` fails there and the other runs pass |
+| `make reset-eco-synth`, `reset-eco-cones`, `reset-eco-early` | the patched copy's synthesis with the flow's settings, its register-by-register difference from the released synthesis, and `signoff run --early` on it |
+| `make reset-eco` | the functional ECO on build/eco/sge_eco.odb, then the IR-drop ECO's passes on its database, with GDS, in build/reset_eco |
+| `make reset-eco-views`, `reset-eco-checks` | the hand-off views of the new level and the own checks on its database |
 
 `make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
 rebuilds and signs off release 1.1 from a clean checkout in about 4 h 25 min
