@@ -138,9 +138,17 @@ them so:
 * Every net with a changed pin is routed whole again, the scan enable and
   clock leaf nets included.
 
-The next run places each new cell by its own module's cells, chains it next
-to a register of its own module and takes that register's scan enable and
-clock leaf, so that the rerouted nets stay at the middle of the south edge.
+The stage now places each new cell within 12 um of the state registers of
+its own side, slave or handshake, chains it between two registers of that
+side and takes the scan enable and clock leaf of the nearest register of
+that side. Run reset-r3 (commit after 3c7e6e7 that holds this change) was
+stopped by hand once routing had begun, to check the netlist step: the
+slave's new cells stand in (98.6, -9.6) to (127.6, 16.3) um and the
+handshake's in (104.2, 25.0) to (131.3, 51.1) um, the new flops went on
+chain 7 between slave registers and on chain 3 between handshake
+registers, and 276 cells changed. The routing still takes 815 nets, because
+the 89 hold buffers and the nets over the new cells count as much as the
+cones themselves, so whether the marker rounds now converge is not known.
 
 Not run yet
 -----------

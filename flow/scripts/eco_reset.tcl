@@ -239,24 +239,58 @@ foreach inst [$block getInsts] {
     dict set placed $inst [$inst getLocation]
   }
 }
-# Keep the new cells within the box of the slave's and the handshake's own
-# cells, from the 5th to the 95th percentile of their places, because a new
-# synchroniser stage otherwise follows its far end across the die.
-set xs {}
-set ys {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_(ahb|handshake)\.} [$inst getName]] && [$inst isPlaced]} {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
+# Keep each new cell beside the control of its own side
+# A new cell belongs to the side, slave or handshake, whose registers most of
+# its placed neighbours are, and stays within 12 um of that side's state
+# registers. In run reset-r2 a box around all cells of both sides took in the
+# south arm's engine, and the core side's new flops landed among its
+# registers.
+proc side_of {name} {
+  if {[regexp {^u_(ahb|handshake)\.} [string map {\\ ""} $name] -> side]} {
+    return $side
   }
+  return ""
 }
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
-set low [expr {[llength $xs] / 20}]
-set high [expr {[llength $xs] - 1 - [llength $xs] / 20}]
-set slave_box [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
-puts [format "slave box (%.1f, %.1f) to (%.1f, %.1f) um" {*}[lmap value $slave_box {um $value}]]
+set side_box [dict create]
+foreach side {ahb handshake} {
+  set xs {}
+  set ys {}
+  foreach {base inst} $registers {
+    if {[string match "u_$side.state*" $base]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set margin [microns 12]
+  dict set side_box $side [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  puts [format "%s box (%.1f, %.1f) to (%.1f, %.1f) um" $side {*}[lmap value [dict get $side_box $side] {um $value}]]
+}
+proc cell_side {inst} {
+  set side [side_of [$inst getName]]
+  if {$side ne ""} {
+    return $side
+  }
+  set votes [dict create ahb 0 handshake 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set side [side_of [[$other getInst] getName]]
+      if {$side ne ""} {
+        dict incr votes $side
+      }
+    }
+  }
+  return [expr {[dict get $votes handshake] > [dict get $votes ahb] ? "handshake" : "ahb"}]
+}
+set sides [dict create]
+foreach inst $new_cells {
+  dict set sides $inst [cell_side $inst]
+}
 set centre [dict create]
 for {set round 0} {$round < 4} {incr round} {
   foreach inst $new_cells {
@@ -267,7 +301,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   foreach inst [dict keys $centre] {
     lassign [dict get $centre $inst] x y
-    lassign $slave_box x0 y0 x1 y1
+    lassign [dict get $side_box [dict get $sides $inst]] x0 y0 x1 y1
     dict set centre $inst [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
     dict set placed $inst [dict get $centre $inst]
   }
@@ -284,9 +318,9 @@ legalise_only $new_cells
 eco_step "placed [llength $new_cells] new cells"
 
 # Clock each added register from the nearest leaf of its own tree
-# The leaf is that of the nearest register of the same clock whose clock pin
-# hangs on a clock buffer, not on a clock gate, and the scan enable is that
-# register's too.
+# The leaf is that of the nearest register of the same clock and side whose
+# clock pin hangs on a clock buffer, not on a clock gate, and the scan enable
+# is that register's too.
 set domain [dict create]
 foreach chain [dict get $chains chains] {
   foreach flop [dict get $chain flops] {
@@ -298,10 +332,10 @@ proc distance {a b} {
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-proc nearest_register {inst clock} {
+proc nearest_register {inst clock side} {
   set best ""
   foreach {base other} $::registers {
-    if {![dict exists $::domain $base] || [dict get $::domain $base] ne $clock} {
+    if {![dict exists $::domain $base] || [dict get $::domain $base] ne $clock || ![string match "u_$side.*" $base]} {
       continue
     }
     set clock_net [[$other findITerm CLK] getNet]
@@ -328,7 +362,7 @@ foreach entry [dict get $cones added] {
     utl::error FLW 136 "added register $base is not clocked from a clock port"
   }
   dict set domain $base $clock
-  set neighbour [nearest_register $inst $clock]
+  set neighbour [nearest_register $inst $clock [dict get $sides $inst]]
   connect_pin [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
   connect_pin [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
   lappend leaves [list $base $clock [[[$neighbour findITerm CLK] getNet] getName] [$neighbour getName]]
@@ -373,9 +407,9 @@ eco_step "removed [llength $removed_names] registers"
 
 # Put the added registers on a chain of their own clock
 # A synchroniser's stages go in together, first stage first, so no chain ends
-# on a first stage. Each group goes between the two neighbouring flops of its
-# clock's chains where it adds the least wire, never after a first stage and
-# never at a chain's end.
+# on a first stage. Each group goes between two neighbouring flops of its own
+# side on its clock's chains, where it adds the least wire, never after a
+# first stage and never at a chain's end.
 proc register_inst {base} {
   return [expr {[dict exists $::added $base] ? [dict get $::added $base] : [start_register $base]}]
 }
@@ -402,7 +436,9 @@ foreach group $groups {
     if {$chain_clock eq $clock} {
       for {set index 0} {$index < [llength $flops] - 1} {incr index} {
         set before [lindex $flops $index]
-        if {[string match *.stage1 $before]} {
+        set after [lindex $flops [expr {$index + 1}]]
+        set side [dict get $sides $head]
+        if {[string match *.stage1 $before] || ![string match "u_$side.*" $before] || ![string match "u_$side.*" $after]} {
           continue
         }
         set a [register_inst $before]
@@ -414,6 +450,9 @@ foreach group $groups {
       }
     }
     incr chain_index
+  }
+  if {$best eq ""} {
+    utl::error FLW 142 "no two neighbouring flops of side [dict get $sides $head] on a chain of $clock"
   }
   lassign $best cost chain_index index
   set flops [lindex $kept_chains $chain_index]
