@@ -38,7 +38,7 @@
    } bus_answer_t;
  
    // Bus state
-@@ -196,6 +202,12 @@
+@@ -196,6 +202,13 @@
    bit          bus_waiting = 1'b0;
    int          bus_waits = 0;
    realtime     bus_free_time = -1.0;
@@ -48,10 +48,11 @@
 +  longint      bus_end_edge = 0;
 +  realtime     bus_end_edge_time = 0.0;
 +  int          transfer_limit = TRANSFER_LIMIT;
++  longint      bus_reset_edges[$];
  
    // Scoreboard
    int          requests_accepted = 0;
-@@ -312,18 +324,37 @@
+@@ -312,18 +325,37 @@
  
    // Bus clock
    initial begin : bus_clock
@@ -93,7 +94,7 @@
        hclk = 1'b0;
      end
    end
-@@ -541,8 +572,8 @@
+@@ -541,8 +573,8 @@
      if (start_now) begin
        if (next_hclk_edge - $realtime < SAMPLE_LEAD + DRIVE_DELAY) begin
          bus_step();
@@ -104,7 +105,7 @@
        end
      end else if ($realtime != bus_free_time) begin
        bus_step();
-@@ -555,10 +586,13 @@
+@@ -555,10 +587,13 @@
      htrans = HTRANS_NONSEQ;
      hwrite = write;
      hsize = size;
@@ -118,7 +119,7 @@
      bus_step();
  
      // Wait in the data phase
-@@ -573,10 +607,14 @@
+@@ -573,10 +608,14 @@
      bus_waiting = 1'b1;
      bus_waits = 0;
      forever begin
@@ -133,7 +134,7 @@
        if (hreadyout === 1'b1) begin
          if (hresp === 1'b1 && !error_started) begin
            fail($sformatf("ERROR response of one cycle at %h", address));
-@@ -590,8 +628,8 @@
+@@ -590,8 +629,8 @@
        end
        error_started = hresp === 1'b1;
        bus_waits++;
@@ -144,7 +145,7 @@
        end
        bus_step();
      end
-@@ -647,12 +685,33 @@
+@@ -647,12 +686,33 @@
        command = bus_commands.pop_front();
        agent_transfer(command.write, command.address, command.write_data, command.size, answer.read_data, answer.response,
                       command.reset_after, command.reset_cycles, command.start_now);
@@ -178,7 +179,7 @@
    // Hand a transfer to the agent and wait for its answer
    task automatic bus_transfer(
      input  bit          write,
-@@ -665,18 +724,13 @@
+@@ -665,18 +725,13 @@
      input  int          reset_cycles = 0,
      input  bit          start_now = 1'b0
    );
@@ -203,7 +204,16 @@
    endtask
  
    // Release an AHB-Lite reset
-@@ -945,7 +999,7 @@
+@@ -697,6 +752,8 @@
+     hwrite = 1'b0;
+     hwdata = '0;
+     hresetn = 1'b1;
++    bus_reset_edges.push_back(bus_reset_start + 1);
++    bus_reset_edges.push_back(hcycle + 1);
+     bus_free_time = $realtime;
+   endtask
+ 
+@@ -945,7 +1002,7 @@
        first_after_core_reset = 1'b0;
  
        // Repeat a transfer refused in the first cycles after a core reset
@@ -212,7 +222,7 @@
          note($sformatf("transfer at %h in the first cycles after the core reset answered ERROR, repeated", address));
          continue;
        end
-@@ -1125,7 +1179,7 @@
+@@ -1125,7 +1182,7 @@
      end
  
      // Allow the wait for a free slot, the stall cycle, and a cycle of each synchroniser
@@ -221,7 +231,7 @@
      note($sformatf("a counter read with the engines idle takes %0d wait states, %0d more allowed while they walk",
                     idle_counter_waits, stall_allowance));
      stall_timing = 1'b1;
-@@ -1602,7 +1656,7 @@
+@@ -1602,7 +1659,7 @@
      logic [31:0] spare_value;
      response_t   response;
      realtime     release_time;
@@ -230,7 +240,7 @@
  
      load_case("reset");
      run_case(1'b0);
-@@ -1702,7 +1756,7 @@
+@@ -1702,7 +1759,7 @@
          note($sformatf("first-cycle %s answered %s", kind, response_text(response)));
          check_first_request(core_release_edge);
          settle();
@@ -239,7 +249,7 @@
            bus_step();
          end
          bus_read(SET_ENABLE, value);
-@@ -1727,10 +1781,11 @@
+@@ -1727,10 +1784,11 @@
      end
      note("lookups dropped, ERROR inside the reset, first-cycle request and transfer handled");
  
@@ -255,7 +265,7 @@
      for (int offset = 0; offset < 8; offset++) begin
        logic [31:0] next_value;
        bit          done;
-@@ -1757,33 +1812,31 @@
+@@ -1757,33 +1815,31 @@
        core_reset(2, 1'b0, '0, '0);
        release_time = $realtime;
        wait (done);
@@ -299,7 +309,7 @@
  
      // Replay the case on the kept tables
      note("replay without table writes");
-@@ -1904,6 +1957,635 @@
+@@ -1904,6 +1960,650 @@
      check("R6", "AHB-Lite reset at every wait state, no write lost or repeated, no stale read data");
    endtask
  
@@ -361,6 +371,7 @@
 +    return hcycle + 1 + longint'($floor((moment - next_hclk_edge) / hclk_period));
 +  endfunction
 +
++  // Transfer in words
 +  function automatic string transfer_text(input bus_command_t command);
 +    if (command.write) begin
 +      return $sformatf("write of %h to %h", command.write_data, command.address);
@@ -368,6 +379,7 @@
 +    return $sformatf("read of %h", command.address);
 +  endfunction
 +
++  // Command for the agent
 +  function automatic bus_command_t ratio_command(input bit write, input logic [15:0] address, input logic [31:0] data,
 +                                                 input bit start_now, input int reset_after = -1, input int reset_cycles = 0);
 +    return '{write, address, data, HSIZE_WORD, reset_after, reset_cycles, start_now};
@@ -436,6 +448,7 @@
 +    end
 +  endtask
 +
++  // Recorded release and its first-request watch
 +  task automatic ratio_reset_release(input int length);
 +    core_reset_release(length);
 +    core_episodes[$].release_time = last_clk_edge + clk_period;
@@ -500,10 +513,16 @@
 +        error_allowed = 1'b1;
 +      end
 +
-+      // Started while the slave's copy of the core reset is low at either synchroniser delay
++      // Started while the slave's copy of the core reset is low at either
++      // synchroniser delay, unless an AHB-Lite reset set the copy again
 +      if (answer.start_edge > episode.assert_edge + SEEN_LAST_EDGE && episode.released
 +          && answer.start_edge <= episode.release_edge + COPY_RISE_FIRST_EDGE) begin
 +        error_required = 1'b1;
++        for (int entry = 0; entry + 1 < bus_reset_edges.size(); entry += 2) begin
++          if (bus_reset_edges[entry] <= answer.start_edge && bus_reset_edges[entry + 1] > episode.assert_edge) begin
++            error_required = 1'b0;
++          end
++        end
 +      end
 +
 +      // Count the completion bound from C1 of a reset before the response
@@ -624,7 +643,7 @@
 +    lookups_running = 1'b1;
 +  endtask
 +
-+  // Switch the hclk period with the bus idle
++  // Switch the hclk period, or restart hclk at its phase against clk, with the bus idle
 +  task automatic set_hclk_period(input real period);
 +    bus_lock.get(1);
 +    hclk_period = period;
@@ -672,7 +691,7 @@
 +    int step;
 +
 +    span = int'($ceil((normal_time[TARGET_COUNTER][1] + 2.0 * hclk_period) / clk_period));
-+    step = coarse * ((hclk_period > 4.0 * clk_period) ? int'($floor(hclk_period / (4.0 * clk_period))) : 1);
++    step = coarse * ((hclk_period > 3.0 * clk_period) ? int'($floor(hclk_period / (3.0 * clk_period))) : 1);
 +    note($sformatf("core resets of %0d cycles of clk 0 to %0d cycles into a transfer, in steps of %0d", length, span, step));
 +    ratio_enable();
 +    for (int offset = 0; offset <= span; offset += step) begin
@@ -768,44 +787,47 @@
 +    // Bound the exchange by its synchroniser steps and one flush
 +    exchange = EXCHANGE_HCLK * hclk_period + EXCHANGE_CLK * clk_period + normal_time[TARGET_REGISTER][0];
 +    span = int'($ceil(exchange / clk_period));
-+    step = (hclk_period > 3.0 * clk_period) ? int'($floor(hclk_period / (3.0 * clk_period))) : 1;
++    step = (hclk_period > 2.5 * clk_period) ? int'($floor(hclk_period / (2.5 * clk_period))) : 1;
 +    bus_steps = int'($ceil((exchange + normal_time[TARGET_COUNTER][1]) / hclk_period));
 +    note($sformatf("second core resets 0 to %0d cycles of clk after the first, in steps of %0d", span, step));
 +
-+    // Second core reset while a first-cycle write or read waits
++    // Second core reset while a first-cycle write or read waits, for each
++    // target. The read in the first cycle after the second reset shows an
++    // answer meant for another request, which a write would hide. Each trial
++    // starts hclk at the same phase against clk, so that the delay alone
++    // picks the step of the exchange that the second reset meets.
 +    for (int delay = 0; delay <= span; delay += step) begin
-+      bus_command_t commands[3];
-+      bus_answer_t  answers[3];
-+      int           tickets[3];
-+      int           target;
++      for (int target = 0; target < 2; target++) begin
++        bus_command_t commands[3];
++        bus_answer_t  answers[3];
++        int           tickets[3];
 +
-+      target = ratio_trials % 2;
-+      ratio_trials++;
-+      ratio_reset_assert(1'b1);
-+      ratio_reset_release(1 + 2 * (delay % 2));
-+      @(posedge clk);
-+      if ((ratio_trials / 2) % 2 == 0) begin
-+        commands[0] = ratio_command(1'b1, write_targets[target], next_value(), 1'b1);
-+        commands[1] = ratio_command(1'b1, write_targets[target], next_value(), 1'b1);
-+        commands[2] = ratio_command(1'b0, read_targets[1 - target], '0, 1'b0);
-+      end else begin
-+        commands[0] = ratio_command(1'b0, read_targets[target], '0, 1'b1);
++        set_hclk_period(hclk_period);
++        ratio_trials++;
++        ratio_reset_assert(1'b1);
++        ratio_reset_release(1 + 2 * (delay % 2));
++        @(posedge clk);
++        if ((delay / step + target) % 2 == 0) begin
++          commands[0] = ratio_command(1'b1, write_targets[target], next_value(), 1'b1);
++        end else begin
++          commands[0] = ratio_command(1'b0, read_targets[target], '0, 1'b1);
++        end
 +        commands[1] = ratio_command(1'b0, read_targets[1 - target], '0, 1'b1);
 +        commands[2] = ratio_command(1'b1, write_targets[target], next_value(), 1'b0);
++        issue_transfer(commands[0], tickets[0]);
++        repeat (delay) @(posedge clk);
++        ratio_reset_assert(1'b1);
++        ratio_reset_release(1 + (delay / step) % 2);
++        @(posedge clk);
++        issue_transfer(commands[1], tickets[1]);
++        issue_transfer(commands[2], tickets[2]);
++        foreach (tickets[index]) begin
++          collect_transfer(tickets[index], answers[index]);
++          settle_transfer(commands[index], answers[index]);
++        end
++        ratio_quiet();
++        ratio_read_back();
 +      end
-+      issue_transfer(commands[0], tickets[0]);
-+      repeat (delay) @(posedge clk);
-+      ratio_reset_assert(1'b1);
-+      ratio_reset_release(1 + (delay / step) % 2);
-+      @(posedge clk);
-+      issue_transfer(commands[1], tickets[1]);
-+      issue_transfer(commands[2], tickets[2]);
-+      foreach (tickets[index]) begin
-+        collect_transfer(tickets[index], answers[index]);
-+        settle_transfer(commands[index], answers[index]);
-+      end
-+      ratio_quiet();
-+      ratio_read_back();
 +    end
 +
 +    // AHB-Lite reset at each wait state of a write after a core reset, of a
@@ -846,7 +868,7 @@
 +      end
 +    end
 +
-+  // AHB-Lite reset on the idle bus during the exchange
++    // AHB-Lite reset on the idle bus during the exchange
 +    note($sformatf("AHB-Lite resets on the idle bus 0 to %0d cycles of clk after a core reset", span));
 +    for (int delay = 0; delay <= span; delay += int'($ceil(hclk_period / clk_period))) begin
 +      bus_command_t commands[2];
@@ -872,9 +894,8 @@
 +
 +  // Clock ratio run
 +  task automatic run_clock_ratio();
-+    real         periods[3];
-+    bus_answer_t answer;
-+    int          full_length;
++    real periods[3];
++    int  full_length;
 +
 +    // Run the case up to its first mark, where its own resets begin
 +    load_case("reset");
@@ -925,17 +946,21 @@
 +      ratio_enable();
 +      lookups_running = 1'b0;
 +      drain();
-+      note($sformatf("%0d trials so far, %0d ERROR responses (%0d required, %0d with a free effect), %0d transfers cut by AHB-Lite resets, %0d first-cycle transfers after a cut one",
++      note($sformatf("%0d trials so far, %0d ERROR responses (%0d required, %0d with a free effect), %0d transfers cut by AHB-Lite resets, %0d cut transfers over by the first cycle after their reset",
 +                     ratio_trials, ratio_errors, ratio_required, ratio_free, ratio_lost, ratio_first_cycle));
 +    end
 +    check_latency(FIRST_PHASE, "first request after a core reset");
 +    check("R18", "SET_ENABLE reads 0 after long core resets that follow its write, at every clock ratio");
++    check("R19", "AHB-Lite resets at each wait state with hclk as fast as clk, each followed by a transfer that got its own answer");
++    check("R20", "one-cycle core resets at each phase of a transfer with hclk over ten times slower than clk");
++    check("R21", "every read against the data of its own transfer, around core resets at each phase");
++    check("R22", "every transfer within 40 cycles of hclk and 80 of clk after its start or the end of the core reset");
 +  endtask
 +
    // Dispatch run
    task automatic run_dispatch();
      load_case("dispatch");
-@@ -1947,7 +2629,7 @@
+@@ -1947,7 +2647,7 @@
        test_name = "directed";
      end
      if (!(test_name inside {"directed", "random", "throughput", "latency", "virus", "backpressure",
@@ -944,7 +969,7 @@
        fail($sformatf("unknown test %s", test_name));
      end
      bring_up();
-@@ -2046,5 +2728,13 @@
+@@ -2046,5 +2746,13 @@
        run_done = 1'b1;
      end
    end

@@ -24,7 +24,7 @@ reset-eco-src: $(RESET_ECO_SRC)/design.json
 
 # Run the patched bench on the released RTL, where +test=clock_ratio must fail
 # The copy takes the bench patch alone. The target passes when that run, and
-# no other, fails.
+# no other, fails, whatever verdict the pending list gives the level.
 RESET_ECO_RELEASED = $(RESET_ECO_DIR)/released
 
 .PHONY: reset-eco-released-bench
@@ -35,10 +35,11 @@ reset-eco-released-bench: design.json $(wildcard rtl/*.sv) tb/sge_tb.sv eco/tb.p
 	cp -r rtl tb design.json $(RESET_ECO_RELEASED)/
 	patch -d $(RESET_ECO_RELEASED) -p1 --no-backup-if-mismatch < eco/tb.patch
 	sed -i -e 's#"rtl/#"$(RESET_ECO_RELEASED)/rtl/#' -e 's#"tb/#"$(RESET_ECO_RELEASED)/tb/#' $(RESET_ECO_RELEASED)/design.json
-	! $(SIGNOFF) run signoff/sge_reset_eco.toml -D source=$(RESET_ECO_RELEASED) -j $(JOBS) --only lock,design,bench \
-	  --out build/signoff/reset_eco_released_bench > $(RESET_ECO_DIR)/released_bench.log 2>&1
+	$(SIGNOFF) run signoff/sge_reset_eco.toml -D source=$(RESET_ECO_RELEASED) -j $(JOBS) --only lock,design,bench \
+	  --out build/signoff/reset_eco_released_bench > $(RESET_ECO_DIR)/released_bench.log 2>&1; \
+	  echo "signoff exit $$?" >> $(RESET_ECO_DIR)/released_bench.log
 	cat $(RESET_ECO_DIR)/released_bench.log
-	grep -q '^FAIL  bench' $(RESET_ECO_DIR)/released_bench.log
+	grep -Eq '^(FAIL|OPEN)  bench' $(RESET_ECO_DIR)/released_bench.log
 	grep -h '^BENCH FAIL' build/signoff/reset_eco_released_bench/bench/run.test=clock_ratio.log
 	for log in build/signoff/reset_eco_released_bench/bench/run.test=*.log; do \
 	  case $$log in *clock_ratio*) continue;; esac; \

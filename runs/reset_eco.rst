@@ -13,24 +13,56 @@ The failing run on release 1.1's RTL
 
 ``make reset-eco-released-bench`` applies the bench patch alone to a copy of
 the released RTL and runs the bench under ``signoff``. It passes only when
-``+test=clock_ratio`` fails and the other eleven runs pass. It passed, so
-the released RTL fails the new run:
+``+test=clock_ratio`` fails and the other eleven runs pass. It passed:
 
 .. code-block:: text
 
-   BENCH FAIL clock_ratio: write of a509014b to 0160 answered ERROR, started at
-   hclk edge 12692, 6 edges after C0 and 5 after C1 of the last core reset (1 clk cycles)
-   SIGNOFF FAIL sge_reset_eco (not signed off): 2 passed; failed: bench
+   BENCH FAIL clock_ratio: write of a509013c to 6bbc answered ERROR, started at
+   hclk edge 12646, 6 edges after C0 and 5 after C1 of the last core reset (1 clk cycles)
 
-The ``hclk`` period was 9.7 ns against 0.941 ns of ``clk``. The transfer
-started more than 3 ``hclk`` edges after the one-cycle core reset and got
-ERROR with no effect: release 1.1's 16-cycle wait ended before the slave had
-lowered the request of the transfer before it, so the core aborted a request
-that was already answered, and the abort met the next transfer. This is the
-failure that the interface specification of release 1.1 puts outside its
-clock ratio, and the reason for an RTL change after the freeze. The patched
-copy passes all twelve runs (``make reset-eco-bench``: lock, design and
-bench PASS, 40 s for the bench).
+The run failed in its part with ``hclk`` as fast as ``clk`` (0.941 ns).
+The transfer started more than 3 ``hclk`` edges after the one-cycle core
+reset and got ERROR with no effect: release 1.1's 16-cycle wait then spans
+16 ``hclk`` cycles, and its abort met a transfer that started after the
+window that release 1.1's interface specification gives. With ``hclk``
+slower than ``clk`` the released RTL passed every trial of the run, at ten
+periods from 3.3 to 30.7 ns and, at 9.7 ns, for every core reset of 1 to 39
+``clk`` cycles at every offset. The slow-``hclk`` case that the plan of
+release 1.2 gives as the reason was therefore not reproduced, and the
+failure that justifies the RTL change is the fast-``hclk`` one.
+
+The patched copy fails too
+--------------------------
+
+``make reset-eco-bench`` on the patched copy passes the eleven released runs
+and fails ``+test=clock_ratio`` at an ``hclk`` of 2.5 ns:
+
+.. code-block:: text
+
+   BENCH FAIL clock_ratio: read of 6bb8 returned 00000103, holding 9abcdef0
+
+A second one-cycle core reset fell in the last step of the restart. The core
+side took the old not-ready acknowledge, left its restart and performed
+transfer T1, which the slave then ended with ERROR on seeing the short flag,
+setting its flush bit. The slave started the flush while its copy of the
+acknowledge still read 0, the late acknowledge of T1 completed the flush,
+and the flush's own acknowledge (the read of ``INFO``, 0x103) then answered
+the next read. The flush moves the stale acknowledge one transfer later and
+does not remove it, so R19 is not fixed. A fix needs the slave to know which
+request an acknowledge answers, for example a transfer bit held with the
+address and returned beside the acknowledge. The failure stands in
+signoff/pending for the bench, mutants and coverage of the level.
+
+The planted fault of R16 (the core side leaves its restart without the
+not-ready acknowledge) was not caught by ``+test=clock_ratio`` in the bench
+versions that passed: the request copy's condition alone already keeps the
+core from capturing the held transfer again, and every other outcome that it
+changes is one that the table allows. Dropping both conditions (R18) and
+removing the flush were caught. Mutant 93 (``state == WAIT`` inverted in the
+logic of ``u_ahb.request_flush``) survives, and lies on the path of the
+failure above. With the version of the bench that passed, mutants were 28 of
+30 over all modules and 18 of 20 in control logic, and coverage 99.4% of
+lines and 99.2% of branches.
 
 The change
 ----------

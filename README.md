@@ -36,14 +36,16 @@ in build/reset_eco/src.
 
 What has landed: the specification and its review (doc/design_review.rst,
 R14 to R23), the RTL and bench patches, the new bench run
-`+test=clock_ratio`, which fails on release 1.1's RTL (`make
-reset-eco-released-bench`) and passes on the patched copy with the other
-eleven runs, the level's configuration with its size targets and the
-planted fault of R16, and the ECO stage (`make reset-eco`). The stage has not
-yet produced a database: its marker rounds did not converge in run reset-r2
-(runs/reset_eco.rst). Release 1.2 is not signed off and has no views, and
-the row `sge_reset_eco:*` in signoff/pending says so. Release 1.1 below is
-the current release.
+`+test=clock_ratio`, which fails on release 1.1's RTL with `hclk` as fast as
+`clk` (`make reset-eco-released-bench`), the level's configuration with its
+size targets and the planted fault of R16, and the ECO stage (`make
+reset-eco`). Two things are open. `+test=clock_ratio` also fails on the
+patched copy: the flush that answers R19 moves a late acknowledge one
+transfer later instead of removing it, so the RTL patch needs a transfer
+identity in the handshake. And the stage has not yet produced a database:
+its marker rounds did not converge in run reset-r2. Both are in
+runs/reset_eco.rst and signoff/pending. Release 1.2 is not signed off and
+has no views. Release 1.1 below is the current release.
 
 ## Release 1.1
 
