@@ -245,7 +245,9 @@ that review and has not been reviewed itself.
        looks at requests before it has seen the AHB side's not-ready
        acknowledge.
      - The ``faults`` check of ``sge_reset_eco``, which must see
-       ``+test=clock_ratio`` fail
+       ``+test=clock_ratio`` fail. Open: the run did not catch this fault,
+       because the request copy's condition alone keeps the core from
+       capturing the held transfer again
    * - R17
      - The ECO reroutes nets at the middle of the south edge, where a new
        DRC marker lies in a window that sign-off does not draw with a
@@ -276,7 +278,9 @@ that review and has not been reviewed itself.
      - After every request that falls without its acknowledge, the AHB side
        sends a flush, a request that the core side performs as a read of
        ``INFO``, and raises the next transfer only after the flush's
-       acknowledge has fallen.
+       acknowledge has fallen. Not enough: ``+test=clock_ratio`` found a
+       late acknowledge completing the flush and the flush's own
+       acknowledge answering the next read (run record of the ECO). Open.
      - ``+test=clock_ratio``: AHB-Lite resets in each phase of a transfer
        with ``hclk`` equal to ``clk``, each followed by a transfer in the
        first cycle after the reset
