@@ -205,7 +205,15 @@ requirements, the plan and the changed specification before the RTL was
 written, and worked the restart cycle by cycle with ``hclk`` ten times
 slower than ``clk``, equal to it and at 400 MHz, with synchronisers of two
 and three edges (R19 to R23). The flush that answers R19 was added after
-that review and has not been reviewed itself.
+that review. The bench then found it insufficient (R24), and a second
+change added a transfer bit with two acknowledge lines, a flush after
+AHB-Lite resets only, and a check of the request after each copy (R24 and
+R25). The same reviewer read that change in the specification, before the
+RTL was final, with the same clocks and synchronisers (R26 to R31). Six
+guards of the new logic, such as the second check of the request after a
+copy and the two-cycle low time of the request, change no outcome in the
+bench, because every synchroniser there takes exactly two edges. They rest
+on this review alone (run record of the ECO).
 
 .. list-table::
    :header-rows: 1
@@ -245,9 +253,15 @@ that review and has not been reviewed itself.
        looks at requests before it has seen the AHB side's not-ready
        acknowledge.
      - The ``faults`` check of ``sge_reset_eco``, which must see
-       ``+test=clock_ratio`` fail. Open: the run did not catch this fault,
-       because the request copy's condition alone keeps the core from
-       capturing the held transfer again
+       ``+test=clock_ratio`` fail. The fault changes no outcome at the
+       ports: the request copy resets to 1, so the faulty core copies only a
+       request that the slave raised after C0 and before it saw the flag,
+       and the slave then answers ERROR, with an effect that row 1 of the
+       interface table first allowed. Row 1 now holds a write that starts at
+       C0 or later and gets ERROR to no effect, away from other resets, and
+       ``+test=clock_ratio`` checks that on lone writes around one-cycle core
+       resets. With the fault planted it fails: ``6bbc reads a5610080, which
+       its writes and their responses do not allow``
    * - R17
      - The ECO reroutes nets at the middle of the south edge, where a new
        DRC marker lies in a window that sign-off does not draw with a
@@ -275,12 +289,12 @@ that review and has not been reviewed itself.
        ``INFO``. Releases 1.0 and 1.1 have the same fault whenever the
        ``hclk`` period is under 1.5 times the ``clk`` period.
      - high
-     - After every request that falls without its acknowledge, the AHB side
-       sends a flush, a request that the core side performs as a read of
-       ``INFO``, and raises the next transfer only after the flush's
-       acknowledge has fallen. Not enough: ``+test=clock_ratio`` found a
-       late acknowledge completing the flush and the flush's own
-       acknowledge answering the next read (run record of the ECO). Open.
+     - First a flush after every request that fell without its
+       acknowledge, which R24 showed to be insufficient. Now each request
+       carries a transfer bit, the core answers on the acknowledge line of
+       that bit, and the AHB side takes only its own line. After an
+       AHB-Lite reset, which clears the bit, one flush absorbs a late
+       acknowledge of the cut request.
      - ``+test=clock_ratio``: AHB-Lite resets in each phase of a transfer
        with ``hclk`` equal to ``clk``, each followed by a transfer in the
        first cycle after the reset
@@ -324,4 +338,91 @@ that review and has not been reviewed itself.
        is restated: the flag stays set until an acknowledge sampled after
        the reset arrives.
      - None: a change of the documents
+   * - R24
+     - A second one-cycle core reset in step 4 let the core take the old
+       not-ready acknowledge and perform a transfer that the slave then
+       ended with ERROR. The late acknowledge of that transfer completed
+       the flush, and the flush's acknowledge (``INFO``, 0x103) answered
+       the next read.
+     - high
+     - The transfer bit and the two acknowledge lines of R19. A late
+       acknowledge comes on the line that the next request does not take.
+     - ``+test=clock_ratio``: second core resets at every ``clk`` cycle
+       after the first, with ``hclk`` equal to ``clk``
+   * - R25
+     - With ``hclk`` equal to ``clk``, a one-cycle AHB-Lite reset cut a
+       read, and the address phase of the next transfer reloaded the write
+       flag one ``hclk`` edge later. The core copied the cut read's address
+       with the new write flag and wrote counter 238, which no transfer
+       addressed.
+     - high
+     - The core side starts an access only if its copy of the request still
+       reads 1 on the two edges after the copy, and drops the copy
+       otherwise. The hold registers then change at least one ``clk``
+       period after any copy that starts an access.
+     - ``+test=clock_ratio``: AHB-Lite resets 0 to 43 wait states into a
+       transfer, each followed by a first-cycle transfer, with ``hclk``
+       equal to ``clk``
+   * - R26
+     - A request could rise while the core was still finishing an access
+       that an AHB-Lite reset had cut, such as a counter read that waits
+       for an engine slot. Read literally, the copy rule never copied that
+       request, and nothing bounded a later copy.
+     - high
+     - The core copies on the first edge on which it is idle and its
+       request copy reads 1, and the checks of R25 bound that copy.
+     - ``+test=clock_ratio``: AHB-Lite resets in each phase of counter
+       transfers, each followed by a first-cycle transfer
+   * - R27
+     - With ``hclk`` equal to ``clk``, a flush that took a late acknowledge
+       already falling ended after one cycle, and the next request could
+       rise one cycle after the fall, which the core can miss, merging the
+       two requests and hanging the bus.
+     - medium
+     - The request stays low for at least two ``hclk`` cycles after every
+       fall, and four after ERROR, and until both acknowledge copies read
+       0.
+     - ``+test=clock_ratio``: AHB-Lite resets cutting reads of either
+       transfer bit with ``hclk`` equal to ``clk``
+   * - R28
+     - The read data changes on the edge that raises the acknowledge line,
+       and with a short line path the slave could copy part of the
+       previous answer.
+     - low
+     - No change. The slave copies the read data two ``hclk`` edges after
+       its synchroniser first samples the line, and the crossing's data
+       path is bounded by one ``clk`` period, so the data is stable for at
+       least one ``clk`` period before the copy while ``hclk`` is no
+       faster than ``clk``.
+     - The ``crossings`` check and the crossing bounds of the timing
+       checks
+   * - R29
+     - The handshake of release 1.2 needs the ``hclk`` period to be at least
+       the ``clk`` period, a limit that the plan does not have. The
+       specification cited R24 before this table had it, R19 described the
+       withdrawn flush, and the timing section still listed the abort flag
+       and not the new crossings.
+     - low
+     - The interface, integration and specification documents state the
+       limit. Every timed ``hclk`` period (2.5 ns and slower) meets it, and
+       the bench runs ``hclk`` no faster than ``clk``. The table and the
+       timing section are corrected.
+     - None: a change of the documents
+   * - R30
+     - A flush that the not-ready flag ended was not defined, and a slave
+       that waited for it to complete would hang.
+     - low
+     - Such a flush gets no bus response, and the slave sends it again
+       once the flag has fallen.
+     - ``+test=clock_ratio``: one-cycle core resets while the flush after an
+       AHB-Lite reset on the idle bus is in flight, at all three clock
+       ratios
+   * - R31
+     - The reset table of the specification gave the not-ready acknowledge
+       as 0 after an AHB-Lite reset, where the restart text gives 1, and
+       named one acknowledge copy.
+     - low
+     - The table gives 1, both line copies at 1, the transfer bit 0 and
+       the flush to send.
+     - The four-state reset run of the level
 

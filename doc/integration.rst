@@ -231,7 +231,7 @@ Clocks and resets
 
 Hold uncertainty is 8 ps on both clocks. The two clocks are asynchronous and
 need no phase relation, and in release 1.2 any ratio of their periods
-serves (section Clock ratio). Every crossing inside
+serves with ``hclk`` no faster than ``clk`` (section Clock ratio). Every crossing inside
 the block goes through a two-flop synchroniser or a handshake with held data
 and is bounded inside the block. Declare the clocks asynchronous at the top,
 and add nothing for the crossings of the block. The Liberty views carry each
@@ -281,8 +281,10 @@ The full reset behaviour is given in the interface specification
 Clock ratio
 ~~~~~~~~~~~
 
-Release 1.2 (level ``sge_reset_eco``) puts no limit on the ratio of the
-``hclk`` and ``clk`` periods. After a core reset the core side keeps a
+Release 1.2 (level ``sge_reset_eco``) puts no upper limit on the ratio of
+the ``hclk`` and ``clk`` periods. It needs the ``hclk`` period to be at least
+the ``clk`` period, which the timed ``hclk`` periods of 2.5 ns and slower
+always meet. After a core reset the core side keeps a
 not-ready flag until the AHB-Lite side has answered through its own
 synchroniser that it sees the flag and that its request is low, so no step of
 the recovery counts cycles of either clock (Salzwedel-SGE specification,
@@ -304,8 +306,10 @@ times the ``clk`` period at every functional operating point. With a slower
 answered, and the next transfer can then get ERROR with no effect. Keep the
 ``hclk`` period also at least 1.5 times the ``clk`` period with those
 releases: with a faster ``hclk`` the first transfer after an AHB-Lite reset
-that cut a transfer can get the cut transfer's response. Release 1.2 closes
-the handshake with a flush after such a reset, so that case is gone too.
+that cut a transfer can get the cut transfer's response. Release 1.2 marks
+each request with a transfer bit that its acknowledge answers on a line of
+its own, and closes the handshake with a flush after an AHB-Lite reset, so
+that case is gone too.
 
 Port budgets
 ------------

@@ -434,7 +434,8 @@ AHB-Lite transfers around a core reset
 
 Release 1.2 (level ``sge_reset_eco``) ends the recovery after a core reset by
 an exchange between the two sides and holds at any ratio of the ``clk`` and
-``hclk`` periods. A transfer starts at the ``hclk`` edge that samples its
+``hclk`` periods with the ``hclk`` period at least the ``clk`` period, which
+every timed ``hclk`` period (2.5 ns and slower) meets. A transfer starts at the ``hclk`` edge that samples its
 address phase, and it is pending from then until the slave gives its
 response. The slave sees the core's not-ready flag 2 or 3 ``hclk`` edges
 after C0, however short the reset is. Its copy of the core reset falls at
@@ -450,8 +451,11 @@ reset shorter than one ``hclk`` cycle may leave it high, and it rises again
    * - Pending at C0, or started at one of the first 3 ``hclk`` edges after
        C0
      - ERROR, or a normal response once the recovery has ended. After ERROR
-       a write may or may not have taken effect. It never takes effect
-       twice, and a read never returns the data of another transfer.
+       a write that started before C0 may or may not have taken effect. One
+       that started at C0 or later has no effect, unless another reset of
+       either side came less than 14 ``hclk`` plus 8 ``clk`` cycles before
+       C0. A write never takes effect twice, and a read never returns the
+       data of another transfer.
    * - Started later, while the slave's copy of the core reset is low
      - ERROR with no effect.
    * - Started later, up to the third ``hclk`` edge after C1
@@ -464,9 +468,9 @@ So a transfer that starts more than 3 cycles of ``hclk`` after C1 never gets
 ERROR from that reset, and one that starts more than 3 cycles of ``hclk``
 after C0 never gets ERROR with an effect. Every transfer completes within
 40 cycles of ``hclk`` plus 80 cycles of ``clk`` after it starts or after C1,
-whichever is later. A transfer after an AHB-Lite reset, or after a transfer
-that got ERROR during a core reset, takes a few wait states more, because
-the slave first closes the handshake with a flush that performs no access.
+whichever is later. The first transfer after an AHB-Lite reset takes a few
+wait states more, because the slave first closes the handshake with a flush
+that performs no access.
 
 This holds for a core reset of any length, one ``clk`` cycle included, and
 for a second reset of either side at any point of the recovery. The bus

@@ -207,7 +207,8 @@ through a two-flop synchroniser (``sge_sync``).
    keeps the hold registers stable.
 #. The core side copies the held address and data into core registers,
    performs the access, and raises the acknowledge with the read data held
-   beside it (in release 1.1 with an abort flag too).
+   beside it (in release 1.1 with an abort flag too, and in release 1.2 on
+   the line of the request's transfer bit, described below).
 #. The AHB side sees the acknowledge, answers the transfer and lowers the
    request.
 #. The core side sees the request fall and lowers the acknowledge.
@@ -275,24 +276,79 @@ When the AHB side sees the flag and an acknowledge in the same cycle, the
 flag wins and the transfer gets ERROR. The read data beside the acknowledge
 changes only when an access completes.
 
-Release 1.2 also closes the handshake after every request that falls
-without its acknowledge: on an AHB-Lite reset, and when the AHB side ends a
-raised transfer with ERROR. The core side sees such a fall 2 or 3 ``clk``
-edges late and can still answer the request, and with ``hclk`` as fast as
-``clk`` that late acknowledge could meet the next transfer's request and
-answer it with the old data (design review, R19). The AHB side therefore
-sends one flush before its next transfer: a request whose held flush bit
+Release 1.2 gives each raised request an identity, so that an acknowledge
+can only answer the request that it was raised for. A request can fall
+without its acknowledge, on an AHB-Lite reset and when the AHB side ends a
+raised transfer with ERROR, and the core side, which sees that fall 2 or 3
+``clk`` edges late, can still answer it. In the first design of release 1.2
+such a late acknowledge answered the next request (design review, R19 and
+R24). The identity works as follows:
+
+* The AHB side holds a transfer bit (``request_tag``) beside the address. It
+  inverts the bit on the edge on which it raises the request, and on no
+  other edge, so two requests in a row never carry the same bit.
+* The acknowledge is two lines, ``acknowledge[0]`` and ``acknowledge[1]``,
+  each through its own two-flop synchroniser on the AHB side. The core side
+  copies the transfer bit with the hold registers and answers on the line of
+  that bit. It lowers the line once it sees the request low, as in step 4.
+* The AHB side takes as the answer only the line of its own request's bit,
+  and raises a request only when its copies of both lines read 0. A late
+  acknowledge of a request that it has ended comes on the other line, is
+  not taken, and falls once the core side sees that request low.
+* The read data beside the acknowledge changes only when an access
+  completes, and the AHB side copies it only on the edge on which it takes
+  its own line. The core side raises that line on the edge that completes
+  the access and performs no other access until it has seen that request
+  low, so the data is stable for the two or three ``hclk`` edges between.
+
+An AHB-Lite reset resets the transfer bit to 0, so the first request after
+it could carry the bit of the request that the reset cut. The AHB side
+therefore sends one flush first: a request whose held flush bit
 (``request_flush``) is 1, which the core side copies as a read of ``INFO``
-and answers like any read. A late acknowledge of the old request answers
-the flush instead, and the next transfer raises its request only after the
-flush's acknowledge has fallen, which the core side lowers only once it has
-seen the request low. The flush bit changes only while the request is low.
-Its answer is discarded, and the flush is invisible at the ports but for its
-wait states.
+and answers like any read. A late acknowledge of the cut request answers the
+flush if it carries the same bit, and is not taken otherwise. Either way the
+next transfer carries the other bit. The answer of the flush is discarded,
+and the flush is invisible at the ports but for its wait states. A flush
+that the not-ready flag or the AHB side's copy of the core reset ends gets no
+response on the bus, and the AHB side sends it again once the flag has
+fallen. A transfer that the AHB side ends with ERROR needs no flush, because
+the next request carries the other bit.
+
+The core side copies the hold registers without a synchroniser, and checks
+afterwards that the request was still high:
+
+* The address, write flag and write data change at the earliest on the
+  first ``hclk`` edge after the request falls. That happens only when an
+  AHB-Lite reset cuts a request and a transfer starts at once. Otherwise
+  they change two or more edges after the fall. The transfer and flush bits
+  change only on the edge on which the request rises, and the transfer bit
+  also on an AHB-Lite reset.
+* After every fall the request stays low for at least two ``hclk`` cycles,
+  and after an ERROR for four. It also stays low until the AHB side's copies
+  of both acknowledge lines read 0.
+* The core side copies the hold registers on the first ``clk`` edge on which
+  it is idle and its copy of the request reads 1. Its copy has read 0 since
+  the previous copy, because the core side becomes idle only after it has
+  seen the request low. It starts the access only if its copy still reads 1
+  on each of the next two edges, and otherwise drops the copy with no access
+  and no acknowledge. The request was then still high on the edge of the
+  copy. A core side that is still finishing an access that an AHB-Lite
+  reset cut copies the next request once that access has completed.
+
+With the ``hclk`` period at least the ``clk`` period, a copy that starts an
+access was therefore taken at least one ``clk`` period before any hold
+register changed, and the core side samples every low of the request at
+least once, so it sees every fall and never takes two requests for one.
+A copy of the transfer bit taken just as an AHB-Lite reset cuts the request
+can resolve either way. Its answer then comes on either line, and only the
+flush can take it. The two checks add two ``clk`` cycles to every transfer. The timed ``hclk``
+period of 2.5 ns and slower always meets this condition. An ``hclk`` faster
+than ``clk`` is not supported.
 
 None of the steps counts cycles, so the exchange holds at any ratio of the
-two clock periods. The core side never answers with an abort, and the abort
-flag of release 1.1 is gone. The AHB side's copy of the core reset stays as
+two clock periods with the ``hclk`` period at least the ``clk`` period. The
+core side never answers with an abort, and the abort flag of release 1.1 is
+gone. The AHB side's copy of the core reset stays as
 before. A transfer that starts while it reads 0 gets ERROR with no effect,
 and a transfer that waits gets ERROR once it reads 0.
 
@@ -305,10 +361,12 @@ A second reset of either side at any step leaves the two sides in step:
   ``hclk`` edges. A request that the AHB side raised in that window is then
   performed after the reset and answered normally, or, if the AHB side does
   see the flag, ended with ERROR, and the access is performed at most once.
+  Its acknowledge then comes on the line that the next request does not
+  wait for.
 * An AHB-Lite reset lowers the request, sets the not-ready acknowledge and
-  the AHB side's copy of the flag to 1 and sets the flush bit. The AHB side
-  keeps a new transfer waiting until its copy shows the flag low and the
-  flush has completed.
+  the AHB side's copy of the flag to 1, resets the transfer bit and arms the
+  flush. The AHB side keeps a new transfer waiting until its copy shows the
+  flag low and the flush has completed.
 
 In release 1.1 the core side waits 16 cycles of ``clk`` after its reset
 before it looks at the request, with its abort flag set, and answers a
@@ -601,12 +659,17 @@ with 5% derates early and late on cells and wires. SLVT cells may make up at
 most 25% of the cells, and the find-first-set loop and the port paths have
 first claim on them. The crossings are the handshake's request and
 acknowledge, the held address, data, read data and abort flag, and the AHB
-side's copy of the core reset. Each crossing path has a maximum delay of one
+side's copy of the core reset. Release 1.2 removes the abort flag and adds
+the not-ready flag and its acknowledge, the second acknowledge line and the
+held transfer and flush bits. Each crossing path has a maximum delay of one
 core period (941 ps) without clock latency, and a hold-only false path
 removes its hold check. No clock groups and no full false paths are set
 between ``clk`` and ``hclk``, because either would remove the bound. The held
 buses are stable for at least two cycles of the receiving clock before the
-synchronised control that samples them.
+synchronised control that samples them. In release 1.2 the core side copies
+the hold registers one ``clk`` edge after its synchronised request first
+reads 1, and checks the request on the next two edges (section Four-phase
+handshake).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -714,8 +777,9 @@ given in the interface specification, section Resets.
        ``verdict_valid``, ``SET_ENABLE``, the configuration state, and the
        core side of the handshake (acknowledge 0, request copy 1; in release
        1.1 the waiting state with its count at 0 and the abort flag 1; in
-       release 1.2 the not-ready flag 1 and the copy of its acknowledge 0). The lookups in flight
-       are dropped without a verdict.
+       release 1.2 the not-ready flag 1, the copy of its acknowledge 0 and
+       both acknowledge lines 0). The lookups in flight are dropped without
+       a verdict.
      - Memory contents, upper boundaries, protocol entries, the staging
        register (contents undefined to software), the reorder entries and
        ``verdict_data``, and the AHB side. The AHB side sees the reset
@@ -723,7 +787,9 @@ given in the interface specification, section Resets.
    * - ``hresetn`` alone
      - AHB side state, request 0, ``hreadyout`` 1, ``hresp`` 0, ``hrdata``
        0, acknowledge copy 1, core reset copy 1 (released); in release 1.2
-       also the copy of the not-ready flag 1 and its acknowledge 0.
+       also the copies of both acknowledge lines 1, the copy of the
+       not-ready flag 1, the not-ready acknowledge 1, the transfer bit 0 and
+       a flush to send.
      - The core side and all lookups. A core access already started
        completes, and its answer is discarded.
 

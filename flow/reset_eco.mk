@@ -99,6 +99,7 @@ RESET_ECO_SIGNOFF ?= build/signoff/sge_eco
 RESET_ECO_SPEF = $(RESET_ECO_SIGNOFF)/parasitics/SS.spef $(RESET_ECO_SIGNOFF)/parasitics/FF.spef
 RESET_ECO_POWER = $(RESET_ECO_SIGNOFF)/power/instances.tsv
 RESET_ECO_START_GDS ?= $(ECO_GDS)
+RESET_ECO_START_DEF ?= $(ECO_DEF)
 RESET_ECO_REPORTS = $(RESET_ECO_DIR)/reports
 RESET_ECO_STAGE = $(RESET_ECO_DIR)/stage
 RESET_ECO_IR = $(RESET_ECO_DIR)/ir
@@ -111,6 +112,7 @@ RESET_ECO_CHAIN_FILE = $(RESET_ECO_STAGE)/scan_chains.json
 
 RESET_ECO_ENV = $(FLOW_ENV) SGE_FAST_LIBS='$(strip $(FAST_LIBS))' \
   RESET_ECO_IN=$(abspath $(RESET_ECO_START)) \
+  RESET_ECO_START_DEF=$(abspath $(RESET_ECO_START_DEF)) \
   RESET_ECO_SPEF='$(abspath $(RESET_ECO_SPEF))' \
   RESET_ECO_CONES=$(abspath $(RESET_ECO_CONES)) \
   RESET_ECO_CHAINS=$(abspath $(FLOW_RESULTS)/scan_chains.json) \
@@ -171,11 +173,11 @@ reset_eco_command = mkdir -p $(RESET_ECO_LOGS) $(RESET_ECO_REPORTS); \
 
 RESET_ECO_SCRIPTS = $(addprefix flow/scripts/,eco_reset.tcl eco_reset_drop.tcl eco_ir.tcl eco_ir_steps.tcl \
   eco_ir_drop.tcl eco_drc_markers.tcl eco_common.tcl eco_markers.tcl closure.tcl gds.py) \
-  scripts/ir_hotspots.py scripts/drc_region.py
+  scripts/ir_hotspots.py scripts/drc_region.py scripts/rerouted_nets.py flow/scripts/eco_reset_round.tcl
 
 .PHONY: reset-eco reset-eco-stage
 
-$(RESET_ECO_ODB) $(RESET_ECO_DEF) &: $(RESET_ECO_START) $(RESET_ECO_START_GDS) $(RESET_ECO_CONES) $(FLOW_RESULTS)/scan_chains.json \
+$(RESET_ECO_ODB) $(RESET_ECO_DEF) &: $(RESET_ECO_START) $(RESET_ECO_START_GDS) $(RESET_ECO_START_DEF) $(RESET_ECO_CONES) $(FLOW_RESULTS)/scan_chains.json \
     $(RESET_ECO_SPEF) $(RESET_ECO_POWER) signoff/sge_reset_eco.limits.toml $(ECO_BUMPS) \
     $(RESET_ECO_SCRIPTS) $(FLOW_COMMON) FORCE
 	$(call when_changed,$(reset_eco_command),OPENROAD RESET_ECO_THREADS RESET_ECO_ENV RESET_ECO_IR_ENV \

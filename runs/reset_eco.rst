@@ -17,8 +17,8 @@ the released RTL and runs the bench under ``signoff``. It passes only when
 
 .. code-block:: text
 
-   BENCH FAIL clock_ratio: write of a509013c to 6bbc answered ERROR, started at
-   hclk edge 12646, 6 edges after C0 and 5 after C1 of the last core reset (1 clk cycles)
+   BENCH FAIL clock_ratio: write of a50901e3 to 6bbc answered ERROR, started at
+   hclk edge 17337, 6 edges after C0 and 5 after C1 of the last core reset (1 clk cycles)
 
 The run failed in its part with ``hclk`` as fast as ``clk`` (0.941 ns).
 The transfer started more than 3 ``hclk`` edges after the one-cycle core
@@ -31,10 +31,10 @@ periods from 3.3 to 30.7 ns and, at 9.7 ns, for every core reset of 1 to 39
 release 1.2 gives as the reason was therefore not reproduced, and the
 failure that justifies the RTL change is the fast-``hclk`` one.
 
-The patched copy fails too
---------------------------
+The first patch fails too
+-------------------------
 
-``make reset-eco-bench`` on the patched copy passes the eleven released runs
+``make reset-eco-bench`` on the first RTL patch passes the eleven released runs
 and fails ``+test=clock_ratio`` at an ``hclk`` of 2.5 ns:
 
 .. code-block:: text
@@ -53,16 +53,75 @@ request an acknowledge answers, for example a transfer bit held with the
 address and returned beside the acknowledge. The failure stands in
 signoff/pending for the bench, mutants and coverage of the level.
 
-The planted fault of R16 (the core side leaves its restart without the
-not-ready acknowledge) was not caught by ``+test=clock_ratio`` in the bench
-versions that passed: the request copy's condition alone already keeps the
-core from capturing the held transfer again, and every other outcome that it
-changes is one that the table allows. Dropping both conditions (R18) and
-removing the flush were caught. Mutant 93 (``state == WAIT`` inverted in the
-logic of ``u_ahb.request_flush``) survives, and lies on the path of the
-failure above. With the version of the bench that passed, mutants were 28 of
-30 over all modules and 18 of 20 in control logic, and coverage 99.4% of
-lines and 99.2% of branches.
+The first patch's bench did not catch the planted fault of R16 (the core
+side leaves its restart without the not-ready acknowledge): the request
+copy's condition alone keeps the core from copying the held transfer again,
+and the outcome that the fault changes was one that the interface table
+then allowed. Mutant 93 (in the logic of the first patch's flush bit)
+survived.
+
+The second patch
+----------------
+
+The second RTL patch gives each raised request a transfer bit, answered on
+one of two acknowledge lines, sends a flush only after an AHB-Lite reset,
+keeps the request low for two ``hclk`` cycles after every fall, and has the
+core side check its request copy on the two edges after each copy of the
+hold registers (Salzwedel-SGE specification, section Four-phase handshake;
+design review, R24 to R31). The specification change was reviewed once
+before the RTL was final. Two bench failures on the way shaped it:
+
+* With the transfer bit alone, ``+test=clock_ratio`` failed with ``hclk``
+  equal to ``clk``: ``read of 6bb8 returned 00000000, holding 9abcdef0``. A
+  one-cycle AHB-Lite reset cut a read, the next transfer's address phase
+  reloaded the write flag one ``hclk`` edge later, and the core copied the
+  cut read's address with the new write flag and wrote counter 238 (R25).
+  The two checks after each copy fixed it.
+* With the checks, ``+test=throughput`` stopped with Verilator's
+  ``DIDNOTCONVERGE``. The released bench's ``after_drive_point`` can compute
+  a delay under its 1 ps precision, which rounds to ``#0``, and a case with
+  over 100 request lines in a row then resumed over 100 times in one time
+  step. The two extra ``clk`` cycles of every transfer exposed it. The bench
+  patch fixes the task.
+
+The bench patch then gained cases for every review row that names the run:
+one-cycle AHB-Lite resets (the released reset task stretched them to two
+cycles), cuts of transfers with either transfer bit, AHB-Lite resets during
+counter transfers while lookups keep the engines busy, core resets while the
+flush is in flight, and lone writes around one-cycle core resets. The last
+holds a write that starts at C0 or later and gets ERROR to no effect, which
+the interface table now states, and that is what catches the R16 fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, on the second patch
+     - Result
+   * - ``make reset-eco-bench``
+     - PASS, 12 of 12 runs, ``+test=clock_ratio`` 265 us simulated
+   * - ``make reset-eco-mutants``
+     - PASS, 28 of 30 caught (93.3%), 18 of 20 in control logic; every
+       mutant drawn in ``u_ahb`` and ``u_handshake`` caught
+   * - ``make reset-eco-coverage``
+     - PASS, 99.1% of lines, 98.9% of branches; the three branches not
+       reached are ``default`` arms
+   * - R16 fault, by hand in a copy
+     - ``+test=clock_ratio`` fails (``6bbc reads a5610080, which its writes
+       and their responses do not allow``) and passes without it
+   * - ``make reset-eco-early`` on the patched synthesis
+     - PASS: constrained, exceptions, sdc
+   * - ``make reset-eco-released-bench``
+     - PASS: release 1.1's RTL fails ``+test=clock_ratio`` alone
+
+The ``faults`` check of the level itself has not run, since it needs the
+level's database. Six guards of the new logic were mutated by hand and none
+changed an outcome in any run: a single check after the copy, no two-cycle
+low time of the request, a flush that does not wait for both acknowledge
+copies, an acknowledge that wins over the not-ready flag, a not-ready
+acknowledge not gated by the request, and a restart that ends on the
+acknowledge alone. Each guards against a synchroniser that resolves an edge
+late, and in simulation every synchroniser takes exactly two edges, so the
+bench cannot show them. They rest on the review.
 
 The change
 ----------
@@ -84,28 +143,33 @@ is what proves the result.
      - Count
      - Names
    * - Added
-     - 11
-     - ``u_handshake.not_ready``, ``u_handshake.u_not_ready_acknowledge_sync``
-       (two stages), ``u_ahb.u_not_ready_sync`` (two stages),
-       ``u_ahb.not_ready_acknowledge``, ``u_ahb.request_flush``,
-       ``u_ahb.flush_active``, three state bits of ``u_ahb`` that the
-       synthesis encodes afresh
+     - 21
+     - ``u_ahb``: ``request_tag``, ``request_flush``, ``request_last``,
+       ``flush_pending``, ``flush_active``, ``not_ready_acknowledge``, the
+       two stages each of ``u_acknowledge_1_sync`` and ``u_not_ready_sync``,
+       and three state bits that the synthesis encodes afresh;
+       ``u_handshake``: ``acknowledge[1:0]``, ``access_tag``, ``not_ready``,
+       the two stages of ``u_not_ready_acknowledge_sync``, and two more
+       state bits of its one-hot state
    * - Removed
-     - 9
+     - 10
      - ``u_handshake.settle[3:0]``, ``u_handshake.acknowledge_abort``,
-       ``u_ahb.response_abort``, the three old state bits of ``u_ahb``
+       ``u_handshake.acknowledge`` (now two lines), ``u_ahb.response_abort``,
+       the three old state bits of ``u_ahb``
    * - Changed
-     - 93
+     - 97
      - ``u_ahb``: ``hrdata[31:0]``, ``state``, ``request``, ``hreadyout``,
-       ``hresp`` and the enables of the address and response clock gates;
-       ``u_handshake``: ``acknowledge_data[31:0]``,
-       ``access_address[15:2]``, ``access_write``, ``state``,
-       ``acknowledge``
+       ``hresp``, the first stage of ``u_acknowledge_sync`` and the enables
+       of the address and response clock gates; ``u_handshake``:
+       ``acknowledge_data[31:0]``, ``access_address[15:2]``,
+       ``access_write``, ``access_start``, ``dropped``, ``state`` and the
+       enable of the capture gate
 
-The new cones hold 174 gates and read 354 nets. 186 released gates are read
+The new cones hold 207 gates and read 379 nets. 182 released gates are read
 only by the replaced cones. The size targets of the level follow from these
-figures (signoff/sge_reset_eco.toml). They were written after the two trial
-runs below, not before the stage first ran.
+figures by the rule that set the first patch's targets, and were set before
+the stage first ran on the second patch (signoff/sge_reset_eco.toml). The
+first patch's targets were written after its two trial runs.
 
 Trial runs of the stage
 -----------------------
@@ -181,6 +245,66 @@ chain 7 between slave registers and on chain 3 between handshake
 registers, and 276 cells changed. The routing still takes 815 nets, because
 the 89 hold buffers and the nets over the new cells count as much as the
 cones themselves, so whether the marker rounds now converge is not known.
+
+Routing trials on this session's runs
+-------------------------------------
+
+Run reset-r4 (first patch, 8 threads) destroyed only the nets of changed
+cells and let the detailed router route them among the other nets' wires in
+its own incremental mode, with no net held. Its first iteration over the
+whole die had found 12,810 violations at 80% after 20 minutes, and it was
+stopped. A probe that also destroyed the 271 nets over the new cells found
+6,003 at 30% and was stopped too. Routing among live neighbours lets the
+router rip them up, so this mode neither bounds the nets that change nor
+finishes in the stage's time.
+
+Run reset-r5 (second patch, 6 threads) held the other nets as special wires
+and left 2 router violations after the first pass over 904 nets (575 of
+changed cells, 330 over the new cells). Its second round destroyed every net
+within 2 um of them, 318 nets, and the router stopped with DRT-0218 on nets
+whose guides from the flow miss macro pins.
+
+Run reset-r6 (second patch, 6 threads) routes again, in a session of its own
+for each round, only the flagged nets and the ECO's nets within 1 um of a
+flagged box, with new guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Netlist, placement, chains, clocks, sweep, repair
+     - 1.5 min
+     - 228 new cells placed, 10 registers removed, 143 cells swept, 319
+       cells new, moved or resized, among them the hold buffers for
+       110 endpoints that missed hold by up to 18.5 ps at FF (91 buffers)
+   * - First pass, 904 nets, the rest held
+     - 10.5 min
+     - 490 violations after the first iteration, 2 after repair
+   * - Round 1, 49 nets
+     - 3.5 min
+     - 0 router violations
+   * - Checker on the routed nets
+     - 2.5 min
+     - 191 markers: 152 corner spacing, 32 end-of-line keep-out, 7
+       end-of-line spacing, 181 of them between an ECO net and a held net,
+       on M2 to M5
+   * - Round 2, 706 nets
+     - 15 min
+     - 8 router violations
+   * - Round 3, 125 nets
+     - 6 min
+     - 7 router violations
+
+The router does not apply the corner-spacing and end-of-line rules against
+the held nets, which it sees as special wires, so the checker finds them
+only after the held nets are plain nets again, and every round that routes
+the ECO's nets beside held ones can make new ones. The router's own
+violations in rounds 2 and 3 lie next to the supply rails and the clock
+gate of engine 2 at the slave's south edge, where the new cells went. This
+is the open point of the level: a way to route the change that sees every
+rule and leaves the other nets in place.
 
 Not run yet
 -----------

@@ -385,6 +385,39 @@ the figure.
      - 
      - 
      - reset_eco.rst
+   * - reset-r4
+     - working tree after 65ff6c0
+     - functional ECO, first patch: changed nets routed in the router's incremental mode with no net held; stopped in the first iteration
+     - +10.5 before routing
+     - 0
+     - +10.0 at FF before routing
+     - 
+     - 12,810 violations at 80% of the first iteration
+     - 
+     - 
+     - reset_eco.rst
+   * - reset-r5
+     - working tree after 65ff6c0
+     - functional ECO, second patch: nets held as special wires, nets within 2 um of violations routed again in the same session; stopped with DRT-0218
+     - +10.5 before routing
+     - 0
+     - +10.0 at FF before routing
+     - 
+     - 2 router violations after the first pass
+     - 
+     - 
+     - reset_eco.rst
+   * - reset-r6
+     - commit of this record
+     - functional ECO, second patch: rounds in sessions of their own on the flagged nets and the ECO's nets within 1 um; not converging
+     - +10.5 before routing
+     - 0
+     - +10.0 at FF before routing
+     - 
+     - 191 checker markers after round 1, 8 and 7 router violations in rounds 2 and 3
+     - 
+     - 
+     - reset_eco.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

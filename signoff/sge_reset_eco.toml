@@ -23,23 +23,25 @@ gds = "build/reset_eco/sge_reset_eco.gds"
 [frozen]
 start = "build/eco/sge_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_handshake.settle*", "u_handshake.acknowledge_abort*", "u_ahb.response_abort*", "_60098_", "_60099_", "_60100_"]
-reason = "the patch removes the registers of the release 1.1 wait (u_handshake.settle, the abort flags u_handshake.acknowledge_abort and u_ahb.response_abort, and the three unnamed state bits of u_ahb that the patched synthesis encodes afresh), and the stage sweeps the cells that only their cones and the replaced cones of the changed registers read"
+except = ["u_handshake.settle*", "u_handshake.acknowledge_abort*", "u_ahb.response_abort*", "u_handshake.acknowledge", "_60098_", "_60099_", "_60100_"]
+reason = "the patch removes the registers of the release 1.1 wait (u_handshake.settle, the abort flags u_handshake.acknowledge_abort and u_ahb.response_abort, the single acknowledge u_handshake.acknowledge, which two lines replace, and the three unnamed state bits of u_ahb that the patched synthesis encodes afresh), and the stage sweeps the cells that only their cones and the replaced cones of the changed registers read"
 
 # Size of the change
-# Set from the patched copy's synthesis: 174 gates in the new cones and 11
-# added registers, 9 removed registers and 186 released gates that only the
-# replaced cones read, and 354 nets on the new cones. Each bound allows as
-# much again for the hold and repair buffers that the start carries on the
-# replaced paths and that the new paths need, and for the scan and clock
-# nets of the added and removed registers. No start cell may move.
+# Set from the synthesis of the second RTL patch (transfer bit and two
+# acknowledge lines), before the stage first ran on it: 207 gates in the new
+# cones and 21 added registers, 10 removed registers and 182 released gates
+# that only the replaced cones read, and 379 nets on the new cones. Each bound
+# allows as much again for the hold and repair buffers that the start carries
+# on the replaced paths and that the new paths need, and for the scan and
+# clock nets of the added and removed registers. The first patch's bounds
+# followed the same rule (370, 390 and 710). No start cell may move.
 [[goal]]
 figure = "cells_added"
-max = 370
+max = 456
 
 [[goal]]
 figure = "cells_removed"
-max = 390
+max = 384
 
 [[goal]]
 figure = "cells_moved"
@@ -51,7 +53,7 @@ max = 40
 
 [[goal]]
 figure = "nets_rerouted"
-max = 710
+max = 758
 
 # The committed text abstracts, held to the ones that make reset-eco-views
 # builds from this level's database
@@ -115,7 +117,7 @@ reason = "the slave decodes only htrans[1], because it treats NONSEQ like SEQ an
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request", "u_handshake.acknowledge"]
-reason = "request and acknowledge of the four-phase handshake, each into a two-flop synchroniser"
+reason = "request and the two acknowledge lines of the four-phase handshake, one for each value of the transfer bit, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,13 +131,13 @@ reason = "the core reset, registered on clk, into the AHB-Lite side's two-flop s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.request_flush", "u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
-reason = "held by the AHB-Lite side while its request is high, and copied by the core once the synchronised request rises; during a flush the core uses only the flush bit, which is held"
+from = ["u_ahb.request_tag", "u_ahb.request_flush", "u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
+reason = "held by the AHB-Lite side while its request is high, and copied by the core on the edge after the synchronised request rises; the core starts the access only if the request still reads high on the next two edges"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_handshake.acknowledge_data"]
-reason = "held by the core while its acknowledge is high, and loaded by the AHB-Lite side once the synchronised acknowledge rises"
+reason = "loaded by the core when an access completes, and loaded by the AHB-Lite side once the synchronised acknowledge line of its transfer bit rises"
 
 # Core reset, on the request interface's budget
 [[timing.port]]

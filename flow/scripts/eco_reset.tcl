@@ -589,7 +589,101 @@ legalise_only $changed
 report_corners "after the reset ECO's repair, before routing"
 eco_step "[llength $changed] cells new, moved or resized"
 
-# Route the nets whose pins changed
+# Route the nets whose pins changed, with the other nets held
+# The nets of changed cells, the nets whose pins changed and the nets whose
+# wires cross the new cells lose their wires and are routed while every other
+# net is held as a special wire (eco_common.tcl). What the router leaves, and
+# what its checker then finds against the held nets, is routed again in
+# rounds on the written database (reset_rounds).
+proc route_changed {insts nets reports} {
+  set nets [lsort -unique [concat $nets [signal_nets $insts]]]
+  destroy_wires $nets
+  global_route -end_incremental
+  set lowest [[ord::get_db_tech] findLayer [lindex [dict get [settings] routing signal_layers] 0]]
+  set pin_layers [list [[$lowest getLowerLayer] getLowerLayer] [$lowest getLowerLayer] $lowest]
+  set neighbours [nets_over_cells $insts [lmap layer $pin_layers {$layer getName}]]
+  destroy_wires $neighbours
+  eco_step "[llength $nets] nets of changed cells and [llength $neighbours] nets over them lose their wires"
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set routing [unrouted_nets]
+    foreach net $routing {
+      dict set ::eco_routed_nets $net 1
+    }
+    forget_pin_access
+    set held [hold_routed_nets]
+    eco_step "pass $pass: routing [llength $routing] nets, [llength $held] nets held"
+    set failed [catch {route_in_detail $reports} message]
+    release_held_nets $held
+    if {$failed} {
+      error $message
+    }
+    if {[drt::detailed_route_num_drvs] || ![check_antennas]} {
+      break
+    }
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set before $inst 1
+    }
+    repair_antennas
+    set diodes [lmap inst [[ord::get_db_block] getInsts] {expr {[dict exists $before $inst] ? [continue] : $inst}}]
+    destroy_wires [signal_nets $diodes]
+    eco_step "pass $pass: [llength $diodes] antenna diodes, routing their nets again"
+  }
+  set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+  set unrouted [unrouted_nets]
+  eco_step "routed [dict size $::eco_routed_nets] nets: [drt::detailed_route_num_drvs] router violations,\
+    $antennas antenna violations, [llength $unrouted] nets without wires"
+  if {$antennas || [llength $unrouted]} {
+    write_db $reports/eco_route_failed.odb
+    utl::error FLW 102 "the ECO's routing is not clean, see $reports/eco_route_failed.odb"
+  }
+}
+
+# Route again what the router or its checker flags, a round at a time
+# Each round runs in a session of its own (eco_reset_round.tcl): the checker
+# in the routing session keeps the router's view of the held nets, and a
+# second global route in one session leaves guides that miss pins. A round
+# routes the flagged nets and the ECO's nets near them again.
+proc reset_rounds {odb def reports} {
+  set handle [open $reports/reset_routed_nets.txt w]
+  foreach net [dict keys $::eco_routed_nets] {
+    puts $handle [$net getName]
+  }
+  close $handle
+  if {[drt::detailed_route_num_drvs]} {
+    file copy -force $reports/eco_route_drc.rpt $reports/reset_flagged.rpt
+  } else {
+    close [open $reports/reset_flagged.rpt w]
+  }
+  set ::env(RESET_ROUND_ODB) $odb
+  set ::env(RESET_ROUND_DEF) $def
+  set ::env(RESET_ROUND_REPORTS) $reports
+  set rounds 8
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set handle [open $reports/reset_flagged.rpt]
+    set flagged [regexp -all {violation type:} [read $handle]]
+    close $handle
+    if {!$flagged} {
+      set ::env(RESET_ROUND_MODE) check
+      exec [auto_execok openroad] -no_init -no_splash -threads [ord::thread_count] \
+        -log $reports/reset_check_$round.log -exit [file join $::eco_scripts eco_reset_round.tcl] >@ stdout 2>@ stderr
+      file copy -force $reports/reset_flagged.rpt $reports/reset_check_$round.rpt
+      set handle [open $reports/reset_flagged.rpt]
+      set flagged [regexp -all {violation type:} [read $handle]]
+      close $handle
+      eco_step "round $round: the checker found $flagged markers"
+      if {!$flagged} {
+        return [expr {$round - 1}]
+      }
+    }
+    set ::env(RESET_ROUND_MODE) route
+    exec [auto_execok openroad] -no_init -no_splash -threads [ord::thread_count] \
+      -log $reports/reset_round_$round.log -exit [file join $::eco_scripts eco_reset_round.tcl] >@ stdout 2>@ stderr
+    eco_step "round $round: routed the nets of $flagged flagged places again"
+  }
+  utl::error FLW 103 "the ECO's routing is still flagged after $rounds rounds, see $reports/reset_flagged.rpt"
+}
+
 set nets {}
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
@@ -597,9 +691,7 @@ foreach name [dict keys $touched_nets] {
     lappend nets $net
   }
 }
-destroy_wires $nets
-set rerouted [reroute_cells $changed $reports]
-eco_step "routed [llength $nets] changed nets and the $rerouted nets of the new and changed cells"
+route_changed $changed $nets $reports
 
 # Fill the rows again
 set fill {}
@@ -627,8 +719,27 @@ eco_step "filled"
 # The markers of the router's checker are repaired on the written database.
 write_stage $out/sge_reset_eco.odb
 write_def $out/sge_reset_eco.def
-set ::env(ECO_MARKER_DEF) $out/sge_reset_eco.def
-repair_markers_apart $out/sge_reset_eco.odb $reports
+set route_rounds [reset_rounds $out/sge_reset_eco.odb $out/sge_reset_eco.def $reports]
+
+# List the nets whose routing differs from the start's
+# The incremental router may move nets that the stage did not destroy, so the
+# nets routed again are found by comparing the DEF with the start's.
+exec $::env(ECO_PYTHON) [file join $::eco_scripts .. .. scripts rerouted_nets.py] \
+  --start $::env(RESET_ECO_START_DEF) --result $out/sge_reset_eco.def --out $reports/rerouted_nets.txt >@ stdout
+set ::eco_routed_nets [dict create]
+set handle [open $reports/rerouted_nets.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 141 "rerouted net $name is not in the database"
+  }
+  dict set ::eco_routed_nets $net 1
+}
+close $handle
+eco_step "[dict size $::eco_routed_nets] nets are routed otherwise than in the start"
 
 # List the boxes of the new cells and the rerouted nets for the region DRC
 # Boxes that overlap join where their union is no larger than the two apart.
@@ -736,6 +847,7 @@ puts $handle [json::write object \
   clock_leaves [json::write array {*}[lmap leaf $leaves {json::write array {*}[lmap value $leaf {json::write string $value}]}]] \
   nets_changed [llength $nets] \
   nets_routed [dict size $::eco_routed_nets] \
+  route_rounds $route_rounds \
   region_drc_first_markers $drc_first \
   region_drc_rounds $drc_rounds \
   slack_before_ps [json_dict $timing_before] \

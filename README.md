@@ -21,31 +21,36 @@ cells are coloured by unit. The ECO's straps are not drawn.
 ## Release 1.2, in progress
 
 Release 1.2 makes the recovery of the AHB-Lite handshake after a core reset
-independent of the ratio of the two clocks. Releases 1.0 and 1.1 wait a
-fixed 16 `clk` cycles after a core reset, which holds only while the `hclk`
-period is at most 3.5 times the `clk` period, and after an AHB-Lite reset
-only while it is at least 1.5 times. In release 1.2 the core side keeps a
-not-ready flag until the AHB-Lite side acknowledges it with its request low,
-and the AHB-Lite side closes the handshake with a flush after every request
-that falls unanswered (doc/specification.rst, Four-phase handshake; the
-outcomes at the ports are in doc/interface.rst, Resets). The change goes in
-as a functional ECO on release 1.1's `sge_eco` database, at a new level
-`sge_reset_eco`: `rtl/`, `tb/`, the model and the scripts of `sge` and
-`sge_eco` stay as released, and make applies the patches in `eco/` to a copy
-in build/reset_eco/src.
+independent of the ratio of the two clocks, as long as `hclk` is no faster
+than `clk` (every timed `hclk` period meets that). Releases 1.0 and 1.1 wait
+a fixed 16 `clk` cycles after a core reset, which holds only while the
+`hclk` period is at most 3.5 times the `clk` period, and after an AHB-Lite
+reset only while it is at least 1.5 times. In release 1.2 the core side
+keeps a not-ready flag until the AHB-Lite side acknowledges it with its
+request low, each request carries a transfer bit that the core answers on
+an acknowledge line of its own, one flush closes the handshake after an
+AHB-Lite reset, and the core checks the request on the two edges after it
+copies the hold registers (doc/specification.rst, Four-phase handshake; the
+outcomes at the ports are in doc/interface.rst, Resets). Every transfer
+takes two `clk` cycles longer. The change goes in as a functional ECO on
+release 1.1's `sge_eco` database, at a new level `sge_reset_eco`: `rtl/`,
+`tb/`, the model and the scripts of `sge` and `sge_eco` stay as released,
+and make applies the patches in `eco/` to a copy in build/reset_eco/src.
 
-What has landed: the specification and its review (doc/design_review.rst,
-R14 to R23), the RTL and bench patches, the new bench run
-`+test=clock_ratio`, which fails on release 1.1's RTL with `hclk` as fast as
-`clk` (`make reset-eco-released-bench`), the level's configuration with its
-size targets and the planted fault of R16, and the ECO stage (`make
-reset-eco`). Two things are open. `+test=clock_ratio` also fails on the
-patched copy: the flush that answers R19 moves a late acknowledge one
-transfer later instead of removing it, so the RTL patch needs a transfer
-identity in the handshake. And the stage has not yet produced a database:
-its marker rounds did not converge in run reset-r2. Both are in
-runs/reset_eco.rst and signoff/pending. Release 1.2 is not signed off and
-has no views. Release 1.1 below is the current release.
+What has landed: the specification and two reviews of it
+(doc/design_review.rst, R14 to R31), the RTL and bench patches, the bench
+run `+test=clock_ratio`, which fails on release 1.1's RTL with `hclk` as
+fast as `clk` (`make reset-eco-released-bench`) and passes on the patched
+copy with the other eleven runs, mutants (93.3%, every mutant in the new
+logic caught) and coverage (99.1% of lines, 98.9% of branches), the planted
+fault of R16, which the run catches, the level's configuration with its
+size targets, and the ECO stage (`make reset-eco`). Open: the stage has not
+produced a routed database. Its rounds do not converge, because the router
+misses corner-spacing and end-of-line rules against the nets that it holds
+(runs/reset_eco.rst, runs reset-r4 to reset-r6, and signoff/pending). Six
+guards of the new logic cannot be shown by the bench, where every
+synchroniser takes exactly two edges. Release 1.2 is not signed off and has
+no views. Release 1.1 below is the current release.
 
 ## Release 1.1
 
