@@ -302,9 +302,32 @@ the held nets, which it sees as special wires, so the checker finds them
 only after the held nets are plain nets again, and every round that routes
 the ECO's nets beside held ones can make new ones. The router's own
 violations in rounds 2 and 3 lie next to the supply rails and the clock
-gate of engine 2 at the slave's south edge, where the new cells went. This
-is the open point of the level: a way to route the change that sees every
-rule and leaves the other nets in place.
+gate of engine 2 at the slave's south edge, where the new cells went. Run
+reset-r6 was stopped in round 4. This is the open point of the level: a way
+to route the change that sees every rule and leaves the other nets in
+place. The first pass alone routed 904 nets, more than the size target of
+758 nets routed again, so as the stage stands that target would be missed
+too.
+
+Two probes then started from reset-r6's database after round 1 and routed
+again the 707 ECO nets near its 191 markers:
+
+* Obstructions on M2 to M5 at the line ends of the held wires within 3 um
+  of a marker, 0.031 um long and 0.0125 um wider on each side, standing in
+  for the end-of-line and corner rules that the router does not apply to
+  special wires. The router found 7,557 violations after its first
+  iteration, against 639 in round 2 of reset-r6 without them, and the probe
+  was stopped.
+* Every net with a shape within 1 um of a shape of the routed nets left as
+  a live net that the router sees whole and may move (28,701 nets, since
+  the routed nets include long ones), and only the rest held. The first
+  iteration took 22 minutes and found 12,997 violations.
+
+Neither bounds the change. A next attempt would shrink what is routed
+again: keep the new cells off the sites under other nets' M1 and M2 wires,
+so that the 330 nets over them keep their wires, and choose the live
+neighbours by distance to the new cells' pins rather than to whole routed
+nets.
 
 Not run yet
 -----------
