@@ -306,8 +306,7 @@ gate of engine 2 at the slave's south edge, where the new cells went. Run
 reset-r6 was stopped in round 4. This is the open point of the level: a way
 to route the change that sees every rule and leaves the other nets in
 place. The first pass alone routed 904 nets, more than the size target of
-758 nets routed again, so as the stage stands that target would be missed
-too.
+758 nets routed again (run reset-r7 below routes 574 in its first pass).
 
 Two probes then started from reset-r6's database after round 1 and routed
 again the 707 ECO nets near its 191 markers:
@@ -323,11 +322,52 @@ again the 707 ECO nets near its 191 markers:
   the routed nets include long ones), and only the rest held. The first
   iteration took 22 minutes and found 12,997 violations.
 
-Neither bounds the change. A next attempt would shrink what is routed
-again: keep the new cells off the sites under other nets' M1 and M2 wires,
-so that the 330 nets over them keep their wires, and choose the live
-neighbours by distance to the new cells' pins rather than to whole routed
-nets.
+Neither bounds the change.
+
+Run reset-r7 (second patch, 8 threads) shrinks what is routed again. Each
+new cell takes the free position within 6 um of its target that the fewest
+M1, V1 and M2 shapes of other nets cross, and only nets whose M1 or V1
+shapes cross a new or changed cell lose their wires. No new cell went on a
+column that M1 or V1 of another net crosses, so no net over the cells lost
+its wires, and the first pass routed 574 nets in place of 904:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Netlist, placement, chains, clocks, sweep, repair
+     - 2 min
+     - 228 new cells, 0 site columns under another net's M1 or V1, 321
+       cells new, moved or resized
+   * - First pass, 574 nets, the rest held
+     - 6.5 min
+     - 126 violations after the first iteration, 0 after repair
+   * - Checker
+     - 2 min
+     - 77 markers: 58 corner spacing, 11 shorts, 6 end-of-line keep-out, 2
+       end-of-line spacing, all between an ECO net and a held net
+   * - Round 1, 419 nets
+     - 7.5 min
+     - 4 router violations
+   * - Round 2, 20 nets
+     - 1.5 min
+     - 0 router violations
+   * - Checker
+     - 1.5 min
+     - 63 markers
+
+Round 3 routed those 377 nets to 0 router violations. The round script was
+then edited while that round ran, to take only the ECO's nets with a shape
+within 1 um of a marker, and the session stopped at the round's end on the
+edited file. Its database was taken on by hand with the new rule: the
+checker found 53 markers, a round routed 308 nets to 0 router violations,
+and the checker then found 57. The markers stay between 50 and 80, because
+every round again routes the ECO's nets beside held nets whose corners and
+line ends the router does not see. The stage as committed carries both
+changes of this run and stops with FLW-0103 when eight rounds leave
+markers.
 
 Not run yet
 -----------

@@ -418,6 +418,17 @@ the figure.
      - 
      - 
      - reset_eco.rst
+   * - reset-r7
+     - commit of this record
+     - functional ECO, second patch: new cells off other nets' M1 and V1 shapes, 574 nets in the first pass, rounds as reset-r6
+     - +10.5 before routing
+     - 0
+     - +10.0 at FF before routing
+     - 
+     - checker markers 77, 63, 53 and 57 over four rounds; stopped
+     - 
+     - 
+     - reset_eco.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

@@ -306,16 +306,188 @@ for {set round 0} {$round < 4} {incr round} {
     dict set placed $inst [dict get $centre $inst]
   }
 }
+
+# Put each new cell on free sites that other nets' wires do not cross
+# A net whose M1 or V1 shapes cross a new cell must be routed again, and so
+# do most whose M2 shapes do; in run reset-r6 330 such nets were routed again
+# beside the cells' own 575. Each cell takes the free position within 6 um of
+# its target with the least cost: its distance, plus 20 um for each site
+# column that M1 or V1 of another net crosses and 2 um for each that M2
+# crosses.
+set tech [ord::get_db_tech]
+set site_width [[lindex [$block getRows] 0] getSite]
+set site_width [$site_width getWidth]
+set region {}
+foreach side {ahb handshake} {
+  set box [bloat [dict get $side_box $side] [microns 8]]
+  if {$region eq {}} {
+    set region $box
+  } else {
+    set region [list [expr {min([lindex $region 0], [lindex $box 0])}] [expr {min([lindex $region 1], [lindex $box 1])}] \
+      [expr {max([lindex $region 2], [lindex $box 2])}] [expr {max([lindex $region 3], [lindex $box 3])}]]
+  }
+}
+set region_x0 [expr {[lindex $region 0] / $site_width * $site_width}]
+set columns [expr {([lindex $region 2] - $region_x0) / $site_width + 1}]
+
+# Index the rows of the region, and their occupied and crossed columns
+set region_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [lindex $region 1] || [$box yMin] >= [lindex $region 3]} {
+    continue
+  }
+  lappend region_rows $row
+}
+proc column_of {x} {
+  return [expr {($x - $::region_x0) / $::site_width}]
+}
+set occupied [dict create]
+set crossed_low [dict create]
+set crossed_high [dict create]
+foreach row $region_rows {
+  dict set occupied $row [lrepeat $columns 0]
+  dict set crossed_low $row [lrepeat $columns 0]
+  dict set crossed_high $row [lrepeat $columns 0]
+}
+proc mark {table row x0 x1 value} {
+  set list [dict get [set ::$table] $row]
+  set first [expr {max(0, [column_of $x0])}]
+  set last [expr {min($::columns - 1, [column_of [expr {$x1 - 1}]])}]
+  for {set column $first} {$column <= $last} {incr column} {
+    lset list $column [expr {[lindex $list $column] + $value}]
+  }
+  dict set ::$table $row $list
+}
+set row_base [tcl::mathfunc::min {*}[lmap row $region_rows {[$row getBBox] yMin}]]
+set row_height [expr {[[[lindex $region_rows 0] getBBox] yMax] - [[[lindex $region_rows 0] getBBox] yMin]}]
+set row_index [dict create]
+foreach row $region_rows {
+  dict lappend row_index [expr {([[$row getBBox] yMin] - $row_base) / $row_height}] $row
+}
+proc rows_of {y0 y1} {
+  set found {}
+  for {set index [expr {($y0 - $::row_base) / $::row_height}]} {$index <= ($y1 - 1 - $::row_base) / $::row_height} {incr index} {
+    if {[dict exists $::row_index $index]} {
+      lappend found {*}[dict get $::row_index $index]
+    }
+  }
+  return $found
+}
+set new_set [dict create]
+foreach inst $new_cells {
+  dict set new_set $inst 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_set $inst] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![boxes_overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $region]} {
+    continue
+  }
+  foreach row [rows_of [$box yMin] [$box yMax]] {
+    mark occupied $row [$box xMin] [$box xMax] 1
+  }
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set rects [via_rects $shape {M1 V1 M2}]
+      } else {
+        set rects [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      }
+      foreach rect $rects {
+        lassign $rect layer x0 y0 x1 y1
+        if {$layer ni {M1 V1 M2} || ![boxes_overlap [list $x0 $y0 $x1 $y1] $region]} {
+          continue
+        }
+        foreach row [rows_of $y0 $y1] {
+          mark [expr {$layer eq "M2" ? "crossed_high" : "crossed_low"}] $row $x0 $x1 1
+        }
+      }
+    }
+  }
+}
+
+# Place the cells one by one, each on the best free position
+set low_cost [microns 20]
+set high_cost [microns 2]
+set reach [microns 6]
+set crossings 0
 foreach inst $new_cells {
   if {![dict exists $centre $inst]} {
     utl::error FLW 135 "new cell [$inst getName] has no placed neighbour"
   }
-  lassign [dict get $centre $inst] x y
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  lassign [dict get $centre $inst] target_x target_y
+  set width [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width}]
+  set height [[$inst getMaster] getHeight]
+  set best ""
+  foreach row $region_rows {
+    set box [$row getBBox]
+    set dy [expr {abs([$box yMin] - $target_y)}]
+    if {$dy > $reach || [$box yMax] - [$box yMin] != $height} {
+      continue
+    }
+    set row_x0 [lindex [$row getOrigin] 0]
+    set row_x1 [expr {$row_x0 + [$row getSiteCount] * $site_width}]
+    set used [dict get $occupied $row]
+    set low [dict get $crossed_low $row]
+    set high [dict get $crossed_high $row]
+    set first [expr {max(0, max([column_of $row_x0], [column_of [expr {int($target_x) - $reach}]]))}]
+    set last [expr {min($columns - $width, [column_of [expr {int($target_x) + $reach}]])}]
+    for {set column $first} {$column <= $last} {incr column} {
+      set x [expr {$region_x0 + $column * $site_width}]
+      if {$x < $row_x0 || $x + $width * $site_width > $row_x1} {
+        continue
+      }
+      set cost [expr {abs($x - $target_x) + $dy}]
+      if {$best ne "" && $cost >= [lindex $best 0]} {
+        continue
+      }
+      set free 1
+      set cross_low 0
+      set cross_high 0
+      for {set offset 0} {$offset < $width} {incr offset} {
+        set index [expr {$column + $offset}]
+        if {[lindex $used $index]} {
+          set free 0
+          break
+        }
+        incr cross_low [expr {[lindex $low $index] > 0}]
+        incr cross_high [expr {[lindex $high $index] > 0}]
+      }
+      if {!$free} {
+        continue
+      }
+      set cost [expr {$cost + $cross_low * $low_cost + $cross_high * $high_cost}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x $cross_low]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 147 "no free position within 6 um of the target of [$inst getName]"
+  }
+  lassign $best cost row x cross_low
+  incr crossings $cross_low
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
   $inst setPlacementStatus PLACED
+  mark occupied $row $x [expr {$x + $width * $site_width}] 1
 }
 legalise_only $new_cells
-eco_step "placed [llength $new_cells] new cells"
+eco_step "placed [llength $new_cells] new cells, on $crossings site columns that M1 or V1 of another net crosses"
 
 # Clock each added register from the nearest leaf of its own tree
 # The leaf is that of the nearest register of the same clock and side whose
@@ -600,7 +772,7 @@ proc route_changed {insts nets reports} {
   destroy_wires $nets
   global_route -end_incremental
   set lowest [[ord::get_db_tech] findLayer [lindex [dict get [settings] routing signal_layers] 0]]
-  set pin_layers [list [[$lowest getLowerLayer] getLowerLayer] [$lowest getLowerLayer] $lowest]
+  set pin_layers [list [[$lowest getLowerLayer] getLowerLayer] [$lowest getLowerLayer]]
   set neighbours [nets_over_cells $insts [lmap layer $pin_layers {$layer getName}]]
   destroy_wires $neighbours
   eco_step "[llength $nets] nets of changed cells and [llength $neighbours] nets over them lose their wires"

@@ -87,9 +87,11 @@ if {$mode eq "check"} {
 
 # Release the flagged nets and the routed nets near them
 # Every net of a marker or violation loses its wires, and so does every net
-# that the ECO routed with a shape within 1 um of one. Held nets that the ECO
-# did not route keep their wires, because their guides from the flow can miss
-# pins and stop the router (DRT-0218).
+# that the ECO routed with a shape within 1 um of one. In run reset-r7 the
+# nets whose wires' bounding box met a marker were taken instead, 377 for 63
+# markers, and the markers fell only from 77 to 63. Other nets that the ECO
+# did not route keep their wires even when near, because the guides that the
+# flow left them can miss pins and stop the router (DRT-0218).
 set handle [open $reports/reset_flagged.rpt]
 set text [read $handle]
 close $handle
@@ -107,16 +109,30 @@ foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^
     }
   }
 }
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
 foreach net [dict keys $routed] {
   set wire [$net getWire]
   if {$wire eq "NULL" || [dict exists $release $net]} {
     continue
   }
-  foreach box $boxes {
-    if {[boxes_overlap [wire_box $wire] $box]} {
-      dict set release $net 1
-      break
+  set near 0
+  $iterator begin $wire
+  while {!$near && [$iterator getNextPath $path]} {
+    while {!$near && [$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach box $boxes {
+        if {[boxes_overlap $rect $box]} {
+          set near 1
+          break
+        }
+      }
     }
+  }
+  if {$near} {
+    dict set release $net 1
   }
 }
 set nets [dict keys $release]

@@ -47,7 +47,10 @@ fault of R16, which the run catches, the level's configuration with its
 size targets, and the ECO stage (`make reset-eco`). Open: the stage has not
 produced a routed database. Its rounds do not converge, because the router
 misses corner-spacing and end-of-line rules against the nets that it holds
-(runs/reset_eco.rst, runs reset-r4 to reset-r6, and signoff/pending). Six
+(runs/reset_eco.rst, runs reset-r4 to reset-r7, and signoff/pending). In
+reset-r7 the new cells avoid other nets' M1 and V1 wires, the first pass
+routes 574 nets with no router violation, and the checker's markers stay
+between 50 and 80 over four rounds. Six
 guards of the new logic cannot be shown by the bench, where every
 synchroniser takes exactly two edges. Release 1.2 is not signed off and has
 no views. Release 1.1 below is the current release.
