@@ -308,12 +308,13 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Put each new cell on free sites that other nets' wires do not cross
-# A net whose M1 or V1 shapes cross a new cell must be routed again, and so
-# do most whose M2 shapes do; in run reset-r6 330 such nets were routed again
-# beside the cells' own 575. Each cell takes the free position within 6 um of
-# its target with the least cost: its distance, plus 20 um for each site
-# column that M1 or V1 of another net crosses and 2 um for each that M2
-# crosses.
+# A net whose M1 or V1 shapes cross a new cell must be routed again, and an
+# M2 wire over a new cell can block the access to its pins. In run reset-r6,
+# which routed again every net with M1, V1 or M2 shapes over the new cells,
+# 330 such nets were routed beside the cells' own 575. Each cell takes the
+# free position within 6 um of its target with the least cost: its distance,
+# plus 20 um for each site column that M1 or V1 of another net crosses and
+# 2 um for each that M2 crosses.
 set tech [ord::get_db_tech]
 set site_width [[lindex [$block getRows] 0] getSite]
 set site_width [$site_width getWidth]
