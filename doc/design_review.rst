@@ -270,7 +270,8 @@ on this review alone (run record of the ECO).
      - The region DRC checks the boxes of the new cells and rerouted nets,
        allows no new marker, and the ECO's marker rounds repair what it
        finds.
-     - The stage's region DRC, in the run record of the ECO
+     - The stage's region DRC, in the run record of the ECO. Not yet run,
+       because the stage has not produced a database
    * - R18
      - With the core's copy of the AHB side's acknowledge reset to 1, a long
        core reset with no traffic cleared the not-ready flag at once, and
