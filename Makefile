@@ -104,7 +104,7 @@ signoff: $(FLOW_RESULTS)/final.gds
 CI_CHECK_ODB = CHECKS_ODB=$(FLOW_RESULTS)/6_detail_place.odb VIEWS_ODB=$(FLOW_RESULTS)/6_detail_place.odb
 CI_STEPS = model-test check-cases bench mutants coverage detail_place check-floorplan check-floorplan-bad \
   check-bump-map check-bump-map-bad signoff-early ci-check-utilization ci-check-slvt ci-check-reset-x ci-check-scan-shift \
-  ci-check-lef-bad reset-eco-bench reset-eco-mutants reset-eco-coverage reset-eco-early
+  ci-check-lef-bad check-def-patches reset-eco-bench reset-eco-mutants reset-eco-coverage reset-eco-early
 
 ci-check-%:
 	$(MAKE) --no-print-directory $(CI_CHECK_ODB) check-$* check-$*-bad

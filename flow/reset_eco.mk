@@ -173,7 +173,8 @@ reset_eco_command = mkdir -p $(RESET_ECO_LOGS) $(RESET_ECO_REPORTS); \
 
 RESET_ECO_SCRIPTS = $(addprefix flow/scripts/,eco_reset.tcl eco_reset_drop.tcl eco_ir.tcl eco_ir_steps.tcl \
   eco_ir_drop.tcl eco_drc_markers.tcl eco_common.tcl eco_markers.tcl closure.tcl gds.py) \
-  scripts/ir_hotspots.py scripts/drc_region.py scripts/rerouted_nets.py flow/scripts/eco_reset_round.tcl
+  scripts/ir_hotspots.py scripts/drc_region.py scripts/rerouted_nets.py scripts/def_patches.py \
+  flow/scripts/eco_reset_round.tcl flow/scripts/eco_reset_hold.tcl
 
 .PHONY: reset-eco reset-eco-stage
 
@@ -233,3 +234,16 @@ reset-eco-checks: $(RESET_ECO_ODB)
 	done; \
 	$(MAKE) --no-print-directory reset-eco-check-ir-target || { echo "reset-eco-check-ir-target failed"; status=1; }; \
 	exit $$status
+
+# Check that the patch reader finds the patches of a small DEF, and that it
+# stops on a patch whose layer it cannot tell
+.PHONY: check-def-patches
+
+check-def-patches:
+	@mkdir -p $(RESET_ECO_DIR)
+	$(PYTHON) scripts/def_patches.py --def tests/cases/def_patches.def --out $(RESET_ECO_DIR)/def_patches.txt
+	printf 'a M2 4900 950 5100 1050\nb M3 1964 1960 2036 2040\n' | cmp - $(RESET_ECO_DIR)/def_patches.txt
+	! $(PYTHON) scripts/def_patches.py --def tests/cases/def_patches_bad.def --out $(RESET_ECO_DIR)/def_patches_bad.txt \
+	  2> $(RESET_ECO_DIR)/def_patches_bad.log
+	grep -q 'RECT after a via' $(RESET_ECO_DIR)/def_patches_bad.log
+	@echo "def_patches reads tests/cases/def_patches.def and stops on tests/cases/def_patches_bad.def, as it must"

@@ -1,6 +1,7 @@
 # Salzwedel-SGE functional ECO of the core-reset recovery
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_reset_hold.tcl]
 source [file join [file dirname [info script]] eco_ir_steps.tcl]
 package require json::write
 
@@ -783,7 +784,7 @@ proc route_changed {insts nets reports} {
       dict set ::eco_routed_nets $net 1
     }
     forget_pin_access
-    set held [hold_routed_nets]
+    set held [hold_routed_nets_with_patches $reports]
     eco_step "pass $pass: routing [llength $routing] nets, [llength $held] nets held"
     set failed [catch {route_in_detail $reports} message]
     release_held_nets $held

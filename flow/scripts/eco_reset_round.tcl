@@ -1,6 +1,7 @@
 # Salzwedel-SGE routing round of the reset ECO
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_reset_hold.tcl]
 
 set odb $::env(RESET_ROUND_ODB)
 set reports $::env(RESET_ROUND_REPORTS)
@@ -146,7 +147,7 @@ start_incremental_route
 destroy_wires $nets
 global_route -end_incremental
 forget_pin_access
-set held [hold_routed_nets]
+set held [hold_routed_nets_with_patches $reports]
 eco_step "routing [llength $nets] nets, [llength $held] routed nets held as special wires"
 set failed [catch {route_in_detail $reports} message]
 release_held_nets $held
