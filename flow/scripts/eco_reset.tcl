@@ -815,9 +815,9 @@ proc route_changed {insts nets reports} {
 
 # Route again what the router or its checker flags, a round at a time
 # Each round runs in a session of its own (eco_reset_round.tcl): the checker
-# in the routing session keeps the router's view of the held nets, and a
-# second global route in one session leaves guides that miss pins. A round
-# routes the flagged nets and the ECO's nets near them again.
+# in the routing session keeps the router's view of the held nets. A round
+# repairs the flagged places with the nets around them live and the rest
+# held.
 proc reset_rounds {odb def reports} {
   set handle [open $reports/reset_routed_nets.txt w]
   foreach net [dict keys $::eco_routed_nets] {

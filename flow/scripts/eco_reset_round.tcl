@@ -86,75 +86,135 @@ if {$mode eq "check"} {
   exit
 }
 
-# Release the flagged nets and the routed nets near them
-# Every net of a marker or violation loses its wires, and so does every net
-# that the ECO routed with a shape within 1 um of one. In run reset-r7 the
-# nets whose wires' bounding box met a marker were taken instead, 377 for 63
-# markers, and the markers fell only from 77 to 63. Other nets that the ECO
-# did not route keep their wires even when near, because the guides that the
-# flow left them can miss pins and stop the router (DRT-0218).
+# Repair the flagged places with the nets around them live
+# Held as special wires, the other nets hide some rules from the router: it
+# applies no corner-spacing or end-of-line rule between a net that it routes
+# and a held one (runs reset-r2 to reset-r7), so routing flagged nets again
+# beside held nets made new markers in every round. Here the nets with a
+# shape near a flagged place keep their wires and stay plain nets, and only
+# the rest are held. The router's first iteration routes no net, since every
+# net has wires, and its checker then sees each flagged place as a marker
+# between live nets. Its repair iterations rip up and route again only the
+# nets of its markers, inside workers of a few GCells, and every shape that a
+# worker can reach is live, so the router sees every rule there. On a routed
+# copy of a small block this cleared the three markers that holding had left,
+# and routed 12 nets again.
 set handle [open $reports/reset_flagged.rpt]
 set text [read $handle]
 close $handle
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set gcell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set worker 5
+set reach [expr {($worker + 2) * $gcell}]
 set boxes {}
-set release [dict create]
 foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^\n]*} $text] {
   if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> x0 y0 x1 y1]} {
     utl::error FLW 144 "no box in the marker: $marker"
   }
-  lappend boxes [bloat [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]] [microns 1.0]]
-  foreach name [regexp -all -inline {net:\S+} $marker] {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set release $net 1
+  lappend boxes [bloat [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]] $reach]
+}
+if {![llength $boxes]} {
+  utl::error FLW 145 "no flagged place in $reports/reset_flagged.rpt"
+}
+
+# Each net's shapes, as a list that tells whether the router changed them
+proc wire_shapes {wire} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set shapes {}
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
+  return $shapes
 }
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set iterator [odb::dbWirePathItr]
-foreach net [dict keys $routed] {
+
+set live [dict create]
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $release $net]} {
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set box [wire_box $wire]
+  if {$box eq {}} {
     continue
   }
   set near 0
-  $iterator begin $wire
-  while {!$near && [$iterator getNextPath $path]} {
-    while {!$near && [$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      foreach box $boxes {
-        if {[boxes_overlap $rect $box]} {
-          set near 1
-          break
-        }
+  foreach flagged $boxes {
+    if {[boxes_overlap $box $flagged]} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  set shapes [wire_shapes $wire]
+  set near 0
+  foreach shape $shapes {
+    set rect [lrange $shape 1 4]
+    foreach flagged $boxes {
+      if {[boxes_overlap $rect $flagged]} {
+        set near 1
+        break
       }
+    }
+    if {$near} {
+      break
     }
   }
   if {$near} {
-    dict set release $net 1
+    dict set live $net [list $wire $shapes]
   }
 }
-set nets [dict keys $release]
-if {![llength $nets]} {
-  utl::error FLW 145 "no net to route again in $reports/reset_flagged.rpt"
-}
-eco_step "read $odb, [llength $boxes] flagged boxes, [llength $nets] nets to route again"
+eco_step "read $odb, [llength $boxes] flagged places, [dict size $live] nets within\
+  [format %.2f [um $reach]] um of one stay live"
 
-# Give the nets new guides and route them with the rest held
-start_incremental_route
-destroy_wires $nets
-global_route -end_incremental
+# Hold every other routed net, with its patches
+# The live nets' wires are detached while the others are held, so that
+# hold_routed_nets passes them by, and attached again before routing.
 forget_pin_access
+dict for {net entry} $live {
+  [lindex $entry 0] detach
+}
 set held [hold_routed_nets_with_patches $reports]
-eco_step "routing [llength $nets] nets, [llength $held] routed nets held as special wires"
-set failed [catch {route_in_detail $reports} message]
+dict for {net entry} $live {
+  [lindex $entry 0] attach $net
+}
+
+# Find the markers among the live nets, then repair them in small workers
+# The arguments of drt::step_dr are as in step_router (eco_common.tcl): the
+# first iteration routes only nets without wires (rip-up mode 3), of which
+# there are none, and the repair iterations rip up the nets of markers (mode
+# 0) without following guides.
+set failed [catch {
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -single_step_dr
+  drt::step_dr $worker 0 8 8 32 8 0.95 3 1
+  eco_step "the router's checker found [drt::detailed_route_num_drvs] markers among the live nets"
+  foreach offset {-2 -4 -1 -3} {
+    if {![drt::detailed_route_num_drvs]} {
+      break
+    }
+    drt::step_dr $worker $offset 8 8 32 16 0.95 0 0
+    eco_step "repair iteration at offset $offset, [drt::detailed_route_num_drvs] markers"
+  }
+  drt::step_end
+} message]
 release_held_nets $held
 if {$failed} {
   error $message
 }
-set violations [drt::detailed_route_num_drvs]
 set unrouted [unrouted_nets]
 if {[llength $unrouted]} {
   write_db $reports/reset_round_failed.odb
@@ -163,17 +223,44 @@ if {[llength $unrouted]} {
 write_db $odb
 write_def $::env(RESET_ROUND_DEF)
 
-# Hand the router's violations and the routed nets to the next round
+# Hand the nets that the router changed and its markers to the next round
+# A marker counts, as in the check, when it lies between a net that the ECO
+# routed and another net or cell: markers between two nets that the ECO never
+# touched stand in the start as well.
+set changed {}
+dict for {net entry} $live {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [wire_shapes $wire] ne [lindex $entry 1]} {
+    lappend changed $net
+  }
+}
 set handle [open $reports/reset_routed_nets.txt a]
-foreach net $nets {
+foreach net $changed {
   if {![dict exists $routed $net]} {
     puts $handle [$net getName]
+    dict set routed $net 1
   }
 }
 close $handle
-if {$violations} {
-  file copy -force $reports/eco_route_drc.rpt $reports/reset_flagged.rpt
-} else {
-  close [open $reports/reset_flagged.rpt w]
+set names [dict create]
+foreach net [dict keys $routed] {
+  dict set names "net:[$net getName]" 1
 }
-puts "reset round: $violations router violations"
+set handle [open $reports/eco_route_drc.rpt]
+set text [read $handle]
+close $handle
+set kept {}
+foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^\n]*} $text] {
+  set sources [lsort -unique [regexp -all -inline {(?:net|inst):\S+} $marker]]
+  set own [lmap name $sources {expr {[dict exists $names $name] ? $name : [continue]}}]
+  if {[llength $own]} {
+    lappend kept $marker
+  }
+}
+set handle [open $reports/reset_flagged.rpt w]
+foreach marker $kept {
+  puts $handle $marker
+}
+close $handle
+puts "reset round: [llength $changed] nets routed again, [llength $kept] router markers on the ECO's nets,\
+  [expr {[drt::detailed_route_num_drvs] - [llength $kept]}] between other nets"
