@@ -369,6 +369,54 @@ line ends the router does not see. The stage as committed carries both
 changes of this run and stops with FLW-0103 when eight rounds leave
 markers.
 
+Why the held nets hid rules
+---------------------------
+
+Two causes were found on a routed copy of the OpenROAD flow's ``gcd``
+example in ASAP7 (441 nets), built in a scratch folder for this purpose
+only. A fifth of its signal nets (85) lost their wires and were routed again
+with the rest held, and the router's checker then ran on the whole die in a
+session of its own. The routed copy itself gave 5 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing of the 85 nets
+     - Router violations
+     - Checker markers
+     - Nets whose wires changed
+   * - Others held as special wires, as in reset-r7
+     - 0
+     - 9
+     - not counted
+   * - Others held with their patches
+     - 0
+     - 8 (3 new, all corner spacing)
+     - not counted
+   * - Others live, the router's own incremental mode
+     - 0 after one repair iteration
+     - 5 (none new)
+     - 49 of the 85, and 2 others
+   * - Held with patches, then one repair round with the nets near the
+       markers live
+     - 0
+     - 5 (none new)
+     - 7 more
+
+* The held copy had no patches. OpenDB's path iterator, through which
+  ``hold_routed_nets`` copies a held net's wires, does not return the
+  RECT patches of the wiring (shown on a one-net database, where a path with
+  one patch gave one shape). scripts/def_patches.py now reads the patches
+  from a DEF of the session's database, and flow/scripts/eco_reset_hold.tcl
+  adds them to each held net's special wire.
+* Even with the patches, the router applied no corner-spacing rule between
+  a net that it routed and a held one. A marker round therefore keeps every
+  net with a shape within a repair worker's reach of a flagged place as a
+  plain net with its wires, and holds the rest. The router's first
+  iteration then routes no net and its checker finds the flagged places as
+  markers between live nets; the repair iterations, in workers of 5 GCells,
+  rip up and route again only the nets of those markers.
+
 Not run yet
 -----------
 

@@ -197,10 +197,12 @@ dict for {net entry} $live {
 # The arguments of drt::step_dr are as in step_router (eco_common.tcl): the
 # first iteration routes only nets without wires (rip-up mode 3), of which
 # there are none, and the repair iterations rip up the nets of markers (mode
-# 0) without following guides.
+# 0) without following guides. The first iteration visits every worker of the
+# die, so its workers are as large as the first pass's: in workers of 5
+# GCells it had done a tenth of the die after 10 minutes (run reset-r8).
 set failed [catch {
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -single_step_dr
-  drt::step_dr $worker 0 8 8 32 8 0.95 3 1
+  drt::step_dr 21 0 8 8 32 8 0.95 3 1
   eco_step "the router's checker found [drt::detailed_route_num_drvs] markers among the live nets"
   foreach offset {-2 -4 -1 -3} {
     if {![drt::detailed_route_num_drvs]} {
