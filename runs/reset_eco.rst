@@ -417,6 +417,58 @@ session of its own. The routed copy itself gave 5 markers:
   markers between live nets; the repair iterations, in workers of 5 GCells,
   rip up and route again only the nets of those markers.
 
+Run reset-r8
+------------
+
+Run reset-r8 (commit 99a4f4d, 8 threads) started from this session's
+rebuild of release 1.1: a clean clone of 8271d8c whose ``make signoff`` ran
+the flow (detailed routing 3 h 8 min), the ``sge`` run (SIGNOFF PASS, 29
+passed), the IR-drop ECO, the views and the ``sge_eco`` run (SIGNOFF PASS,
+30 passed, its ``[[rebuilt]]`` entries holding the committed views), with
+the recorded figures of runs/signoff.csv. That run was stopped by hand at
+the own checks, and the stage then ran in the same clone with the held nets'
+patches and the live repair rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Netlist, placement, chains, clocks, sweep, repair
+     - 2.5 min
+     - as reset-r7: 228 new cells, 0 site columns under another net's M1
+       or V1, 321 cells new, moved or resized, 575 nets lose their wires
+   * - First pass, 574 nets, 42,348 nets held with 78,056 patches
+     - 5.5 min
+     - 116 violations after the first iteration, 0 after repair, no
+       antenna violation
+   * - Checker
+     - 2 min
+     - 68 markers (77 in reset-r7): 57 corner spacing and 11 shorts
+   * - Round 1, 10,515 nets within 3.99 um of a marker live, the rest held
+     - stopped
+     - see below
+
+The 11 shorts lie on M2, between the scan enable net that the slave's new
+flops joined (``net8660``, 55 pins, routed again whole) and held nets'
+M2 wires, among them via landings over the scan enable pins of new flops:
+the placement keeps new cells off other nets' M1 and V1 but lets M2 cross
+them. The router reported no violation there, although the path iterator
+returns those held shapes (checked on one of the nets), so why it did not
+see them is not known. In a round these nets are live and the router can
+move them.
+
+The round's first iteration, which routes no net and only finds the
+markers, ran in workers of 5 GCells at first and had done a tenth of the die
+after 10 minutes, with 25 GB of memory. The stage was stopped and started
+again with that iteration in workers of 21 GCells (commit 99a4f4d); the
+first pass and the checker repeated exactly (68 markers). Round 1 then ran
+for more than 10 minutes with 36 GB in use on this 47 GB machine, and was
+stopped to leave the machine to CI before the session's end. Whether the
+live rounds converge on the full-size die, and how many nets they route
+again, is therefore not known.
+
 Not run yet
 -----------
 

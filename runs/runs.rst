@@ -429,6 +429,17 @@ the figure.
      - 
      - 
      - reset_eco.rst
+   * - reset-r8
+     - 99a4f4d
+     - functional ECO, second patch: held nets with their patches, 574 nets in the first pass, repair rounds with the nets near the markers live
+     - +10.5 before routing
+     - 0
+     - +10.0 at FF before routing
+     - 
+     - 68 checker markers after the first pass; round 1 (10,515 live nets) stopped before it ended
+     - 
+     - 
+     - reset_eco.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

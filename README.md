@@ -45,12 +45,17 @@ copy with the other eleven runs, mutants (93.3%, every mutant in the new
 logic caught) and coverage (99.1% of lines, 98.9% of branches), the planted
 fault of R16, which the run catches, the level's configuration with its
 size targets, and the ECO stage (`make reset-eco`). Open: the stage has not
-produced a routed database. Its rounds do not converge, because the router
-misses corner-spacing and end-of-line rules against the nets that it holds
-(runs/reset_eco.rst, runs reset-r4 to reset-r7, and signoff/pending). In
-reset-r7 the new cells avoid other nets' M1 and V1 wires, the first pass
-routes 574 nets with no router violation, and the checker's markers stay
-between 50 and 80 over four rounds. Six
+produced a routed database. While the other nets are held as special wires
+the router misses rules against them, and the checker finds markers after
+every pass (runs/reset_eco.rst, runs reset-r4 to reset-r8, and
+signoff/pending). Two causes were found on a small routed block: the held
+copies lacked the router's patches, which the stage now adds, and the router
+applies no corner-spacing rule against a held net. A marker round now keeps
+the nets near the markers live and holds only the rest. In reset-r8 the
+first pass routed 574 nets with no router violation and the checker found
+68 markers (57 corner spacing, 11 shorts); the first live round, with
+10,515 live nets, was stopped before it ended, so whether the rounds
+converge on the full-size die is not known. Six
 guards of the new logic cannot be shown by the bench, where every
 synchroniser takes exactly two edges. Release 1.2 is not signed off and has
 no views. Release 1.1 below is the current release.
@@ -218,7 +223,10 @@ on the patched copy's synthesis. Each step is a make target of its
 own. A clean clone of 39a9bff passed all 16 steps in 13 minutes on this
 machine (`JOBS=4 FLOW_THREADS=4`, with an empty HOME), beside detailed
 routing on 8 threads, and a clean clone of the tag `release-1.0` passed all
-16 in 12 minutes. The flow to detailed placement took 4 minutes and the
+16 in 12 minutes; on 2026-12-24 a clean clone of `release-1.1` passed all 16
+in 13 minutes, beside detailed routing on 8 threads. The check of the reset
+ECO's patch reader (`make check-def-patches`) makes 21 steps on main. The
+flow to detailed placement took 4 minutes and the
 gate-level scan shift 4, and the bench, mutants and coverage together 3. The clock check and the
 views need a clock tree or a routed database, so CI does not run them.
 
@@ -252,6 +260,7 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make reset-eco-released-bench` | the patched bench on release 1.1's RTL, which passes only when `+test=clock_ratio` fails there and the other runs pass |
 | `make reset-eco-synth`, `reset-eco-cones`, `reset-eco-early` | the patched copy's synthesis with the flow's settings, its register-by-register difference from the released synthesis, and `signoff run --early` on it |
 | `make reset-eco` | the functional ECO on build/eco/sge_eco.odb, then the IR-drop ECO's passes on its database, with GDS, in build/reset_eco |
+| `make check-def-patches` | reads the router's patches from tests/cases/def_patches.def and must stop on tests/cases/def_patches_bad.def |
 | `make reset-eco-views`, `reset-eco-checks` | the hand-off views of the new level and the own checks on its database |
 
 `make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
