@@ -463,11 +463,14 @@ The round's first iteration, which routes no net and only finds the
 markers, ran in workers of 5 GCells at first and had done a tenth of the die
 after 10 minutes, with 25 GB of memory. The stage was stopped and started
 again with that iteration in workers of 21 GCells (commit 99a4f4d); the
-first pass and the checker repeated exactly (68 markers). Round 1 then ran
-for more than 10 minutes with 36 GB in use on this 47 GB machine, and was
-stopped to leave the machine to CI before the session's end. Whether the
-live rounds converge on the full-size die, and how many nets they route
-again, is therefore not known.
+first pass and the checker repeated exactly (68 markers). Round 1's first
+iteration again reported a tenth of the die and no more after 25 minutes,
+with 28 GB in the round's session, and the run was stopped to leave the
+machine to CI before the session's end. On the small block the same round
+took 16 seconds. Whether the live rounds converge on the full-size die, and
+how many nets they route again, is therefore not known; a round that finds
+its markers only in workers around the flagged places, rather than over
+the whole die, is the next thing to try.
 
 Not run yet
 -----------
