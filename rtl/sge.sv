@@ -117,11 +117,14 @@ module sge
 
   // Handshake between the clocks
   logic                             handshake_request;
+  logic                             handshake_flush;
+  logic                             handshake_tag;
   logic [15:2]                      handshake_address;
   logic                             handshake_write;
   logic [31:0]                      handshake_write_data;
-  logic                             handshake_acknowledge;
-  logic                             handshake_abort;
+  logic [1:0]                       handshake_acknowledge;
+  logic                             handshake_not_ready;
+  logic                             handshake_not_ready_acknowledge;
   logic [31:0]                      handshake_read_data;
   logic                             access_start;
   logic [15:2]                      access_address;
@@ -308,47 +311,53 @@ module sge
 
   // AHB-Lite slave
   sge_ahb u_ahb (
-    .hclk              (hclk),
-    .hresetn           (hresetn),
-    .scan_enable       (scan_enable),
-    .hsel              (hsel),
-    .haddr             (haddr),
-    .htrans            (htrans),
-    .hwrite            (hwrite),
-    .hsize             (hsize),
-    .hwdata            (hwdata),
-    .hready            (hready),
-    .hreadyout         (hreadyout),
-    .hresp             (hresp),
-    .hrdata            (hrdata),
-    .core_rst_n        (core_reset_crossing),
-    .request           (handshake_request),
-    .request_address   (handshake_address),
-    .request_write     (handshake_write),
-    .request_data      (handshake_write_data),
-    .acknowledge       (handshake_acknowledge),
-    .acknowledge_abort (handshake_abort),
-    .acknowledge_data  (handshake_read_data)
+    .hclk                  (hclk),
+    .hresetn               (hresetn),
+    .scan_enable           (scan_enable),
+    .hsel                  (hsel),
+    .haddr                 (haddr),
+    .htrans                (htrans),
+    .hwrite                (hwrite),
+    .hsize                 (hsize),
+    .hwdata                (hwdata),
+    .hready                (hready),
+    .hreadyout             (hreadyout),
+    .hresp                 (hresp),
+    .hrdata                (hrdata),
+    .core_rst_n            (core_reset_crossing),
+    .core_not_ready        (handshake_not_ready),
+    .not_ready_acknowledge (handshake_not_ready_acknowledge),
+    .request               (handshake_request),
+    .request_flush         (handshake_flush),
+    .request_tag           (handshake_tag),
+    .request_address       (handshake_address),
+    .request_write         (handshake_write),
+    .request_data          (handshake_write_data),
+    .acknowledge           (handshake_acknowledge),
+    .acknowledge_data      (handshake_read_data)
   );
 
   // Core side of the handshake
   sge_handshake u_handshake (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_enable       (scan_enable),
-    .request           (handshake_request),
-    .request_address   (handshake_address),
-    .request_write     (handshake_write),
-    .request_data      (handshake_write_data),
-    .acknowledge       (handshake_acknowledge),
-    .acknowledge_abort (handshake_abort),
-    .acknowledge_data  (handshake_read_data),
-    .access_start      (access_start),
-    .access_address    (access_address),
-    .access_write      (access_write),
-    .access_write_data (access_write_data),
-    .access_done       (access_done),
-    .access_read_data  (access_read_data)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_enable           (scan_enable),
+    .request               (handshake_request),
+    .request_flush         (handshake_flush),
+    .request_tag           (handshake_tag),
+    .request_address       (handshake_address),
+    .request_write         (handshake_write),
+    .request_data          (handshake_write_data),
+    .acknowledge           (handshake_acknowledge),
+    .acknowledge_data      (handshake_read_data),
+    .not_ready             (handshake_not_ready),
+    .not_ready_acknowledge (handshake_not_ready_acknowledge),
+    .access_start          (access_start),
+    .access_address        (access_address),
+    .access_write          (access_write),
+    .access_write_data     (access_write_data),
+    .access_done           (access_done),
+    .access_read_data      (access_read_data)
   );
 
   // Configuration registers

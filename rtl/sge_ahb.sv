@@ -20,13 +20,18 @@ module sge_ahb (
   // Core reset, seen through a synchroniser
   input  logic        core_rst_n,
 
+  // Restart after a core reset
+  input  logic        core_not_ready,
+  output logic        not_ready_acknowledge,
+
   // Held transfer to the core side
   output logic        request,
+  output logic        request_flush,
+  output logic        request_tag,
   output logic [15:2] request_address,
   output logic        request_write,
   output logic [31:0] request_data,
-  input  logic        acknowledge,
-  input  logic        acknowledge_abort,
+  input  logic [1:0]  acknowledge,
   input  logic [31:0] acknowledge_data
 );
 
@@ -43,13 +48,24 @@ module sge_ahb (
   state_t      state;
   state_t      state_next;
   logic        core_running;
-  logic        acknowledge_seen;
-  logic        response_abort;
+  logic [1:0]  acknowledge_seen;
+  logic        answered;
+  logic        acknowledge_low;
+  logic        not_ready_seen;
+  logic        flush_pending;
+  logic        flush_active;
+  logic        flush_start;
+  logic        flush_end;
+  logic        request_next;
+  logic        request_last;
+  logic        raise;
   logic [31:0] response_data;
 
-  // Synchronise the core reset and the acknowledge. Both reset to 1, so a
-  // transfer right after an AHB-Lite reset is not refused, and no request is
-  // raised before a real low acknowledge has been seen.
+  // Synchronise the core reset, both acknowledge lines and the core's
+  // not-ready flag. All reset to 1, so a transfer right after an AHB-Lite
+  // reset is not refused, and no request is raised before real low
+  // acknowledges and a real low flag have been seen. The first line keeps the
+  // released synchroniser.
   sge_sync #(
     .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
@@ -64,8 +80,30 @@ module sge_ahb (
   ) u_acknowledge_sync (
     .clk      (hclk),
     .rst_n    (hresetn),
-    .data_in  (acknowledge),
-    .data_out (acknowledge_seen)
+    .data_in  (acknowledge[0]),
+    .data_out (acknowledge_seen[0])
+  );
+
+  sge_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_acknowledge_1_sync (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .data_in  (acknowledge[1]),
+    .data_out (acknowledge_seen[1])
+  );
+
+  // Take only the line of the request's own transfer bit
+  assign answered = acknowledge_seen[request_tag];
+  assign acknowledge_low = acknowledge_seen == 2'b00;
+
+  sge_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_not_ready_sync (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .data_in  (core_not_ready),
+    .data_out (not_ready_seen)
   );
 
   // Decode the address phase
@@ -117,23 +155,19 @@ module sge_ahb (
       ISSUE: begin
         if (!core_running) begin
           state_next = ERROR_FIRST;
-        end else if (!acknowledge_seen) begin
+        end else if (!flush_pending && !not_ready_seen && acknowledge_low && !request_last) begin
           state_next = WAIT;
         end
       end
       WAIT: begin
-        if (!core_running) begin
+        if (!core_running || not_ready_seen) begin
           state_next = ERROR_FIRST;
-        end else if (acknowledge_seen) begin
+        end else if (answered) begin
           state_next = RESPOND;
         end
       end
       RESPOND: begin
-        if (response_abort) begin
-          state_next = ERROR_FIRST;
-        end else begin
-          state_next = IDLE;
-        end
+        state_next = IDLE;
       end
       ERROR_FIRST: begin
         state_next = ERROR_SECOND;
@@ -144,20 +178,72 @@ module sge_ahb (
     endcase
   end
 
+  // Flush the handshake once after an AHB-Lite reset
+  // The reset clears the transfer bit, so a late acknowledge of the cut
+  // request could carry the bit of the next one. The flush takes it, or its
+  // own, and its answer is dropped.
+  assign flush_start = flush_pending && !flush_active && state != WAIT
+                    && acknowledge_low && !request_last && !not_ready_seen && core_running;
+  assign flush_end = flush_active && (answered || not_ready_seen || !core_running);
+  assign request_next = state_next == WAIT || (flush_active ? !flush_end : flush_start);
+  assign raise = request_next && !request;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      flush_pending <= 1'b1;
+      flush_active <= 1'b0;
+    end else begin
+      flush_active <= flush_active ? !flush_end : flush_start;
+      if (flush_active && answered) begin
+        flush_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Keep the request low for two cycles after each fall
+  // A flush can take a late acknowledge that is already falling, and the next
+  // request would then rise a cycle after the fall, which the core side can
+  // miss with hclk as fast as clk.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      request_last <= 1'b0;
+    end else begin
+      request_last <= request;
+    end
+  end
+
+  // Mark each raised request with a new transfer bit
+  // Both held bits change only on the edge that raises the request.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      request_tag <= 1'b0;
+    end else if (raise) begin
+      request_tag <= !request_tag;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hresetn && raise) begin
+      request_flush <= flush_start;
+    end
+  end
+
   // Register the state and the bus outputs
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= IDLE;
       request <= 1'b0;
+      not_ready_acknowledge <= 1'b1;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
     end else begin
       state <= state_next;
-      request <= state_next == WAIT;
+      request <= request_next;
+      not_ready_acknowledge <= not_ready_seen && !request_next;
       hreadyout <= state_next == IDLE || state_next == ERROR_SECOND;
       hresp <= state_next == ERROR_FIRST || state_next == ERROR_SECOND;
-      if (state == RESPOND && !response_abort && !request_write) begin
+      if (state == RESPOND && !request_write) begin
         hrdata <= response_data;
       end else begin
         hrdata <= '0;
@@ -205,7 +291,6 @@ module sge_ahb (
   );
 
   always_ff @(posedge response_clk) begin
-    response_abort <= acknowledge_abort;
     response_data <= acknowledge_data;
   end
 
