@@ -20,6 +20,7 @@ module sge_engine
   // Action and counter access
   input  logic                     access_valid,
   output logic                     access_ready,
+  input  logic                     access_commit,
   input  logic [1:0]               access_kind,
   input  logic [7:0]               access_address,
   input  logic [63:0]              access_data,
@@ -148,13 +149,19 @@ module sge_engine
   logic       access_action;
   logic       access_counter;
   logic       access_waiting;
+  logic       access_write;
   logic [3:0] wait_count;
   logic       rule_valid;
 
+  // The engine is ready with a free slot. It takes a read at once, and a
+  // write when the configuration commits it: every engine that a write
+  // reaches commits on the same edge, so a core reset finds the write in all
+  // of them or in none.
   assign free_slot = pending_empty | stall;
   assign rule_valid = !free_slot;
   assign access_ready = running & !outstanding & free_slot;
-  assign access_accept = access_valid & access_ready;
+  assign access_write = access_kind == ACCESS_ACTION_WRITE || access_kind == ACCESS_COUNTER_WRITE;
+  assign access_accept = access_valid & access_ready & (access_commit | !access_write);
   assign access_action = access_kind == ACCESS_ACTION_READ || access_kind == ACCESS_ACTION_WRITE;
   assign access_counter = access_kind == ACCESS_COUNTER_READ || access_kind == ACCESS_COUNTER_WRITE;
   assign access_waiting = access_valid & running & !outstanding;
@@ -167,7 +174,8 @@ module sge_engine
     end
   end
 
-  // Force a free slot after 16 waiting cycles
+  // Force a free slot after 16 waiting cycles, and hold a free slot until a
+  // write is committed: the walk stops while the other engines find theirs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
@@ -178,7 +186,7 @@ module sge_engine
       end else begin
         wait_count <= '0;
       end
-      stall <= access_waiting && !free_slot && wait_count == 4'(STALL_WAIT - 1);
+      stall <= access_waiting && (free_slot ? access_write && !access_commit : wait_count == 4'(STALL_WAIT - 1));
     end
   end
 
