@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
-FLOW_THREADS ?= 8
+# Every stage runs at this thread count, because the router's result depends
+# on it and a rebuild must repeat the recorded run
+FLOW_THREADS ?= 14
 FLOW_DIR ?= build/flow
 FLOW_SETTINGS ?= flow/floorplan.yaml
 FLOW_RESULTS = $(FLOW_DIR)/sge
