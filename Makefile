@@ -38,7 +38,6 @@ coverage:
 -include flow/checks.mk
 -include flow/drc_region.mk
 -include flow/eco.mk
--include flow/reset_eco.mk
 
 # Bump map and the sign-off feed points
 BUMP_ODB ?= build/flow/sge/3_pdn.odb
@@ -55,7 +54,7 @@ check-bump-map-bad: $(BUMP_ODB)
 	! $(BUMP_MAP) --settings tests/cases/bump_map_bad.yaml > build/bump_map_bad.log 2>&1
 	grep 'FAIL  straps under pads' build/bump_map_bad.log
 
-# Whole sign-off of the three levels, the hand-off views, then the project's own checks
+# Whole sign-off of the two levels, the hand-off views, then the project's own checks
 # The sge level judges the routed database; the IR-drop ECO then reads that
 # run's drop and writes the sge_eco database, from which the views are built
 # before the sge_eco level judges it (its [[rebuilt]] entries compare them).
@@ -71,7 +70,6 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad check-bump-map check-bu
 # at which it starts.
 SIGNOFF_SGE_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?=
-SIGNOFF_RESET_FLAGS ?=
 
 signoff: $(FLOW_RESULTS)/final.gds
 	@start=$$(date +%s); status=0; \
@@ -88,14 +86,6 @@ signoff: $(FLOW_RESULTS)/final.gds
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory CHECK_ODB=$(ECO_ODB) CHECKS_ODB=$(ECO_ODB) $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	echo "$$(date -u +%T) reset eco"; \
-	$(MAKE) --no-print-directory reset-eco || status=1; \
-	echo "$$(date -u +%T) reset eco views"; \
-	$(MAKE) --no-print-directory reset-eco-views || status=1; \
-	echo "$$(date -u +%T) signoff run sge_reset_eco"; \
-	$(SIGNOFF) run signoff/sge_reset_eco.toml -j $(JOBS) $(SIGNOFF_RESET_FLAGS) --out build/signoff/sge_reset_eco || status=1; \
-	echo "$$(date -u +%T) reset eco own checks"; \
-	$(MAKE) --no-print-directory reset-eco-checks || status=1; \
 	echo "$$(date -u +%T) signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
@@ -104,7 +94,7 @@ signoff: $(FLOW_RESULTS)/final.gds
 CI_CHECK_ODB = CHECKS_ODB=$(FLOW_RESULTS)/6_detail_place.odb VIEWS_ODB=$(FLOW_RESULTS)/6_detail_place.odb
 CI_STEPS = model-test check-cases bench mutants coverage detail_place check-floorplan check-floorplan-bad \
   check-bump-map check-bump-map-bad signoff-early ci-check-utilization ci-check-slvt ci-check-reset-x ci-check-scan-shift \
-  ci-check-lef-bad check-def-patches reset-eco-bench reset-eco-mutants reset-eco-coverage reset-eco-early
+  ci-check-lef-bad
 
 ci-check-%:
 	$(MAKE) --no-print-directory $(CI_CHECK_ODB) check-$* check-$*-bad

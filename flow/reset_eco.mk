@@ -1,4 +1,6 @@
 # Salzwedel-SGE functional ECO level sge_reset_eco
+# Not included by the Makefile: release 1.2 is laid out by a new run of the
+# flow. This stage and its patches in eco/ run at commit 36547de.
 
 RESET_ECO_DIR ?= build/reset_eco
 RESET_ECO_SRC = $(RESET_ECO_DIR)/src

@@ -76,7 +76,12 @@ reason = "the slave decodes only htrans[1], because it treats NONSEQ like SEQ an
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request", "u_handshake.acknowledge"]
-reason = "request and acknowledge of the four-phase handshake, each into a two-flop synchroniser"
+reason = "request and the two acknowledge lines of the four-phase handshake, one for each value of the transfer bit, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.not_ready", "u_ahb.not_ready_acknowledge"]
+reason = "the core's not-ready flag after its reset and the AHB-Lite side's acknowledge of it, each into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,13 +90,13 @@ reason = "the core reset, registered on clk, into the AHB-Lite side's two-flop s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
-reason = "held by the AHB-Lite side while its request is high, and copied by the core once the synchronised request rises"
+from = ["u_ahb.request_tag", "u_ahb.request_flush", "u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
+reason = "the AHB-Lite side loads them in a transfer's address phase and keeps them while its request is high. After an AHB-Lite reset has cut the request, the next address phase can reload them one hclk edge later. The core copies them on the edge after the synchronised request rises and starts the access only if the request still reads high on the next two edges, so a copy taken while the request fell is dropped"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_handshake.acknowledge_data", "u_handshake.acknowledge_abort"]
-reason = "held by the core while its acknowledge is high, and loaded by the AHB-Lite side once the synchronised acknowledge rises"
+from = ["u_handshake.acknowledge_data"]
+reason = "loaded by the core when an access completes, and loaded by the AHB-Lite side once the synchronised acknowledge line of its transfer bit rises"
 
 # Core reset, on the request interface's budget
 [[timing.port]]
