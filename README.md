@@ -20,45 +20,37 @@ cells are coloured by unit. The ECO's straps are not drawn.
 
 ## Release 1.2, in progress
 
-Release 1.2 makes the recovery of the AHB-Lite handshake after a core reset
-independent of the ratio of the two clocks, as long as `hclk` is no faster
-than `clk` (every timed `hclk` period meets that). Releases 1.0 and 1.1 wait
-a fixed 16 `clk` cycles after a core reset, which holds only while the
-`hclk` period is at most 3.5 times the `clk` period, and after an AHB-Lite
-reset only while it is at least 1.5 times. In release 1.2 the core side
-keeps a not-ready flag until the AHB-Lite side acknowledges it with its
-request low, each request carries a transfer bit that the core answers on
-an acknowledge line of its own, one flush closes the handshake after an
-AHB-Lite reset, and the core checks the request on the two edges after it
-copies the hold registers (doc/specification.rst, Four-phase handshake; the
-outcomes at the ports are in doc/interface.rst, Resets). Every transfer
-takes two `clk` cycles longer. The change goes in as a functional ECO on
-release 1.1's `sge_eco` database, at a new level `sge_reset_eco`: `rtl/`,
-`tb/`, the model and the scripts of `sge` and `sge_eco` stay as released,
-and make applies the patches in `eco/` to a copy in build/reset_eco/src.
+Release 1.2 changes two behaviours of the core side, both at a core reset.
 
-What has landed: the specification and two reviews of it
-(doc/design_review.rst, R14 to R31), the RTL and bench patches, the bench
-run `+test=clock_ratio`, which fails on release 1.1's RTL with `hclk` as
-fast as `clk` (`make reset-eco-released-bench`) and passes on the patched
-copy with the other eleven runs, mutants (93.3%, every mutant in the new
-logic caught) and coverage (99.1% of lines, 98.9% of branches), the planted
-fault of R16, which the run catches, the level's configuration with its
-size targets, and the ECO stage (`make reset-eco`). Open: the stage has not
-produced a routed database. While the other nets are held as special wires
-the router misses rules against them, and the checker finds markers after
-every pass (runs/reset_eco.rst, runs reset-r4 to reset-r8, and
-signoff/pending). Two causes were found on a small routed block: the held
-copies lacked the router's patches, which the stage now adds, and the router
-applies no corner-spacing rule against a held net. A marker round now keeps
-the nets near the markers live and holds only the rest. In reset-r8 the
-first pass routed 574 nets with no router violation and the checker found
-68 markers (57 corner spacing, 11 shorts); the first live round, with
-10,515 live nets, was stopped before it ended, so whether the rounds
-converge on the full-size die is not known. Six
-guards of the new logic cannot be shown by the bench, where every
-synchroniser takes exactly two edges. Release 1.2 is not signed off and has
-no views. Release 1.1 below is the current release.
+- The AHB-Lite handshake recovers after a core reset at any ratio of the two
+  clocks, as long as `hclk` is no faster than `clk` (every timed `hclk`
+  period meets that). Releases 1.0 and 1.1 wait a fixed 16 `clk` cycles
+  after a core reset. In release 1.2 the core side keeps a not-ready flag
+  until the AHB-Lite side acknowledges it with its request low, each request
+  carries a transfer bit that the core answers on an acknowledge line of its
+  own, one flush closes the handshake after an AHB-Lite reset, and the core
+  checks the request on the two edges after it copies the hold registers
+  (doc/specification.rst, Four-phase handshake). Every transfer takes two
+  `clk` cycles longer.
+- A counter write or an action write, which goes to every engine, is
+  committed to all engines on one `clk` edge once each holds a free slot, so
+  a core reset leaves every engine with the old value or every engine with
+  the new one. In releases 1.0 and 1.1 each engine took the write in its own
+  slot, and a core reset between the slots left the engines disagreeing
+  (doc/design_review.rst, R32).
+
+The outcomes at the ports are in doc/interface.rst, Resets. Release 1.2 is
+laid out by a new run of the flow on its RTL, at levels `sge` and `sge_eco`
+as release 1.1 was. The functional ECO level `sge_reset_eco`, which was to
+put the handshake change into release 1.1's database, is no longer built:
+its stage did not produce a routed database (runs/reset_eco.rst), and the
+new run carries both changes. Its stage, patches and configuration
+(flow/reset_eco.mk, flow/scripts/eco_reset*.tcl, eco/,
+signoff/sge_reset_eco.toml, scripts/def_patches.py) stay in the tree and run
+at commit 36547de.
+
+Release 1.2 is not signed off and has no views. The views in views/ and the
+figures below are release 1.1's. Release 1.1 below is the current release.
 
 ## Release 1.1
 
@@ -217,17 +209,14 @@ the design from synthesis to detailed placement, holds the placed database
 to the floorplan and scan targets, runs `signoff run --early` on it, and runs
 the own checks on it (utilization, SLVT share, the four-state reset run, the
 scan shift through every chain, and the LEF check's bad input), each check
-also on a bad input that it must reject. For the `sge_reset_eco` level it runs
-the bench, mutants and coverage on the patched copy, and `signoff run --early`
-on the patched copy's synthesis. Each step is a make target of its
-own. A clean clone of 39a9bff passed all 16 steps in 13 minutes on this
+also on a bad input that it must reject. Each step is a make target of its
+own, 16 in all. A clean clone of 39a9bff passed all 16 steps in 13 minutes on this
 machine (`JOBS=4 FLOW_THREADS=4`, with an empty HOME), beside detailed
 routing on 8 threads, and a clean clone of the tag `release-1.0` passed all
 16 in 12 minutes; on 2026-12-24 a clean clone of `release-1.1` passed all 16
-in 13 minutes, beside detailed routing on 8 threads. The check of the reset
-ECO's patch reader (`make check-def-patches`) makes 21 steps on main. The
-flow to detailed placement took 4 minutes and the
-gate-level scan shift 4, and the bench, mutants and coverage together 3. The clock check and the
+in 13 minutes, beside detailed routing on 8 threads. The flow to detailed
+placement took 4 minutes and the gate-level scan shift 4, and the bench,
+mutants and coverage together 3. The clock check and the
 views need a clock tree or a routed database, so CI does not run them.
 
 Stage databases are written to build/flow/sge/, one a stage. Beside each
@@ -247,7 +236,7 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make views` | from the IR-drop ECO's database: GDS, LEF with the L outline, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, the SDC of each mode and the virus window's switching activity (SAIF) in build/views/ |
 | `make views-copy` | copies the LEF and the three Liberty views into views/, where they are committed and held to the rebuilt ones by the `sge_eco` level |
 | `make views-maps` | drop maps of both rails from the `sge_eco` level's sign-off run, in build/views/maps/ |
-| `make signoff` | the flow to GDS, `signoff run signoff/sge.toml` whole, the IR-drop ECO, the views, `signoff run signoff/sge_eco.toml` whole, the views' drop maps and every own check, then the functional ECO, its views, `signoff run signoff/sge_reset_eco.toml` whole and its own checks; `SIGNOFF_SGE_FLAGS`, `SIGNOFF_ECO_FLAGS` and `SIGNOFF_RESET_FLAGS` pass options such as `--record` and `--release` to the three runs |
+| `make signoff` | the flow to GDS, `signoff run signoff/sge.toml` whole, the IR-drop ECO, the views, `signoff run signoff/sge_eco.toml` whole, the views' drop maps and every own check; `SIGNOFF_SGE_FLAGS` and `SIGNOFF_ECO_FLAGS` pass options such as `--record` and `--release` to the two runs |
 | `make check-floorplan`, `check-bump-map` | the floorplan, scan and bump-map checks |
 | `make check-utilization`, `check-slvt`, `check-clocks`, `check-reset-x`, `check-scan-shift`, `check-lef` | the own checks on build/flow/sge/final.odb, each with a `-bad` twin |
 | `make signoff-early` | `signoff run --early` on the placed database |
@@ -255,13 +244,6 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make check-ir-target` | the design target on the `sge_eco` run's drop files, with a `-bad` twin on the `sge` run's |
 | `make drc-region-bad` | the region DRC on its bad inputs: a marker of a judged rule, one more marker of a stock rule, and inputs that cannot be read |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
-| `make reset-eco-src` | the copy of the RTL, bench and design description with the patches of eco/ applied, in build/reset_eco/src |
-| `make reset-eco-bench`, `reset-eco-mutants`, `reset-eco-coverage` | the `sge_reset_eco` level's bench, mutants and coverage on the patched copy |
-| `make reset-eco-released-bench` | the patched bench on release 1.1's RTL, which passes only when `+test=clock_ratio` fails there and the other runs pass |
-| `make reset-eco-synth`, `reset-eco-cones`, `reset-eco-early` | the patched copy's synthesis with the flow's settings, its register-by-register difference from the released synthesis, and `signoff run --early` on it |
-| `make reset-eco` | the functional ECO on build/eco/sge_eco.odb, then the IR-drop ECO's passes on its database, with GDS, in build/reset_eco |
-| `make check-def-patches` | reads the router's patches from tests/cases/def_patches.def and must stop on tests/cases/def_patches_bad.def |
-| `make reset-eco-views`, `reset-eco-checks` | the hand-off views of the new level and the own checks on its database |
 
 `make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
 rebuilds and signs off release 1.1 from a clean checkout in about 4 h 25 min
