@@ -1868,6 +1868,360 @@ module sge_tb;
     // Replay the case on the kept tables
     note("replay without table writes");
     run_case(1'b1);
+    settle();
+
+    cut_engine_writes();
+  endtask
+
+  // Engine write cut settings
+  localparam int CUT_SET = 3;
+  localparam int CUT_PROTOCOL = 6;
+  localparam int BUSY_RULES = 240;
+  localparam int LONE_RULE = 247;
+  localparam int SHARE_FIRST = 248;
+  localparam int SHARE_RULES = 8;
+  localparam int HOLD_RULES = 32;
+  localparam int INTERVAL_SHARE = 3;
+  localparam int INTERVAL_LONE = 4;
+  localparam int INTERVAL_HOLD = 5;
+  localparam int PLACE_GAP = 5;
+  localparam int CUT_LEAD = 3;
+  localparam logic [15:0] ACTION_BASE = 16'h6000;
+  localparam logic [21:0] CUT_TAG = 22'h3A0000;
+
+  int          busy_sizes[3] = '{20, 120, 240};
+  int          cut_serial = 0;
+  logic [15:0] share_counter = '0;
+  logic [15:0] busy_counter = '0;
+  logic [63:0] lone_word = '0;
+
+  // Lookup of set 3 whose address key is the interval
+  function automatic logic [79:0] cut_request(input int interval, input logic [21:0] tag);
+    return {tag, 8'(CUT_PROTOCOL), 16'd0, 32'(interval), 2'(CUT_SET)};
+  endfunction
+
+  function automatic logic [63:0] cut_verdict(input int match_count, input bit deny, input logic [21:0] tag);
+    return {5'((match_count > MATCH_SATURATION) ? MATCH_SATURATION : match_count), 35'd0, deny ? 2'd2 : 2'd1, tag};
+  endfunction
+
+  function automatic string code_text(input logic [1:0] code);
+    case (code)
+      2'd0: return "no match";
+      2'd1: return "allow";
+      2'd2: return "deny";
+      default: return "set disabled";
+    endcase
+  endfunction
+
+  function automatic logic [15:0] action_address(input int rule, input int slice);
+    return ACTION_BASE + 16'(8 * rule + 4 * slice);
+  endfunction
+
+  // Write one 256-bit table word slice by slice
+  task automatic write_table_word(input logic [15:0] address, input logic [255:0] word);
+    for (int slice = 0; slice < 8; slice++) begin
+      bus_write(address + 16'(4 * slice), word[32 * slice +: 32]);
+    end
+  endtask
+
+  // Set the action of set 3 for one rule, keeping the other sets
+  task automatic write_cut_action(input int rule, input logic [15:0] action);
+    logic [63:0] word;
+
+    bus_read(action_address(rule, 0), word[31:0]);
+    bus_read(action_address(rule, 1), word[63:32]);
+    word[16 * CUT_SET +: 16] = action;
+    bus_write(action_address(rule, 0), word[31:0]);
+    bus_write(action_address(rule, 1), word[63:32]);
+    if (rule == LONE_RULE) begin
+      lone_word = word;
+    end
+  endtask
+
+  // Tables of set 3 for the engine write cuts
+  task automatic load_cut_set();
+    logic [255:0] vector;
+
+    note($sformatf("loading set %0d: lookups of 20, 120, 240, %0d, 1 and %0d rules", CUT_SET, SHARE_RULES, HOLD_RULES));
+
+    // Upper boundaries above every key, protocol entry 0
+    for (int index = 0; index < 7; index++) begin
+      bus_write(16'h0100 + 16'(32 * CUT_SET + 4 * index), 32'hFFFF_FFFF);
+    end
+    for (int index = 0; index < 3; index++) begin
+      bus_write(16'h0200 + 16'(16 * CUT_SET + 4 * index), 32'h0000_FFFF);
+    end
+    bus_write(16'h0300 + 16'(64 * CUT_SET), 32'h0000_0100 | CUT_PROTOCOL);
+
+    // Address key k falls in interval k, every port key in interval 0
+    for (int slot = 0; slot < 8; slot++) begin
+      vector[32 * slot +: 32] = (slot < 7) ? 32'(slot + 1) : 32'hFFFF_FFFF;
+    end
+    write_table_word(16'h0800 + 16'(32 * 8 * CUT_SET), vector);
+    write_table_word(16'h1000 + 16'(32 * 4 * CUT_SET), '1);
+
+    // Port and protocol vectors pass every rule
+    write_table_word(16'h1800 + 16'(32 * 16 * CUT_SET), '1);
+    write_table_word(16'h4000 + 16'(32 * 64 * CUT_SET), '1);
+
+    // Address vectors by interval
+    for (int interval = 0; interval < 6; interval++) begin
+      vector = '0;
+      case (interval)
+        INTERVAL_SHARE: vector[SHARE_FIRST +: SHARE_RULES] = '1;
+        INTERVAL_LONE: vector[LONE_RULE] = 1'b1;
+        INTERVAL_HOLD: vector[HOLD_RULES - 1:0] = '1;
+        default: begin
+          for (int rule = 0; rule < busy_sizes[interval]; rule++) begin
+            vector[rule] = 1'b1;
+          end
+        end
+      endcase
+      write_table_word(16'h2000 + 16'(32 * (64 * CUT_SET + interval)), vector);
+    end
+
+    // Busy and holding rules allow and count apart from the shares
+    for (int rule = 0; rule < BUSY_RULES; rule++) begin
+      write_cut_action(rule, {5'd0, 8'(busy_counter[9:2]), 3'b100});
+    end
+    for (int rule = SHARE_FIRST; rule < SHARE_FIRST + SHARE_RULES; rule++) begin
+      write_cut_action(rule, {5'd0, 8'(share_counter[9:2]), 3'b100});
+    end
+    write_cut_action(LONE_RULE, 16'h0000);
+    bus_write(SET_ENABLE, set_enable_value | (32'd1 << CUT_SET));
+  endtask
+
+  // Queue one lookup of set 3 and wait a few cycles after it enters
+  task automatic send_cut_lookup(input int interval, input int match_count, input bit either, output logic [21:0] tag);
+    cut_serial++;
+    tag = CUT_TAG | 22'(cut_serial);
+    after_drive_point();
+    queue_lookup(cut_request(interval, tag), {cut_verdict(match_count, either, tag), cut_verdict(match_count, 1'b0, tag)});
+    wait_accepted();
+    repeat (PLACE_GAP) @(posedge clk);
+  endtask
+
+  // Put one lookup on each engine. The dispatcher prefers the lowest idle
+  // engine, so each copy goes out with every engine idle, behind one long
+  // lookup for each engine below its own.
+  task automatic place_on_engines(input int interval, input int match_count, input bit either, output logic [21:0] tags[3]);
+    logic [21:0] unused;
+
+    for (int engine = 0; engine < engines; engine++) begin
+      drain();
+      repeat (engine) send_cut_lookup(INTERVAL_HOLD, HOLD_RULES, 1'b0, unused);
+      send_cut_lookup(interval, match_count, either, tags[engine]);
+    end
+    drain();
+  endtask
+
+  // Verdict of a lookup by its tag
+  function automatic logic [63:0] verdict_of(input logic [21:0] tag);
+    for (int index = lookups.size() - 1; index >= 0; index--) begin
+      if (lookups[index].verdict[21:0] == tag) begin
+        return lookups[index].verdict;
+      end
+    end
+    fail($sformatf("no verdict with tag %h", tag));
+    return '0;
+  endfunction
+
+  // Hold the idle engines with lookups of 20, 120 and 240 rules, issue the
+  // write CUT_LEAD cycles after they enter, and reset the core for one cycle
+  // at the offset from their entry. A negative offset leaves the write uncut.
+  // Reports count the cycles from the write's issue.
+  task automatic cut_engine_write(input logic [15:0] address, input logic [31:0] data, input int offset,
+                                  output bus_answer_t answer);
+    int          ticket;
+    realtime     issued;
+    logic [21:0] tag;
+
+    foreach (busy_sizes[interval]) begin
+      cut_serial++;
+      tag = CUT_TAG | 22'(cut_serial);
+      after_drive_point();
+      queue_lookup(cut_request(interval, tag), {cut_verdict(busy_sizes[interval], 1'b0, tag), cut_verdict(busy_sizes[interval], 1'b0, tag)});
+    end
+    wait_accepted();
+    fork
+      begin
+        repeat (CUT_LEAD) @(posedge clk);
+        issued = $realtime;
+        issue_transfer('{1'b1, address, data, HSIZE_WORD, -1, 0, 1'b0}, ticket);
+      end
+      begin
+        if (offset >= 0) begin
+          repeat (offset) @(posedge clk);
+          core_reset(1, 1'b0, '0, '0);
+        end
+      end
+    join
+    collect_transfer(ticket, answer);
+    answer.start_time = issued;
+    if (offset < 0 && answer.response != RESPONSE_OKAY) begin
+      fail($sformatf("write of %h to %h answered ERROR with the engines busy and no reset", data, address));
+    end
+
+    // Let the recovery end before the next transfer
+    if (offset >= 0) begin
+      while ($realtime - core_release_time < BUS_AFTER_CORE_RESET * hclk_period) begin
+        bus_step();
+      end
+    end else begin
+      drain();
+    end
+  endtask
+
+  // Offsets that reach past the last engine, from an uncut write
+  function automatic int cut_span(input bus_answer_t answer);
+    return CUT_LEAD + int'($ceil((answer.end_time - answer.start_time) / clk_period)) + 2;
+  endfunction
+
+  // Counter write cut by a one-cycle core reset
+  task automatic cut_counter_writes();
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [21:0] tags[3];
+    bus_answer_t answer;
+    int          span;
+    int          outcomes[2];
+    string       outcome;
+
+    bus_write(share_counter, 32'hFEA4_3700);
+    value = 32'hFEA4_3700;
+    span = 0;
+    outcomes = '{0, 0};
+    for (int offset = -1; offset <= span; offset++) begin
+      logic [31:0] expected;
+
+      // Give every bank a share of the counter
+      bus_write(SET_ENABLE, set_enable_value | (32'd1 << CUT_SET));
+      expected = value + 32'(SHARE_RULES * engines);
+      place_on_engines(INTERVAL_SHARE, SHARE_RULES, 1'b0, tags);
+      bus_read(share_counter, value);
+      if (value !== expected) begin
+        fail($sformatf("counter %0d reads %h after a lookup of %0d counted rules on each engine, expected %h",
+                       share_counter[9:2], value, SHARE_RULES, expected));
+      end
+
+      // Write while the engines walk
+      written = {8'h14, 8'(offset), 16'h19D6};
+      cut_engine_write(share_counter, written, offset, answer);
+      if (offset < 0) begin
+        span = cut_span(answer);
+        note($sformatf("counter write with every engine busy took %0.1f ns, resets swept over %0d cycles",
+                       answer.end_time - answer.start_time, span + 1));
+        value = written;
+        continue;
+      end
+
+      // Expect the old value or the written one in the sum of the banks
+      bus_read(share_counter, value);
+      outcome = "split";
+      if (value === written) begin
+        outcome = "written";
+      end else if (value === expected) begin
+        outcome = "old";
+      end
+      note($sformatf("one-cycle core reset at cycle %0d of a counter write, answered %s, counter %s",
+                     offset - CUT_LEAD, response_text(answer.response), outcome));
+      if (value !== expected && value !== written) begin
+        fail($sformatf("R32: counter %0d reads %h after a one-cycle core reset at cycle %0d of its write (%s), neither the old value %h nor the written %h",
+                       share_counter[9:2], value, offset - CUT_LEAD, response_text(answer.response), expected, written));
+      end
+      if (answer.response == RESPONSE_OKAY && value !== written) begin
+        fail($sformatf("R32: counter write of %h answered OKAY through a core reset, reads %h", written, value));
+      end
+      outcomes[value === written]++;
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0) begin
+      fail($sformatf("R32: the sweep left the counter %0d times old and %0d times written, so it missed the write", outcomes[0], outcomes[1]));
+    end
+  endtask
+
+  // Action commit cut by a one-cycle core reset
+  task automatic cut_action_commits();
+    logic [63:0] committed;
+    logic [63:0] word;
+    logic [21:0] tags[3];
+    bus_answer_t answer;
+    int          span;
+    int          outcomes[2];
+
+    span = 0;
+    outcomes = '{0, 0};
+    for (int offset = -1; offset <= span; offset++) begin
+      bit    deny;
+      string cut;
+      string rule_text;
+      string word_text;
+
+      // Flip the deny bit of the lone rule, slice 0 first
+      committed = lone_word;
+      committed[16 * CUT_SET] = !lone_word[16 * CUT_SET];
+      bus_write(SET_ENABLE, set_enable_value | (32'd1 << CUT_SET));
+      bus_write(action_address(LONE_RULE, 0), committed[31:0]);
+      cut_engine_write(action_address(LONE_RULE, 1), committed[63:32], offset, answer);
+      cut = $sformatf("a one-cycle core reset at cycle %0d of its commit (%s)", offset - CUT_LEAD, response_text(answer.response));
+      if (offset < 0) begin
+        span = cut_span(answer);
+        cut = "an uncut commit";
+        note($sformatf("action commit with every engine busy took %0.1f ns, resets swept over %0d cycles",
+                       answer.end_time - answer.start_time, span + 1));
+      end
+
+      // Expect the old word or the committed one
+      bus_read(action_address(LONE_RULE, 0), word[31:0]);
+      bus_read(action_address(LONE_RULE, 1), word[63:32]);
+      if (word !== lone_word && word !== committed) begin
+        fail($sformatf("R32: ACTION[%0d] reads %h after %s, neither the old word %h nor the committed %h",
+                       LONE_RULE, word, cut, lone_word, committed));
+      end
+      if (answer.response == RESPONSE_OKAY && word !== committed) begin
+        fail($sformatf("R32: ACTION[%0d] reads %h after %s, committed %h", LONE_RULE, word, cut, committed));
+      end
+      lone_word = word;
+      deny = word[16 * CUT_SET];
+      rule_text = code_text(deny ? 2'd2 : 2'd1);
+      word_text = "old";
+      if (word === committed) begin
+        word_text = "committed";
+      end
+
+      // Look the rule up on every engine and hold each verdict to the word read
+      bus_write(SET_ENABLE, set_enable_value | (32'd1 << CUT_SET));
+      place_on_engines(INTERVAL_LONE, 1, 1'b1, tags);
+      for (int engine = 0; engine < engines; engine++) begin
+        logic [63:0] verdict;
+
+        verdict = verdict_of(tags[engine]);
+        if (verdict[23:22] != (deny ? 2'd2 : 2'd1)) begin
+          fail($sformatf("R32: ACTION[%0d] reads %s for set %0d after %s, but the lookup placed on engine %0d returned code %0d (%s)",
+                         LONE_RULE, rule_text, CUT_SET, cut, engine, verdict[23:22], code_text(verdict[23:22])));
+        end
+      end
+      if (offset >= 0) begin
+        note($sformatf("one-cycle core reset at cycle %0d of an action commit, answered %s, word %s, lookups on all %0d engines %s",
+                       offset - CUT_LEAD, response_text(answer.response), word_text, engines, rule_text));
+        outcomes[word === committed]++;
+      end
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0) begin
+      fail($sformatf("R32: the sweep left the action word %0d times old and %0d times committed, so it missed the commit", outcomes[0], outcomes[1]));
+    end
+  endtask
+
+  // Writes to every engine cut by a core reset
+  task automatic cut_engine_writes();
+    share_counter = spare_counter(2);
+    busy_counter = spare_counter(4);
+    load_cut_set();
+    note($sformatf("counter %0d written while lookups of 20, 120 and 240 rules hold the engines", share_counter[9:2]));
+    cut_counter_writes();
+    note($sformatf("ACTION[%0d] committed while lookups of 20, 120 and 240 rules hold the engines", LONE_RULE));
+    cut_action_commits();
+    settle();
+    check("R32", "one-cycle core resets swept across a counter write and an action commit with the engines freeing at different times, every engine old or every engine new");
   endtask
 
   // Background traffic
