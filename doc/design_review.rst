@@ -199,10 +199,9 @@ Review of release 1.2
 ---------------------
 
 Release 1.2 changes the restart of the AHB-Lite handshake after a core
-reset, as a functional ECO at level ``sge_reset_eco``. The plan of that
-change was reviewed first (R14 to R18). One reviewer then read the
-requirements, the plan and the changed specification before the RTL was
-written, and worked the restart cycle by cycle with ``hclk`` ten times
+reset. The plan of that change was reviewed first (R14 to R18). One reviewer
+then read the requirements, the plan and the changed specification before
+the RTL was written, and worked the restart cycle by cycle with ``hclk`` ten times
 slower than ``clk``, equal to it and at 400 MHz, with synchronisers of two
 and three edges (R19 to R23). The flush that answers R19 was added after
 that review. The bench then found it insufficient (R24), and a second
@@ -213,7 +212,9 @@ RTL was final, with the same clocks and synchronisers (R26 to R31). Six
 guards of the new logic, such as the second check of the request after a
 copy and the two-cycle low time of the request, change no outcome in the
 bench, because every synchroniser there takes exactly two edges. They rest
-on this review alone (run record of the ECO).
+on this review alone (run record Functional ECO of the core-reset recovery).
+R32 was found on the RTL of release 1.1 after these reviews, and release 1.2
+mends it.
 
 .. list-table::
    :header-rows: 1
@@ -230,29 +231,27 @@ on this review alone (run record of the ECO).
        implementation, and ``sge_eco``'s ``equiv`` and ``frozen`` checks
        failed against the patched netlist.
      - high
-     - ``rtl/``, ``tb/``, the model and the scripts of ``sge`` and
-       ``sge_eco`` stay as released. The RTL and bench changes are patches
-       in ``eco/`` that make applies to a copy, and the new level
-       ``sge_reset_eco`` holds the ECO.
-     - The whole ``make signoff`` from a clean clone, in which ``sge`` and
-       ``sge_eco`` give release 1.1's figures and ``sge_reset_eco`` signs
-       off. Not yet run for release 1.2.
+     - Release 1.2 has no functional ECO. Its RTL and bench are in ``rtl/``
+       and ``tb/``, and a new run of the flow lays it out at level ``sge``,
+       followed by the IR-drop ECO at level ``sge_eco``. Releases 1.0 and
+       1.1 are built from their own tagged commits.
+     - The whole ``make signoff`` of release 1.2 from a clean clone. Not yet
+       run.
    * - R15
      - Two new bench runs, for a slow and a fast ``hclk``, made 13 runs,
        over sign-off's limit of twelve.
      - high
      - One run, ``+test=clock_ratio``, changes the ``hclk`` period during
        the run and holds the short and repeated resets.
-     - ``signoff run signoff/sge_reset_eco.toml --only lock,design,bench``
-       in CI
+     - ``signoff run signoff/sge.toml --only lock,design,bench`` in CI
    * - R16
-     - The planted fault of R7 edits the 16-cycle wait, which the patch
-       removes, so it cannot be planted at the new level.
+     - The planted fault of R7 edits the 16-cycle wait, which release 1.2
+       removes, so it cannot be planted in release 1.2.
      - medium
-     - The new level plants a fault of the new exchange: the core side
-       looks at requests before it has seen the AHB side's not-ready
+     - Release 1.2 plants a fault of the new exchange: the core side looks
+       at requests before it has seen the AHB side's not-ready
        acknowledge.
-     - The ``faults`` check of ``sge_reset_eco``, which must see
+     - The ``faults`` check of release 1.2's ``sge`` level, which must see
        ``+test=clock_ratio`` fail. The fault changes no outcome at the
        ports: the request copy resets to 1, so the faulty core copies only a
        request that the slave raised after C0 and before it saw the flag,
@@ -267,11 +266,11 @@ on this review alone (run record of the ECO).
        DRC marker lies in a window that sign-off does not draw with a
        probability of about 0.8.
      - high
-     - The region DRC checks the boxes of the new cells and rerouted nets,
-       allows no new marker, and the ECO's marker rounds repair what it
-       finds.
-     - The stage's region DRC, in the run record of the ECO. Not yet run,
-       because the stage has not produced a database
+     - Release 1.2 has no functional ECO. The new run of the flow routes
+       the whole block, which sign-off's DRC checks as it checked releases
+       1.0 and 1.1.
+     - The DRC of release 1.2's sign-off runs of ``sge`` and ``sge_eco``.
+       Not yet run
    * - R18
      - With the core's copy of the AHB side's acknowledge reset to 1, a long
        core reset with no traffic cleared the not-ready flag at once, and
@@ -355,7 +354,10 @@ on this review alone (run record of the ECO).
        read, and the address phase of the next transfer reloaded the write
        flag one ``hclk`` edge later. The core copied the cut read's address
        with the new write flag and wrote counter 238, which no transfer
-       addressed.
+       addressed. Releases 1.0 and 1.1 have the same fault unless
+       T_hclk − 2 T_clk exceeds the request path's delay less the
+       hold-register paths' shortest delay, so at every ``hclk`` period
+       under twice the ``clk`` period.
      - high
      - The core side starts an access only if its copy of the request still
        reads 1 on the two edges after the copy, and drops the copy
@@ -368,7 +370,9 @@ on this review alone (run record of the ECO).
      - A request could rise while the core was still finishing an access
        that an AHB-Lite reset had cut, such as a counter read that waits
        for an engine slot. Read literally, the copy rule never copied that
-       request, and nothing bounded a later copy.
+       request, and nothing bounded a later copy. Releases 1.0 and 1.1 copy
+       such a request with no later check, and have the fault of R25 at the
+       same clock periods.
      - high
      - The core copies on the first edge on which it is idle and its
        request copy reads 1, and the checks of R25 bound that copy.
@@ -425,5 +429,24 @@ on this review alone (run record of the ECO).
      - low
      - The table gives 1, both line copies at 1, the transfer bit 0 and
        the flush to send.
-     - The four-state reset run of the level
+     - The four-state reset run (``make check-reset-x``) of release 1.2
+   * - R32
+     - Three engines were busy with lookups of 20, 120 and 240 rules when
+       ``COUNTER[6]`` was written. Engine 0 took the write in its first free
+       slot, and a one-cycle core reset 3 cycles later, before engines 1
+       and 2 had a slot, cut it. The write got ERROR, and the counter then
+       read the written value plus the old shares of banks 1 and 2. An
+       action write cut alike left engine 0 denying rule 250 and engines 1
+       and 2 allowing it, while ``ACTION`` read back the deny. Each engine
+       took a write to every engine in its own free slot, and the reset
+       cleared the access in the engines that had not yet taken it.
+     - high
+     - Release 1.2: an engine that finds a free slot for a counter or
+       action write holds it, with its walk stopped, and the configuration
+       unit commits the write to every engine on one ``clk`` edge, one
+       cycle after every engine holds its slot. A write costs a busy
+       engine's walk up to about 18 cycles. Reads are taken as before.
+       Releases 1.0 and 1.1 keep the fault.
+     - ``+test=core_reset``: a counter write and an action write, each cut
+       by a one-cycle core reset swept cycle by cycle across the write
 

@@ -23,8 +23,11 @@ release 1.0, signed off at both levels, and figures of the earlier runs c5
 and route-f5 stand where c7 has not renewed them. Release 1.1 keeps c7's
 routed ``sge`` database and renews only its IR-drop ECO, so its figures are
 c7's except for the IR drop below, nine M8 obstructions in the LEF and
-changes of at most 0.26 ps or fF in any value of the timing views. Take the exact positions
-and delays of the release that you integrate from its views.
+changes of at most 0.26 ps or fF in any value of the timing views. Release
+1.2 changes the RTL and is laid out by a new run of the flow at both levels,
+which has not been made yet, so the layout figures below are release 1.1's.
+Take the exact positions and delays of the release that you integrate from
+its views.
 
 Outline
 -------
@@ -151,15 +154,17 @@ inside the die.
      - VSS
      - VDD
 
-Every bump column has a pair of M9 straps under it, 1.6 µm wide and 8 µm
-apart centre to centre. The VDD strap is centred 4 µm west of the column and
-the VSS strap 4 µm east of it, and both lie under every pad of the column. In
-the abstracts of runs route-f5 and c7 the straps run from 2.15 to 183.34 µm in the
-west part and end at 100.79 µm in the south arm, below the notch. These
-straps are the block's supply pins. Below them lie a horizontal M8 mesh
-(1.6 µm straps, each net every 10.8 µm and the two nets 5.4 µm apart), straps
-on M5 and M6 at a pitch of 5.4 µm and the cell rails on M1 and M2. Signals
-use M1 to M7 and supplies reach up to M9.
+Every bump column has a pair of M9 straps under it, 2.0 µm wide and 8 µm
+apart centre to centre, with a gap of 6.0 µm. The VDD strap is centred 4 µm
+west of the column and the VSS strap 4 µm east of it, so in the first column
+VDD spans x = 20 to 22 µm and VSS 28 to 30 µm, and both lie under every pad
+of the column. In the abstracts of runs route-f5 and c7 the straps run from
+2.15 to 183.34 µm in the west part and end at 100.79 µm in the south arm,
+below the notch. These straps are the block's supply pins. Below them lie a
+horizontal M8 mesh (1.6 µm straps, each net every 5.4 µm and the two nets
+2.7 µm apart), vertical M7 straps (0.544 µm, each net every 10.8 µm) that
+join M6 to M8, straps on M5 and M6 at a pitch of 5.4 µm and the cell rails
+on M1 and M2. Signals use M1 to M7 and supplies reach up to M9.
 
 The top must connect the following:
 
@@ -191,15 +196,15 @@ causes at the bumps of ``sge`` must stay within 2.4% less the figure of the
 block.
 
 The block's own design target is 2.0% per rail at the ``sge_eco`` level
-(doc/specification.rst, Power), which holds 0.4 points of the limit for the
-estimated memory power and for your level. In the ``sge_eco`` sign-off run
+(Salzwedel-SGE specification, section Power), which holds 0.4 points of the
+limit for the estimated memory power and for your level. In the ``sge_eco`` sign-off run
 of release 1.1, the block's own worst static drop at the virus power is
 1.87% (13.1 mV) on VDD, on the M1 rail at (234.1, 89.9) µm beside the clock
 leaf buffer ``clkbuf_leaf_120_clk`` at the east edge of the south arm, and
 1.82% (12.7 mV) on VSS, beside the clock tree's delay buffer
 ``clock_delay_845`` at (148.6, 38.3) µm. The IR-drop ECO took VDD there from
 the 2.29% of the routed ``sge`` database by 12 M7 straps, 9 M8 straps and
-three moved clock buffers (runs/ir_eco.rst). With the block at these
+three moved clock buffers (run record IR-drop ECO). With the block at these
 figures, the drop that your level causes at the bumps of ``sge`` must stay
 within 0.53% on VDD and 0.58% on VSS. ``make views-maps`` draws the
 drop of both rails.
@@ -246,7 +251,8 @@ time, for any number of cycles of its own clock. Inside the block ``rst_n`` is
 registered once on ``clk`` and reaches the AHB-Lite side through a two-flop
 synchroniser on ``hclk``. ``hresetn`` reaches the core only as the fall of
 the handshake request, through the request synchroniser of the core side.
-After power-up, assert both resets.
+After power-up, assert both resets. In the table, C1 is the first ``clk``
+edge that samples ``rst_n`` high again after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -258,16 +264,18 @@ After power-up, assert both resets.
      - ``request_ready`` and ``verdict_valid`` are 0. Lookups in flight are
        dropped without a verdict. ``SET_ENABLE`` and ``SET_BUSY`` read 0
        afterwards, and tables, boundaries, protocol entries, actions and
-       counters keep their contents. AHB-Lite transfers get ERROR, and so
-       does a transfer that was waiting on the core when the reset began. A
-       write of that transfer takes effect at most once.
+       counters keep their contents. AHB-Lite transfers get ERROR or a
+       normal response, as the interface specification gives for each
+       release.
    * - After ``rst_n`` rises
      - ``request_ready`` rises within 4 cycles of ``clk``. In release 1.2 an
-       AHB-Lite transfer that starts more than 3 cycles of ``hclk`` later is
-       answered normally, and one that starts earlier gets ERROR with no
-       effect or waits and is answered normally. In release 1.1 one that
-       starts in the first 4 cycles of ``hclk`` gets either a normal
-       response or ERROR with no effect.
+       AHB-Lite transfer that starts more than 3 cycles of ``hclk`` after C1
+       is answered normally, and one that starts earlier gets ERROR with no
+       effect or waits and is answered normally. In releases 1.0 and 1.1 a
+       transfer that starts in the first 4 cycles of ``hclk`` after C1, or
+       less than 13 cycles of ``clk`` minus 2 cycles of ``hclk`` after C1,
+       whichever is later, gets ERROR with no effect or is answered
+       normally.
    * - ``hresetn`` low alone
      - ``hreadyout`` is 1, ``hresp`` 0 and ``hrdata`` 0, and no transfer is
        accepted. Lookups go on. A core access already started completes, a
@@ -281,19 +289,18 @@ The full reset behaviour is given in the interface specification
 Clock ratio
 ~~~~~~~~~~~
 
-Release 1.2 (level ``sge_reset_eco``) puts no upper limit on the ratio of
-the ``hclk`` and ``clk`` periods. It needs the ``hclk`` period to be at least
-the ``clk`` period, which the timed ``hclk`` periods of 2.5 ns and slower
-always meet. After a core reset the core side keeps a
-not-ready flag until the AHB-Lite side has answered through its own
-synchroniser that it sees the flag and that its request is low, so no step of
-the recovery counts cycles of either clock (Salzwedel-SGE specification,
-section Four-phase handshake). The bench runs it with ``hclk`` ten times
-slower than ``clk``, as fast as ``clk`` and at 400 MHz (bench run
-``+test=clock_ratio``).
+Release 1.2 puts no upper limit on the ratio of the ``hclk`` and ``clk``
+periods. It needs the ``hclk`` period to be at least the ``clk`` period,
+which the timed ``hclk`` periods of 2.5 ns and slower always meet. After a
+core reset the core side keeps a not-ready flag until the AHB-Lite side has
+answered through its own synchroniser that it sees the flag and that its
+request is low, so no step of the recovery counts cycles of either clock
+(Salzwedel-SGE specification, section Four-phase handshake). The bench runs
+it with ``hclk`` ten times slower than ``clk``, as fast as ``clk`` and at
+400 MHz (bench run ``+test=clock_ratio``).
 
-Releases 1.0 and 1.1 (levels ``sge`` and ``sge_eco``) end the recovery after
-a fixed wait of 16 ``clk`` cycles, which holds only while
+Releases 1.0 and 1.1 end the recovery after a fixed wait of 16 ``clk``
+cycles, which holds only while
 
 .. code-block:: text
 
@@ -303,13 +310,18 @@ At T_clk = 941 ps this allows an ``hclk`` period of up to 3.29 ns (about
 304 MHz). With one of those releases, keep the ``hclk`` period at most 3.5
 times the ``clk`` period at every functional operating point. With a slower
 ``hclk`` the core can abort a request that the AHB-Lite side has already
-answered, and the next transfer can then get ERROR with no effect. Keep the
-``hclk`` period also at least 1.5 times the ``clk`` period with those
-releases: with a faster ``hclk`` the first transfer after an AHB-Lite reset
-that cut a transfer can get the cut transfer's response. Release 1.2 marks
-each request with a transfer bit that its acknowledge answers on a line of
-its own, and closes the handshake with a flush after an AHB-Lite reset, so
-that case is gone too.
+answered, and the next transfer can then get ERROR with no effect.
+
+After an AHB-Lite reset, releases 1.0 and 1.1 hold only while
+T_hclk − 2 T_clk exceeds the request path's delay less the hold-register
+paths' shortest delay, which excludes every ``hclk`` period under twice the ``clk``
+period. No constraint of those releases bounds that difference. Where it
+does not hold, the first transfer after an AHB-Lite reset that cut a
+transfer can get the cut transfer's response, or the core can perform a
+write that no transfer issued. Release 1.2 marks each request with a
+transfer bit that its acknowledge answers on a line of its own, closes the
+handshake with a flush after an AHB-Lite reset and checks the request on the
+two edges after it copies the hold registers, so these cases are gone too.
 
 Port budgets
 ------------

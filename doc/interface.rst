@@ -325,9 +325,11 @@ Addresses are byte addresses in ``haddr``. ``s`` is a rule set (0 to 3),
 Words of 256 bits have slices 0 to 7 and action words slices 0 and 1. A write
 to a slice below the highest goes to the staging register alone. A write to
 the highest slice writes the whole word: that slice from ``hwdata`` and every
-lower slice from the staging register. An action word is written to the
-action table of every engine. A read of any slice reads the word as stored
-and returns that slice, and leaves the staging register as it is.
+lower slice from the staging register. A write to the highest slice, slice 1
+of an action word included, leaves the staging register unchanged. An action
+word is written to the action table of every engine. A read of any slice
+reads the word as stored and returns that slice, and leaves the staging
+register as it is.
 
 Slots that the lookup does not use (slot 7 of an address lower word, slot 15
 of a port lower word, unused words, bits 15:11 of an action) are stored and
@@ -414,9 +416,11 @@ C1 the first at which it is sampled high again.
    * - Core reset (``rst_n`` low)
      - ``request_ready`` and ``verdict_valid`` are 0. Lookups in flight are
        dropped without a verdict. ``SET_ENABLE`` and ``SET_BUSY`` read 0
-       afterwards. Table words, upper boundaries, protocol entries, counters
-       and action words keep their contents. AHB-Lite transfers get ERROR
-       or wait, as the release's table below gives.
+       afterwards. A write of ``SET_ENABLE`` pending at C0 may or may not
+       stand afterwards, whatever its response. Table words, upper
+       boundaries, protocol entries, counters and action words keep their
+       contents. AHB-Lite transfers get ERROR or wait, as the release's
+       table below gives.
    * - First cycles after the core reset ends
      - ``request_ready`` rises within 4 cycles of ``clk``, and the first
        request is handled normally. AHB-Lite transfers: see the release's
@@ -432,16 +436,13 @@ C1 the first at which it is sampled high again.
 AHB-Lite transfers around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 (level ``sge_reset_eco``) ends the recovery after a core reset by
-an exchange between the two sides and holds at any ratio of the ``clk`` and
-``hclk`` periods with the ``hclk`` period at least the ``clk`` period, which
-every timed ``hclk`` period (2.5 ns and slower) meets. A transfer starts at the ``hclk`` edge that samples its
-address phase, and it is pending from then until the slave gives its
-response. The slave sees the core's not-ready flag 2 or 3 ``hclk`` edges
-after C0, however short the reset is. Its copy of the core reset falls at
-about the same time if an ``hclk`` edge samples ``rst_n`` low, so a core
-reset shorter than one ``hclk`` cycle may leave it high, and it rises again
-2 or 3 ``hclk`` edges after C1.
+Release 1.2 ends the recovery after a core reset by an exchange between the
+two sides and holds at any ratio of the ``clk`` and ``hclk`` periods with
+the ``hclk`` period at least the ``clk`` period, which every timed ``hclk``
+period (2.5 ns and slower) meets. A transfer starts at the ``hclk`` edge
+that samples its address phase, and it is pending from then until the slave
+gives its response. The slave sees the core's not-ready flag 2 or 3 ``hclk``
+edges after C0, however short the reset is.
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +457,11 @@ reset shorter than one ``hclk`` cycle may leave it high, and it rises again
        either side came less than 14 ``hclk`` plus 8 ``clk`` cycles before
        C0. A write never takes effect twice, and a read never returns the
        data of another transfer.
-   * - Started later, while the slave's copy of the core reset is low
+   * - Started from the fourth ``hclk`` edge after C0 up to the second
+       ``hclk`` edge after C1, in a core reset of at least two ``hclk``
+       cycles and with no AHB-Lite reset since C0
      - ERROR with no effect.
-   * - Started later, up to the third ``hclk`` edge after C1
+   * - Any other transfer started up to the third ``hclk`` edge after C1
      - ERROR with no effect, or a normal response once the recovery has
        ended.
    * - Started after the third ``hclk`` edge after C1
@@ -474,30 +477,48 @@ that performs no access.
 
 This holds for a core reset of any length, one ``clk`` cycle included, and
 for a second reset of either side at any point of the recovery. The bus
-never hangs, and a transfer never gets the answer of another.
+never hangs, and a transfer never gets the answer of another. A counter
+write or an action write that a core reset cuts takes effect in every
+engine or in none, so every lookup follows the action word that a read of
+``ACTION`` returns.
 
-Releases 1.0 and 1.1 (levels ``sge`` and ``sge_eco``) end the recovery after
-a fixed wait of 16 ``clk`` cycles. They hold only while the ``hclk`` period
-is at most 3.5 times the ``clk`` period, and after an AHB-Lite reset only
-while it is at least 1.5 times the ``clk`` period.
+Releases 1.0 and 1.1 end the recovery after a fixed wait of 16 ``clk``
+cycles. They hold only while the ``hclk`` period is at most 3.5 times the
+``clk`` period. After an AHB-Lite reset they hold only while
+T_hclk − 2 T_clk exceeds the request path's delay less the hold-register
+paths' shortest delay, which excludes every ``hclk`` period under twice the
+``clk`` period. No constraint of those releases bounds that difference.
 
 .. list-table::
    :header-rows: 1
 
    * - Transfer
      - Response and effect in releases 1.0 and 1.1
-   * - Starts in the first 4 cycles of ``hclk`` after ``rst_n`` rises
+   * - Pending at C0
+     - ERROR, or a normal response. After ERROR a write may or may not have
+       taken effect.
+   * - Started from the fourth ``hclk`` edge after C0 up to the second
+       ``hclk`` edge after C1, in a core reset of at least two ``hclk``
+       cycles and with no AHB-Lite reset since C0
+     - ERROR with no effect.
+   * - Starts in the first 4 cycles of ``hclk`` after C1, or less than 13
+       cycles of ``clk`` minus 2 cycles of ``hclk`` after C1, whichever is
+       later
      - ERROR with no effect, or answered normally.
-   * - Waits on the core during a core reset shorter than the slave can see
-     - ERROR, and the next transfer is answered normally.
+   * - A counter write or an action write cut by the core reset
+     - It can take effect in some engines and not in others. The counter
+       then reads a mix of the written value and old shares, and lookups on
+       different engines can follow different action words, while a read of
+       ``ACTION`` returns the word of engine 0.
    * - Any transfer, with an ``hclk`` period over 3.5 times the ``clk``
        period
      - Not supported. The transfer after a core reset can get ERROR with no
        effect.
-   * - The first transfer after an AHB-Lite reset that cut a transfer, with
-       an ``hclk`` period under 1.5 times the ``clk`` period
-     - Not supported. It can get the response of the cut transfer
-       (design review, R19).
+   * - The transfers after an AHB-Lite reset that cut a transfer, outside
+       the condition above
+     - Not supported. The first can get the response of the cut transfer
+       (design review, R19), and the core side can perform a write that no
+       transfer issued, with every response OKAY (design review, R25).
 
 After power-up, assert both resets. Every rule set is disabled until you
 enable it, and the tables and counters hold unknown values until you write

@@ -14,9 +14,11 @@ the 64-bit verdicts in request order, and an AHB-Lite slave on its own
 400 MHz clock loads the tables and reads the counters. The block is
 implemented in ASAP7 as one flat level, ``sge``, at a core clock period of
 941 ps. An ECO level, ``sge_eco``, clears IR-drop hot spots on the routed
-``sge`` database. Release 1.2 adds a functional ECO level,
-``sge_reset_eco``, on the ``sge_eco`` database, which changes the restart
-of the AHB-Lite handshake after a core reset (section Four-phase handshake).
+``sge`` database. Release 1.2 changes the restart of the AHB-Lite handshake
+after a core reset (section Four-phase handshake) and commits each counter
+and action write to every engine on one edge (section Engine access). Its
+RTL is laid out by a new run of the flow at level ``sge``, followed by the
+IR-drop ECO at level ``sge_eco``.
 
 The ports, fields, registers and the outcome of colliding requests are given
 in the interface specification (Salzwedel-SGE interface), and this document
@@ -170,6 +172,16 @@ which holds the walk for one cycle and makes that cycle a free slot. A
 counter access enters the same read-modify-write pipeline as the increments,
 so in each bank it is ordered with them.
 
+Reads (counter reads and action reads) are taken by each engine in its own
+free slot. A counter write or an action write goes to every engine and is
+committed to all of them on one ``clk`` edge. An engine that has found a
+free slot for a write keeps the stall flag set, and its walk stops, until
+the configuration unit raises the commit. The commit comes one cycle after
+every engine holds its slot, and every engine takes the write on that edge.
+A core reset therefore finds the write in every engine or in none. A busy
+engine waits for the slowest engine's slot, which costs its walk up to about
+18 cycles a write (16 cycles to the forced slot and two to commit).
+
 Reorder: ``sge_reorder``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -239,9 +251,8 @@ ERROR.
 Restart after a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The restart exchange below belongs to release 1.2, level ``sge_reset_eco``.
-Releases 1.0 and 1.1 (levels ``sge`` and ``sge_eco``) use the fixed wait
-described after it.
+The restart exchange below belongs to release 1.2. Releases 1.0 and 1.1 use
+the fixed wait described after it.
 
 A core reset sets the core side's not-ready flag (``not_ready``), a flop
 that nothing but the exchange clears. The AHB side copies the flag through a
@@ -378,7 +389,11 @@ holds while four ``hclk`` cycles and the two synchroniser cycles fit in 16
 up to about 3.3 ns (about 300 MHz). With a slower ``hclk`` the core side can
 find high a request that the AHB side has already answered, raise an abort
 that no transfer waits for, and the next transfer then gets ERROR with no
-effect. Release 1.2 removes that limit.
+effect. Release 1.2 removes that limit. After an AHB-Lite reset, releases 1.0
+and 1.1 hold only while T_hclk − 2 T_clk exceeds the request path's delay
+less the hold-register paths' shortest delay, which excludes every ``hclk``
+period under twice the ``clk`` period. No constraint of those releases bounds
+that difference (design review, R25).
 
 Core-side registers and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,13 +409,13 @@ register is not reset.
 
 An access to a boundary or vector memory takes the memory's single port for
 one cycle and stalls the lookup stage that uses it. An action word is written
-into the action memory of each engine, in a free slot of that engine, and
-read from engine 0. A counter read reads counter ``k`` from each bank and
+into the action memory of every engine on one edge (section Engine access),
+and read from engine 0. A counter read reads counter ``k`` from each bank and
 returns the sum modulo 2\ :sup:`32`. The sum is formed in two cycles, the low
 16 bits first and the high 16 bits with their carry next, because a 32-bit
 sum over three banks does not fit in one cycle. A counter write writes the
-value into bank 0 and zero into the other banks. An engine access finishes
-when all engines addressed have answered.
+value into bank 0 and zero into the other banks, all on one edge. An engine
+access finishes when all engines addressed have answered.
 
 ``SET_BUSY`` is kept as one count for each set, from 0 to 16, and one flag
 for each of the 16 sequence numbers. On the edge after acceptance the
@@ -508,9 +523,12 @@ two cycles or faster, so there the front end sets the rate at one lookup
 every two cycles. The required rate of one lookup every 8/E cycles at seven
 matches has no margin in the engines. Any cycle lost between lookups would
 miss it, which is why the next vector waits in the engine's next-vector
-register and the engine does not stall for configuration accesses. With up
-to 15 matching rules an access waits at most 15 cycles for a free slot, so
-polling the counters does not stall an engine. The testbench measures
+register and the engine does not stall for configuration reads. With up
+to 15 matching rules a read waits at most 15 cycles for a free slot, so
+polling the counters does not stall an engine. A counter or action write
+stops the walk of every busy engine until the slowest has a free slot
+(section Engine access), so the rate holds while the counters are polled
+but not while tables or counters are written. The testbench measures
 ``FIGURE lookup_interval_cycles`` at 2.66 with three engines and the
 counters polled, which is 7.98 against the limit of 8.
 
@@ -1046,19 +1064,22 @@ i = 0 to 4 and rows j = 0 to 3 fit, less the four over the notch at x = 175
 and 225 µm and y = 125 and 175 µm. This gives 16 bumps, 8 on each net. The
 pads of the top row end at 183 µm, 2.5 µm inside the die.
 
-M9 runs vertically and M8 horizontally. Each bump column has a VDD strap and
-a VSS strap on M9 under it, 1.6 µm wide and 8 µm apart centre to centre, so
-both lie under the pad. Each bump feeds only its
-own net's strap, over the width of its pad. A single feed point for each bump
-reads about twice the drop (design review, R11). The feed points for the IR
-run are generated from the bump map. M8 straps are 1.6 µm wide at a pitch of
-10.8 µm. Standard-cell rails are on M1 and M2 and the lower straps on M5 and
-M6 at a pitch of 5.4 µm. The memories' supply pins are M4 stripes across
-each macro, reached by M5 straps at a pitch of 2.16 µm over it. These
-straps join the M6 straps, which carry the current to M8 through via stacks
-beside the memories. Stacks from every memory strap to M8 left M6 without a
-free horizontal track in half the routing cells over the memories, and the
-first global route overflowed there.
+M9 and M7 run vertically and M8 horizontally. Each bump column has a VDD
+strap and a VSS strap on M9 under it, 2.0 µm wide and 8 µm apart centre to
+centre (a gap of 6.0 µm), so both lie under the pad. In the first column the
+VDD strap spans x = 20 to 22 µm and the VSS strap 28 to 30 µm. Each bump
+feeds only its own net's strap, over the width of its pad. A single feed
+point for each bump reads about twice the drop (design review, R11). The
+feed points for the IR run are generated from the bump map. M8 straps are
+1.6 µm wide, with each net every 5.4 µm and the two nets 2.7 µm apart.
+Standard-cell rails are on M1 and M2 and the lower straps on M5 and M6 at a
+pitch of 5.4 µm. M7 straps 0.544 µm wide, with each net every 10.8 µm and
+the two nets 5.4 µm apart, join M6 to M8. The memories' supply pins are M4
+stripes across each macro, reached by M5 straps at a pitch of 2.16 µm over
+it. These straps join the M6 straps of the core grid, which reach M8
+through the M7 straps. Via stacks from every memory strap to M8 would leave
+M6, the only free horizontal layer over the memories, without a track in
+half the routing cells there, and global routing would overflow.
 
 Limit and power figures
 ~~~~~~~~~~~~~~~~~~~~~~~
