@@ -5,8 +5,8 @@ Release 1.2 changes the restart of the AHB-Lite handshake after a core reset
 (Salzwedel-SGE specification, section Four-phase handshake) as a functional
 ECO on the ``sge_eco`` database of release 1.1. The RTL and bench changes
 are patches in ``eco/``, and the level is ``sge_reset_eco``. This record
-keeps the runs of the change. The level is not signed off yet, and the
-sections below say what was run and what was not.
+keeps the runs of the change up to the point where the stage was retired
+(The stage is retired, below).
 
 The failing run on release 1.1's RTL
 ------------------------------------
@@ -472,11 +472,12 @@ how many nets they route again, is therefore not known; a round that finds
 its markers only in workers around the flagged places, rather than over
 the whole die, is the next thing to try.
 
-Not run yet
------------
+The stage is retired
+--------------------
 
-The region DRC of the new cells, the drop and the IR-drop ECO's passes, the
-views of the level, ``signoff run signoff/sge_reset_eco.toml`` (``equiv``,
-``rtl``, ``crossings``, ``frozen`` and the timing checks among them), the
-own checks on the level's database, and the whole ``make signoff`` from a
-clean clone.
+The stage never produced a routed database, and a second change of the core
+side then had to be laid out as well (design review, R32), whose cones
+reach every engine. Release 1.2 is therefore laid out by a new run of the
+flow on its RTL, and the level ``sge_reset_eco`` is no longer built. The
+stage, its patches and its configuration stay in the tree and run at commit
+36547de. Its region DRC, drop, views, sign-off and own checks never ran.

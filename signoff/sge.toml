@@ -153,3 +153,7 @@ fails = "bench:run/test=collision"
 [[fault]]
 patch = "tests/faults/r13_next_register_first.patch"
 fails = "bench:run/test=dispatch"
+
+[[fault]]
+patch = "tests/faults/r32_write_per_engine.patch"
+fails = "bench:run/test=core_reset"
