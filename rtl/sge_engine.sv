@@ -174,8 +174,9 @@ module sge_engine
     end
   end
 
-  // Force a free slot after 16 waiting cycles, and hold a free slot until a
-  // write is committed: the walk stops while the other engines find theirs
+  // Force a free slot after 16 waiting cycles for a read, and at once for a
+  // write, until the write is committed. Every engine then holds a slot on
+  // the edge after the request, and a write costs a busy walk two cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
@@ -186,7 +187,7 @@ module sge_engine
       end else begin
         wait_count <= '0;
       end
-      stall <= access_waiting && (free_slot ? access_write && !access_commit : wait_count == 4'(STALL_WAIT - 1));
+      stall <= access_waiting && (access_write ? !access_commit : !free_slot && wait_count == 4'(STALL_WAIT - 1));
     end
   end
 
