@@ -441,11 +441,11 @@ mends it.
        took a write to every engine in its own free slot, and the reset
        cleared the access in the engines that had not yet taken it.
      - high
-     - Release 1.2: an engine that finds a free slot for a counter or
-       action write holds it, with its walk stopped, and the configuration
-       unit commits the write to every engine on one ``clk`` edge, one
-       cycle after every engine holds its slot. A write costs a busy
-       engine's walk up to about 18 cycles. Reads are taken as before.
+     - Release 1.2: every engine stalls its walk on the edge after a
+       counter or action write's request, and the configuration unit
+       commits the write to every engine on one ``clk`` edge once all of
+       them hold a free slot. A write costs a busy engine's walk two
+       cycles. Reads are taken as before.
        Releases 1.0 and 1.1 keep the fault.
      - ``+test=core_reset``: a counter write and an action write, each cut
        by a one-cycle core reset swept cycle by cycle across the write

@@ -213,6 +213,9 @@ high, no AHB-Lite access and a free engine.
      - at most 8 / ``E`` cycles, also while counters are polled
    * - Lookups between acceptance and verdict transfer
      - at most 16
+   * - Delay that a counter or action write adds to each lookup being
+       enumerated
+     - 2 cycles
    * - Requests accepted
      - at most one every two cycles
 

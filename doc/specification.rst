@@ -174,13 +174,15 @@ so in each bank it is ordered with them.
 
 Reads (counter reads and action reads) are taken by each engine in its own
 free slot. A counter write or an action write goes to every engine and is
-committed to all of them on one ``clk`` edge. An engine that has found a
-free slot for a write keeps the stall flag set, and its walk stops, until
-the configuration unit raises the commit. The commit comes one cycle after
-every engine holds its slot, and every engine takes the write on that edge.
-A core reset therefore finds the write in every engine or in none. A busy
-engine waits for the slowest engine's slot, which costs its walk up to about
-18 cycles a write (16 cycles to the forced slot and two to commit).
+committed to all of them on one ``clk`` edge. On the edge after the
+configuration unit raises its request (edge V), every engine sets the stall
+flag and holds it until the commit, whether or not its pending register is
+empty. The configuration unit registers the commit once every engine has a
+free slot: on edge V + 2, or on edge V + 1 when every pending register was
+empty before it. Every engine takes the write in the cycle after the commit
+edge C. The action memories are written on edge C + 1 and the counter banks
+on edge C + 4. A core reset therefore finds the write in every engine or in
+none. A write costs a busy engine's walk exactly two cycles.
 
 Reorder: ``sge_reorder``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,9 +528,9 @@ miss it, which is why the next vector waits in the engine's next-vector
 register and the engine does not stall for configuration reads. With up
 to 15 matching rules a read waits at most 15 cycles for a free slot, so
 polling the counters does not stall an engine. A counter or action write
-stops the walk of every busy engine until the slowest has a free slot
-(section Engine access), so the rate holds while the counters are polled
-but not while tables or counters are written. The testbench measures
+holds the walk of every busy engine for two cycles (section Engine access),
+so the rate holds while the counters are polled but not while action words
+or counters are written. The testbench measures
 ``FIGURE lookup_interval_cycles`` at 2.66 with three engines and the
 counters polled, which is 7.98 against the limit of 8.
 
