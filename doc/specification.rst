@@ -1143,8 +1143,8 @@ Verification figures
 --------------------
 
 The self-checking testbench ``sge_tb`` prints the figures that the sign-off
-goals use. The results below are from the RTL with E = 3, where all eleven
-runs passed.
+goals use. The results below are from release 1.2's RTL with E = 3, where
+all twelve runs passed (``make bench`` at commit 7e1ce80).
 
 .. list-table::
    :header-rows: 1
@@ -1165,7 +1165,7 @@ runs passed.
    * - ``+test=virus``
      - ``FIGURE virus_start_ns``, ``FIGURE virus_end_ns``
      - Window of the power-virus activity
-     - 8,760 to 13,253 ns
+     - 9,570 to 14,063 ns
 
 The virus run sends back-to-back lookups with 44 counted matches each, keeps
 every engine enumerating in every cycle, and alternates the vectors between
