@@ -1,0 +1,66 @@
+Release 1.2 laid out by a new run
+=================================
+
+Release 1.2 changes two behaviours of the core side at a core reset: the
+restart of the AHB-Lite handshake (design review, R14 to R31) and the write
+that goes to every engine (R32). The handshake change was first put into
+release 1.1's database as a functional ECO (runs/reset_eco.rst), whose
+routing never converged. R32's cones reach all three engines, so both
+changes are now in ``rtl/`` and ``tb/`` and the block is laid out afresh at
+levels ``sge`` and ``sge_eco``.
+
+A write split by a core reset
+-----------------------------
+
+A counter write or an action write goes to every engine, and each engine
+took it in its own free slot. The new cases of ``+test=core_reset`` keep the
+engines busy with lookups of 20, 120 and 240 rules, issue the write, and
+sweep a one-cycle core reset across it ``clk`` cycle by cycle. On the RTL
+before the mend (f437ba1) the run fails:
+
+.. code-block:: text
+
+   BENCH FAIL core_reset: R32: counter 237 reads 141a1b26 after a one-cycle core reset
+   at cycle 23 of its write (ERROR), neither the old value 14051bce nor the written 141a19d6
+
+With the counter sweep left out of a scratch copy, the action sweep fails
+too: ``ACTION[247] reads allow for set 3 after a one-cycle core reset at
+cycle 20 of its commit (ERROR), but the lookup placed on engine 1 returned
+code 2 (deny)``.
+
+The first mend (9cbb6e1) had each engine hold its slot once it found one,
+and committed the write to all engines on one edge. A review of that change
+found that an engine which found its slot early then held its walk until
+the slowest engine was forced at 16 cycles, up to 17 cycles a write, which
+breaks the 8/E interval while action words or counters are written. In
+7e1ce80 every engine stalls on the edge after the write's request, and the
+commit follows once all hold a slot, so a busy walk loses two cycles. The
+review's harness (three engines and the configuration unit, in a scratch
+folder) found no split write and no hang at any reset offset, in 12 random
+seeds of 400 accesses with resets of 1 to 5 cycles, for either version.
+Committing reads as well cost ``+test=throughput`` its bound (2.74 cycles a
+lookup with the counters polled), so reads are taken as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, at 7e1ce80
+     - Result
+   * - ``make bench``
+     - PASS, 12 of 12 runs; interval 2.66 cycles with 3 engines, base
+       latency 12, virus window 9,570 to 14,063 ns
+   * - ``make mutants``
+     - PASS, 29 of 30 (96.7%), 19 of 20 in control logic (95%)
+   * - ``make coverage``
+     - PASS, 99.1% of lines, 98.9% of branches
+   * - ``signoff run signoff/sge.toml --only faults``
+     - 9 of 10: the nine other planted faults each failed their run, R6
+       and R16 in the new handshake among them; R32's patch, written
+       against 9cbb6e1, no longer applied
+   * - R32's patch written again against 7e1ce80, in a scratch copy with
+       ``--only design,bench``
+     - ``+test=core_reset`` fails with the line above, and the other eleven
+       runs pass
+
+Not run: the two-cycle cost of a write is given by the specification and
+was seen in the review's harness, but no run of the bench measures it.
