@@ -167,7 +167,10 @@ The RTL is frozen at commit 90600ea. Its last change registers `rst_n` on
 `clk` before the AHB-Lite side synchronises it, because the crossing timed
 from the port missed its 941 ps bound by 216 ps after the clock trees (run
 record Routing the full-size block). Changes after the freeze come only from
-a failing test or a sign-off report, and each needs its own record.
+a failing test or a sign-off report, and each needs its own record. Release
+1.2's two changes came from the failing runs `+test=clock_ratio` and
+`+test=core_reset` (runs/reset_eco.rst, runs/release_1_2.rst); its RTL is
+commit 7e1ce80.
 
 The outline follows from the areas measured on the frozen RTL's synthesis
 (the floorplan stage's log, run route-f5):
