@@ -25,7 +25,12 @@ Release 1.2 changes two behaviours of the core side, both at a core reset.
 - The AHB-Lite handshake recovers after a core reset at any ratio of the two
   clocks, as long as `hclk` is no faster than `clk` (every timed `hclk`
   period meets that). Releases 1.0 and 1.1 wait a fixed 16 `clk` cycles
-  after a core reset. In release 1.2 the core side keeps a not-ready flag
+  after a core reset, which holds only while the `hclk` period is at most
+  3.5 times the `clk` period. After an AHB-Lite reset they hold only while
+  T_hclk − 2 T_clk exceeds the request path's delay less the hold-register
+  paths' shortest delay, which excludes every `hclk` period under twice the
+  `clk` period. No constraint of those releases bounds that difference. In
+  release 1.2 the core side keeps a not-ready flag
   until the AHB-Lite side acknowledges it with its request low, each request
   carries a transfer bit that the core answers on an acknowledge line of its
   own, one flush closes the handshake after an AHB-Lite reset, and the core
