@@ -64,3 +64,33 @@ lookup with the counters polled), so reads are taken as before.
 
 Not run: the two-cycle cost of a write is given by the specification and
 was seen in the review's harness, but no run of the bench measures it.
+
+Run r12-1
+---------
+
+Run r12-1 takes a clean clone of 7e1ce80 (the flow's inputs are those of
+every later commit of this session) through the flow at 14 threads. The
+outline is derived from the netlist as before and came out unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 132 s
+     - 35,196 cells, 4,872.2 um2 of standard cells (release 1.1: 35,408
+       and 4,874.5 um2)
+   * - Floorplan to detailed placement
+     - 345 s
+     - die 247.320 x 185.490 um, notch 98.928 x 83.700 um, L core
+       35,767 um2, as release 1.1
+   * - Clock trees
+     - 370 s
+     - 41,133 cells; setup +0.1 ps at SS, hold +10.5 ps at SS and
+       -6.2 ps at FF (73.8 ps in all)
+   * - Global route
+     - 828 s
+     - overflow 0, 41,454 cells; setup +29.1 ps, hold +22.2 ps at SS and
+       +7.0 ps at FF (c7: +29.7, +15.1 and +9.9)
