@@ -54,8 +54,16 @@ new run carries both changes. Its stage, patches and configuration
 signoff/sge_reset_eco.toml, scripts/def_patches.py) stay in the tree and run
 at commit 36547de.
 
-Release 1.2 is not signed off and has no views. The views in views/ and the
-figures below are release 1.1's. Release 1.1 below is the current release.
+What has landed: the RTL of both changes, the bench with its new cases
+(twelve runs, all passing), mutants (96.7%, 95% in control logic) and
+coverage (99.1% of lines, 98.9% of branches) on it, the planted faults R6,
+R16 and R32, the sign-off configurations of both levels with the new
+crossings, and the documents. The first run of the new layout, r12-1 at
+commit 7e1ce80, met setup by +29.1 ps and hold by +7.0 ps at global route
+with no overflow, and had not finished detailed routing when this session
+stopped it (runs/release_1_2.rst). Release 1.2 is not signed off and has no
+views. The views in views/ and the figures below are release 1.1's. Release
+1.1 below is the current release.
 
 ## Release 1.1
 
@@ -253,6 +261,9 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make drc-region-bad` | the region DRC on its bad inputs: a marker of a judged rule, one more marker of a stock rule, and inputs that cannot be read |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
+On main the flow runs at 14 threads (`FLOW_THREADS`, flow/flow.mk), the
+count of release 1.2's run r12-1; release 1.1 was routed at 8 and builds
+from its tag. In a checkout of `release-1.1`,
 `make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
 rebuilds and signs off release 1.1 from a clean checkout in about 4 h 25 min
 on this machine (runs/signoff_c7.rst, Whole run of release 1.1). A fresh
