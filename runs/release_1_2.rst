@@ -94,3 +94,28 @@ outline is derived from the netlist as before and came out unchanged.
      - 828 s
      - overflow 0, 41,454 cells; setup +29.1 ps, hold +22.2 ps at SS and
        +7.0 ps at FF (c7: +29.7, +15.1 and +9.9)
+   * - Detailed route
+     - 13,693 s
+     - 0 router violations, 0 antenna violations, peak 26.1 GB; setup
+       +2.3 ps, hold +17.8 ps at SS and +1.1 ps at FF on the stage's own
+       extraction
+   * - Timing ECO
+     - 160 s
+     - 3 clock cells swapped for slew, 18 tree cells for balance
+       (registers at 379.0 to 466.7 ps, spread 87.7 ps), 2 drivers for
+       slew and 7 data cells; setup +11.6 ps, hold +12.9 ps at SS and
+       +0.9 ps at FF
+
+The router's violations after each iteration:
+
+.. code-block:: text
+
+   iteration   0       1      2      3     4    5    6    7
+   r12-1       20,876  3,384  2,516  278   19   10   10   0
+   minutes     43      63     53     30    9    2    1    22
+
+At 14 threads the first iteration took 43 minutes against c4's 30 at 8
+threads (closure.rst, Detailed route of c4), partly beside CI runs, so the
+larger thread count did not shorten detailed routing on this machine.
+Hold at FF is 0.9 ps on the flow's own extraction, under c7's 2.2 ps at
+sign-off.
