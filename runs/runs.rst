@@ -440,6 +440,17 @@ the figure.
      - 
      - 
      - reset_eco.rst
+   * - r12-1
+     - 7e1ce80
+     - release 1.2's RTL from an empty build at 14 threads: synthesis to detailed route and timing ECO
+     - +29.1 at global route, +11.6 after the timing ECO
+     - 0
+     - +0.9 at FF, +12.9 at SS after the timing ECO
+     - 0
+     - 0 router violations, 0 antenna
+     - 41,454 at global route
+     - 6,338 at global route
+     - release_1_2.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.
