@@ -119,3 +119,40 @@ threads (closure.rst, Detailed route of c4), partly beside CI runs, so the
 larger thread count did not shorten detailed routing on this machine.
 Hold at FF is 0.9 ps on the flow's own extraction, under c7's 2.2 ps at
 sign-off.
+
+Sign-off of r12-1, first reading
+--------------------------------
+
+``signoff run signoff/sge.toml`` on r12-1's final database, in the run's
+clone at 7e1ce80, started at 21:03. By 21:17 these checks had ended; the
+session stopped before the rest (drc, rtl, gatesim, mutants, coverage,
+power, ir, faults, goals, record) and before the IR-drop ECO, the views and
+the ``sge_eco`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, size, structure, grid, design, equiv, crossings,
+       parasitics, lvs, constrained, exceptions, sdc, bench
+     - PASS (crossings 7 of 7 with release 1.2's synchronisers)
+   * - slack
+     - PASS, 36 of 36, in both modes at SS, TT and FF
+   * - corners
+     - PASS
+   * - electrical
+     - FAIL, 7 of 13: 40 to 51 pins over the 320 ps slew limit in each
+       mode and corner, the worst the SE pins of the reorder unit's clock
+       gate copies (``u_reorder.g_entry[2].u_gate.u_cell_clone_5/SE``,
+       333 ps at SS, 344 ps at FF)
+   * - clocks
+     - FAIL, 13 of 16: port skew of ``clk`` 48.8 ps against 47.05 ps
+       (``u_request.held_request[51]`` at 422.7 ps, mean 373.9 ps, 3 of
+       1,109 port registers over), and clock-pin slew at TT 80.5 ps
+       against 60 ps (``u_reorder.verdict_data[27]``, 3 of 7,699 pins)
+
+The slew misses are on the scan enable's nets, as in c3 (closure.rst,
+Detailed route), and the timing ECO's slew step swapped only two drivers.
+Both need a repair of those nets and of the three late clock pins before
+the run can pass. Nothing of this was tried in this session.
