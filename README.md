@@ -59,9 +59,13 @@ What has landed: the RTL of both changes, the bench with its new cases
 coverage (99.1% of lines, 98.9% of branches) on it, the planted faults R6,
 R16 and R32, the sign-off configurations of both levels with the new
 crossings, and the documents. The first run of the new layout, r12-1 at
-commit 7e1ce80, met setup by +29.1 ps and hold by +7.0 ps at global route
-with no overflow, and had not finished detailed routing when this session
-stopped it (runs/release_1_2.rst). Release 1.2 is not signed off and has no
+commit 7e1ce80, routed with no violation and met setup by +11.6 ps and hold
+by +0.9 ps at FF after its timing ECO, on the flow's own extraction. Its
+`sge` sign-off passed setup and hold in both modes at every corner and
+failed electrical (up to 344 ps of slew on scan enable pins, against 320)
+and clocks (`clk` port skew 48.8 ps against 47.05, and three clock pins at
+80.5 ps of slew at TT); the rest of that run, the IR-drop ECO, the views
+and the `sge_eco` run did not run (runs/release_1_2.rst, signoff/pending). Release 1.2 is not signed off and has no
 views. The views in views/ and the figures below are release 1.1's. Release
 1.1 below is the current release.
 
