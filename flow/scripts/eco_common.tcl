@@ -531,6 +531,18 @@ proc step_router {reports} {
     drt::step_dr $size $offset 8 $shape_cost $marker_cost [expr {2 * $shape_cost}] 0.95 0 0
     eco_step "repair iteration at offset $offset, [drt::detailed_route_num_drvs] violations"
   }
+  # Violations that survive these get more repair iterations at other offsets
+  # and twice the marker cost. In the r12-1 ECO's trial a short between a split
+  # scan-enable net and a rerouted neighbour survived the three iterations
+  # above, and an iteration that ripped up every net of its workers (rip-up
+  # mode 1) took 93 s and left both.
+  foreach offset {-3 -7 -12 -18} {
+    if {![drt::detailed_route_num_drvs]} {
+      break
+    }
+    drt::step_dr $size $offset 8 $shape_cost [expr {2 * $marker_cost}] [expr {2 * $shape_cost}] 0.95 0 0
+    eco_step "repair iteration at offset $offset, [drt::detailed_route_num_drvs] violations"
+  }
   drt::step_end
 }
 
@@ -588,11 +600,7 @@ proc hold_routed_nets {} {
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    set guides [lmap guide [$net getGuides] {
-      set box [$guide getBox]
-      list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
-    }]
+    set guides [net_guides $net]
     $net clearGuides
     $net setSpecial
     set swire [odb::dbSWire_create $net ROUTED]
@@ -628,14 +636,29 @@ proc release_held_nets {held} {
     odb::dbSWire_destroy $swire
     $net clearSpecial
     $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper on_pin
-      set box [odb::Rect]
-      $box init $x0 $y0 $x1 $y1
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $on_pin
-    }
+    set_net_guides $net $guides
+  }
+}
+
+# A net's guides, each with its flags
+proc net_guides {net} {
+  return [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+  }]
+}
+
+# Give a net guides from net_guides, in place of its own
+proc set_net_guides {net guides} {
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper on_pin
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $on_pin
   }
 }
 
@@ -730,12 +753,25 @@ proc nets_over_cells {insts layers} {
 # next round, with both nets released, clears that.
 set ::eco_routed_nets [dict create]
 set ::eco_markers {}
+# A net that a pass routes again takes the guides that it had before the first
+# pass
+# Once the detailed router has routed a net, its guides no longer cover its
+# pins: in the second routing pass of the r12-1 ECO's trial a net whose wires
+# alone were destroyed stopped the router with DRT-0218 and a DRT-0215 on
+# each of its pins, and so did it after the global router's incremental mode
+# had been given the net again.
 proc route_held {reports} {
   set block [ord::get_db_block]
+  set first_guides [dict create]
   for {set pass 1} {$pass <= 3} {incr pass} {
     set routing [unrouted_nets]
     foreach net $routing {
       dict set ::eco_routed_nets $net 1
+      if {[dict exists $first_guides $net]} {
+        set_net_guides $net [dict get $first_guides $net]
+      } else {
+        dict set first_guides $net [net_guides $net]
+      }
     }
     forget_pin_access
     set held [hold_routed_nets]
@@ -970,7 +1006,8 @@ proc report_corners {title} {
   }
 }
 
-# List what fails: setup and hold at either corner, slew and capacitance
+# List what fails: setup and hold at either corner, slew and capacitance, the
+# clock pins' slew and the port registers' skew
 # Fanout is left out, because neither Liberty nor the SDC limits it, and
 # sta::max_fanout_violation_count crashes when no limit is set.
 proc timing_failures {} {
@@ -985,6 +1022,14 @@ proc timing_failures {} {
     if {$count} {
       lappend failures "$count pins over the $limit limit"
     }
+  }
+  set count [clock_pin_slew_failures]
+  if {$count} {
+    lappend failures "$count register clock pins over $::eco_clock_pin_slew_slow ps"
+  }
+  set count [port_skew_failures]
+  if {$count} {
+    lappend failures "$count port registers beyond the port skew window"
   }
   return $failures
 }
@@ -1248,6 +1293,21 @@ proc balance_clock_by_vt_swap {insertion spread margin} {
 # left 2 ps. 60 ps at SS leaves about 5 ps at TT.
 set ::eco_clock_pin_slew_slow 60.0
 
+# Count the register clock pins over the ECO's clock-pin slew limit at SS
+proc clock_pin_slew_failures {} {
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $::eco_clock_pin_slew_slow} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Bring register clock pins within the slew limit by a faster flavour of
 # their net's driver
 # A swap keeps the footprint and the pins, so no wire is routed again, where a
@@ -1404,4 +1464,369 @@ proc repair_violations {} {
   }
   set_dont_use $delay_cells
   puts "repair: $inserted delay cells on hold leftovers"
+}
+
+# Port register skew allowed by sign-off, as a fraction of the core clock's
+# period, and the timing ECO's margin below it at SS, in ps
+# Sign-off holds the registers on port paths within 5% of the period of their
+# mean arrival at every corner. In run r12-1 the flow's slow corner read the
+# latest of them 55.1 ps after its mean where sign-off read 48.8 ps, so the
+# flow's figures stand about an eighth above sign-off's, and 8 ps of margin
+# below 47.05 ps keeps a few ps at sign-off.
+set ::eco_port_skew_fraction 0.05
+set ::eco_port_skew_margin 8.0
+
+# List the clock pins of the core clock's registers on port paths
+# A register counts if a path from an input port, the clocks aside, ends at it,
+# or a path to an output port starts at it. Memories and clock gates are left
+# out, since they keep their flavour.
+proc port_register_clock_pins {} {
+  set cells [dict create]
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The port registers' mean arrival and the one farthest from it, as a list of
+# mean, pin and distance in ps
+proc port_skew_worst {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+  set worst ""
+  set distance -1
+  foreach pin $pins arrival $arrivals {
+    if {abs($arrival - $mean) > $distance} {
+      set distance [expr {abs($arrival - $mean)}]
+      set worst $pin
+    }
+  }
+  return [list $mean $worst $distance]
+}
+
+# Count the port registers beyond the ECO's port skew window
+proc port_skew_failures {} {
+  set pins [port_register_clock_pins]
+  set window [expr {$::eco_port_skew_fraction * [get_property [get_clocks clk] period] - $::eco_port_skew_margin}]
+  lassign [port_skew_worst $pins] mean
+  set count 0
+  foreach pin $pins {
+    if {abs([get_property $pin arrival_max_rise] - $mean) > $window} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Pull the port registers' clock arrivals within the port skew window by
+# threshold-voltage swaps in the clock tree, which keep every wire
+# In run r12-1 three request registers behind a clock gate clone and a chain
+# of three delay buffers arrived 48.8 ps after the port registers' mean in
+# sign-off, against 47.05 ps. The register farthest from the mean is walked
+# from its leaf towards the root, clock gates aside, and the first cell whose
+# swap moves it towards the mean keeps its new flavour, unless a register below
+# that cell leaves the whole tree's span or a port register below it leaves the
+# window on the other side, or, for a slower flavour, a clock pin below it goes
+# over the ECO's clock-pin slew limit. A register that no swap moves is left as
+# it is. Returns the swapped cells.
+proc balance_port_registers_by_vt_swap {} {
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  set window [expr {$::eco_port_skew_fraction * [get_property [get_clocks clk] period] - $::eco_port_skew_margin}]
+  set pins [port_register_clock_pins]
+  set is_port [dict create]
+  foreach pin $pins {
+    dict set is_port [get_full_name $pin] 1
+  }
+  set registers [all_registers -clock clk -clock_pins]
+
+  # The tree cells above each register, leaf first, and the registers below
+  # each tree cell
+  set below [dict create]
+  set above [dict create]
+  foreach pin $registers {
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [llength $chain] < 40} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend chain $inst
+      dict lappend below $inst $pin
+      set input ""
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [[$other getMTerm] getName] in {A CLK}} {
+          set input $other
+        }
+      }
+      set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+    }
+    dict set above [get_full_name $pin] $chain
+  }
+
+  set swapped [dict create]
+  set tried [dict create]
+  set held [dict create]
+  for {set step 0} {$step < 200} {incr step} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    set worst ""
+    set distance $window
+    foreach pin $pins arrival $arrivals {
+      if {abs($arrival - $mean) > $distance && ![dict exists $held [get_full_name $pin]]} {
+        set distance [expr {abs($arrival - $mean)}]
+        set worst $pin
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set arrival [get_property $worst arrival_max_rise]
+    set late [expr {$arrival > $mean}]
+    set flavours [expr {$late ? $faster : $slower}]
+    set all [lmap pin $registers {get_property $pin arrival_max_rise}]
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    set done 0
+    foreach inst [dict get $above [get_full_name $worst]] {
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] || [dict exists $tried $inst,$late]} {
+        continue
+      }
+      dict set tried $inst,$late 1
+      set swap ""
+      foreach {from to} $flavours {
+        if {[string match *$from $master]} {
+          set swap [string range $master 0 end-[string length $from]]$to
+          break
+        }
+      }
+      if {$swap eq "" || [sta::find_liberty_cell $swap] eq "NULL"} {
+        continue
+      }
+      replace_cell [$inst getName] $swap
+      set gain [expr {[get_property $worst arrival_max_rise] - $arrival}]
+      set bad [expr {$late ? $gain > -0.2 : $gain < 0.2}]
+      foreach other [dict get $below $inst] {
+        if {$bad} {
+          break
+        }
+        set moved [get_property $other arrival_max_rise]
+        if {$moved < $low - 0.5 || $moved > $high + 0.5} {
+          set bad 1
+        } elseif {[dict exists $is_port [get_full_name $other]] && ($late ? $moved < $mean - $window : $moved > $mean + $window)} {
+          set bad 1
+        } elseif {!$late && [get_property $other slew_max] > $::eco_clock_pin_slew_slow} {
+          set bad 1
+        }
+      }
+      if {$bad} {
+        replace_cell [$inst getName] $master
+        continue
+      }
+      dict set swapped [$inst getName] $swap
+      set done 1
+      break
+    }
+    if {!$done} {
+      puts [format "port skew: no swap brings %s (%.1f ps, mean %.1f ps) within %.1f ps of the mean" \
+        [get_full_name $worst] $arrival $mean $window]
+      dict set held [get_full_name $worst] 1
+    }
+  }
+  lassign [port_skew_worst $pins] mean worst distance
+  puts [format "port skew: %d tree cells swapped, %d port registers, mean %.1f ps, farthest %s at %.1f ps from it" \
+    [dict size $swapped] [llength $pins] $mean [get_full_name $worst] $distance]
+  return [dict keys $swapped]
+}
+
+# Move the drivers of clock nets whose register clock pins the largest buffer
+# in its fastest flavour leaves over the ECO's clock-pin slew limit to the
+# middle of their sinks
+# In run r12-1 the leaf buffer of the reorder unit's verdict registers and
+# some of its clock gate clones stood 50 um from them, with the tree's delay
+# buffers, and the farthest clock pin read 80 ps at TT in sign-off against
+# 60 ps. The driver moves to the centroid of its net's other pins, and the dummy
+# loads that the tree builder put on the net (clkload cells, which add only
+# capacitance) move with it. The wire then runs ahead of the driver, where it
+# loads one input pin. Returns the moved cells.
+proc relocate_clock_drivers {} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] <= $::eco_clock_pin_slew_slow} {
+      continue
+    }
+    foreach iterm [[$db_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set drivers [$iterm getInst] [$db_pin getNet]
+      }
+    }
+  }
+  set moved {}
+  dict for {inst net} $drivers {
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst} {
+        continue
+      }
+      if {[string match clkload* [$other getName]]} {
+        lappend dummies $other
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set box [$inst getBBox]
+    set from [$inst getLocation]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    lappend moved $inst
+    foreach dummy $dummies {
+      $dummy setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+      lappend moved $dummy
+    }
+    puts [format "clock slew: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, the middle of its %d sinks, with %d dummy loads" \
+      [$inst getName] [um [lindex $from 0]] [um [lindex $from 1]] [um $x] [um $y] [llength $sinks] [llength $dummies]]
+  }
+  return $moved
+}
+
+# Loads of a split net's groups, the buffer that drives each group but the
+# first, in its driver's flavour, and the count of such buffers so far
+# In the r12-1 ECO's trial the driver's own BUFx16f, placed among the
+# reorder unit's registers, left a short at its input that the router's
+# repair iterations did not clear. With BUFx4f it routed clean. A group of 24
+# scan-enable pins (0.3 to 1.1 fF each) within about 20 um is a light load for
+# it.
+set ::eco_split_loads 24
+set ::eco_split_buffer BUFx4f
+set ::eco_split_count 0
+
+# Split the nets that still break the slew limit after the swaps
+# In run r12-1 the scan enable reached 69 pins of the reorder unit's clock gate
+# clones and registers, over 50 by 29 um, from a BUFx16f in its fastest
+# flavour. Its far pins read 344 ps at FF in sign-off against 320 ps, and
+# repair_design, on the global router's estimate, found nothing to repair. The
+# loads of a net with a pin over the limit are sorted along the longer side of
+# their box and cut into groups of at most eco_split_loads. The group nearest
+# the driver stays on it, and each other group gets an eco_split_buffer at its
+# centroid. Returns the new buffers.
+proc split_slow_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+      set db_pin [sta::sta_to_db_pin [get_pins $name]]
+      dict set nets [$db_pin getNet] 1
+    }
+  }
+  set block [ord::get_db_block]
+  set added {}
+  foreach net [dict keys $nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "slew: [$net getName] has no buffer as its driver, left as it is"
+      continue
+    }
+    set groups [expr {([llength $loads] + $::eco_split_loads - 1) / $::eco_split_loads}]
+    if {$groups < 2} {
+      set groups 2
+    }
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok px py
+      lappend points [list $iterm $px $py]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    lassign [$driver getAvgXY] ok dx dy
+    set size [expr {([llength $points] + $groups - 1) / $groups}]
+    set clusters {}
+    set nearest -1
+    set nearest_distance ""
+    for {set i 0} {$i < [llength $points]} {incr i $size} {
+      set cluster [lrange $points $i [expr {$i + $size - 1}]]
+      set cx [expr {[::tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
+      set cy [expr {[::tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / [llength $cluster]}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest [llength $clusters]
+        set nearest_distance $distance
+      }
+      lappend clusters [list $cx $cy $cluster]
+    }
+    regsub {^BUF[^_]*} [[[$driver getInst] getMaster] getName] $::eco_split_buffer master
+    if {[sta::find_liberty_cell $master] eq "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+    }
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      if {$index == $nearest} {
+        continue
+      }
+      lassign [lindex $clusters $index] cx cy cluster
+      set pins [lmap point $cluster {
+        set iterm [lindex $point 0]
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      set name eco_split_$::eco_split_count
+      insert_buffer -buffer_cell $master -load_pins $pins -location [list [um $cx] [um $cy]] \
+        -buffer_name $name -net_name eco_split_net_$::eco_split_count
+      incr ::eco_split_count
+      lappend added [$block findInst $name]
+    }
+    puts [format "slew: %s split, %d loads in %d groups, driver %s" [$net getName] [llength $loads] [llength $clusters] \
+      [[$driver getInst] getName]]
+  }
+  return $added
 }

@@ -31,6 +31,8 @@ set limits [dict get [settings] closure limits]
 set balanced [balance_clock_by_vt_swap [expr {[dict get $limits insertion_delay] * $period}] \
                 [expr {[dict get $limits register_spread] * $period}] 3.0]
 eco_step "swapped the threshold voltage of [llength $balanced] clock tree cells"
+set balanced [balance_port_registers_by_vt_swap]
+eco_step "swapped the threshold voltage of [llength $balanced] clock tree cells for the port registers' skew"
 set swapped [repair_slew_by_vt_swap 2.0]
 eco_step "swapped the threshold voltage of [llength $swapped] drivers for the slew limit"
 set swapped [repair_by_vt_swap]
@@ -44,7 +46,13 @@ set snapshot [cell_snapshot]
 start_incremental_route
 set resized [repair_clock_pin_slew 0]
 eco_step "resized [llength $resized] clock buffers for the slew at clock pins"
-if {[llength $resized]} {
+set moved [relocate_clock_drivers]
+eco_step "moved [llength $moved] clock cells for the slew at clock pins"
+# The slow nets are split on the detailed routing's extraction, ahead of
+# repair_violations, which times on the global router's estimate.
+set added [split_slow_nets]
+eco_step "split slow nets with [llength $added] buffers"
+if {[llength $resized] || [llength $moved] || [llength $added]} {
   set failures [timing_failures]
 }
 if {[llength $failures]} {
@@ -78,7 +86,8 @@ eco_step "timed the output, [expr {[llength $failures] ? [join $failures {; }] :
 # the rerouted leaf of the verdict registers missed hold by 7.5 ps at FF after
 # the estimate had read +5.4 ps.
 if {[llength $failures]} {
-  set swapped [concat [repair_slew_by_vt_swap 2.0] [repair_by_vt_swap]]
+  set swapped [concat [repair_clock_pin_slew_by_vt_swap] [balance_port_registers_by_vt_swap] \
+                 [repair_slew_by_vt_swap 2.0] [repair_by_vt_swap]]
   eco_step "swapped the threshold voltage of [llength $swapped] cells on the extracted routing"
   if {[llength $swapped]} {
     set swaps {}
