@@ -760,15 +760,6 @@ set ::eco_markers {}
 # alone were destroyed stopped the router with DRT-0218 and a DRT-0215 on
 # each of its pins, and so did it after the global router's incremental mode
 # had been given the net again.
-# Whether the routed nets are held as special wires while the ECO routes
-# The IR-drop ECO holds them (hold_routed_nets). The timing ECO of run r12-1
-# rerouted 27 nets among them, and its checker then found 38 corner-spacing
-# and spacing markers between those nets and held ones, which three marker
-# rounds of 12 minutes each took to 17 and then 25 markers. Without held nets
-# the router sees every rule between the nets that it routes and the rest,
-# and its iterations walk the whole die.
-set ::eco_hold_nets 1
-
 proc route_held {reports} {
   set block [ord::get_db_block]
   set first_guides [dict create]
@@ -783,7 +774,7 @@ proc route_held {reports} {
       }
     }
     forget_pin_access
-    set held [expr {$::eco_hold_nets ? [hold_routed_nets] : {}}]
+    set held [hold_routed_nets]
     eco_step "routing pass $pass, [llength $routing] nets to route, [llength $held] routed nets held as special wires"
     set failed [catch {route_in_detail $reports} message]
     release_held_nets $held

@@ -3,8 +3,6 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
-# Route the few changed nets among the others as they are (eco_hold_nets)
-set ::eco_hold_nets 0
 load_corners $::env(SGE_RESULTS)/9_detail_route.odb
 set reports $::env(SGE_RESULTS)/reports
 file mkdir $reports
