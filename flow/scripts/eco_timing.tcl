@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
+# Whether clock drivers are moved and slow nets split (see below)
+set ::eco_reroute_repairs 0
 load_corners $::env(SGE_RESULTS)/9_detail_route.odb
 set reports $::env(SGE_RESULTS)/reports
 file mkdir $reports
@@ -46,12 +48,21 @@ set snapshot [cell_snapshot]
 start_incremental_route
 set resized [repair_clock_pin_slew 0]
 eco_step "resized [llength $resized] clock buffers for the slew at clock pins"
-set moved [relocate_clock_drivers]
-eco_step "moved [llength $moved] clock cells for the slew at clock pins"
-# The slow nets are split on the detailed routing's extraction, ahead of
-# repair_violations, which times on the global router's estimate.
-set added [split_slow_nets]
-eco_step "split slow nets with [llength $added] buffers"
+# Moving clock drivers and splitting slow nets needs routing, and on run
+# r12-1 the marker rounds after it went from 38 to 17 and 25 markers in three
+# rounds of 12 minutes and had not converged when the stage was stopped
+# (runs/release_1_2.rst). The steps
+# run only when eco_reroute_repairs is set.
+set moved {}
+set added {}
+if {$::eco_reroute_repairs} {
+  set moved [relocate_clock_drivers]
+  eco_step "moved [llength $moved] clock cells for the slew at clock pins"
+  # The slow nets are split on the detailed routing's extraction, ahead of
+  # repair_violations, which times on the global router's estimate.
+  set added [split_slow_nets]
+  eco_step "split slow nets with [llength $added] buffers"
+}
 if {[llength $resized] || [llength $moved] || [llength $added]} {
   set failures [timing_failures]
 }
