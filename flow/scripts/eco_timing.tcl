@@ -82,8 +82,18 @@ write_stage $::env(SGE_RESULTS)/9_eco_timing.odb
 repair_markers_apart $::env(SGE_RESULTS)/9_eco_timing.odb $reports
 
 # Report both corners on the extracted routing
+# With no cell changed, the detailed routing's extraction still holds, and it
+# is read again, since repair_violations leaves the timer on the global
+# router's estimate. On r12-1 the output was otherwise timed on that
+# estimate, which put 168 clock pins over the limit, and the swaps that
+# mended them missed hold by 39.9 ps.
 if {[llength $changed]} {
   extract_apart $::env(SGE_RESULTS)/9_eco_timing.odb $reports/9_eco_timing.spef
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/9_detail_route.spef
+  }
+  time_ports_on_parasitics
 }
 report_corners "after the timing ECO"
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end
