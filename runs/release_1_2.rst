@@ -104,7 +104,7 @@ outline is derived from the netlist as before and came out unchanged.
      - 3 clock cells swapped for slew, 18 tree cells for balance
        (registers at 379.0 to 466.7 ps, spread 87.7 ps), 2 drivers for
        slew and 7 data cells; setup +11.6 ps, hold +12.9 ps at SS and
-       +0.9 ps at FF
+       +0.9 ps at FF on the global router's estimate (see below)
 
 The router's violations after each iteration:
 
@@ -117,8 +117,9 @@ The router's violations after each iteration:
 At 14 threads the first iteration took 43 minutes against c4's 30 at 8
 threads (closure.rst, Detailed route of c4), partly beside CI runs, so the
 larger thread count did not shorten detailed routing on this machine.
-Hold at FF is 0.9 ps on the flow's own extraction, under c7's 2.2 ps at
-sign-off.
+The stage changed no cell that needed routing, and its last timing was on
+the global router's estimate, which its slew repair had left in place.
+Sign-off's reading below is the measure of this database.
 
 Sign-off of r12-1, first reading
 --------------------------------
@@ -155,4 +156,189 @@ the ``sge_eco`` run:
 The slew misses are on the scan enable's nets, as in c3 (closure.rst,
 Detailed route), and the timing ECO's slew step swapped only two drivers.
 Both need a repair of those nets and of the three late clock pins before
-the run can pass. Nothing of this was tried in this session.
+the run can pass.
+
+Timing ECO for the sign-off misses
+----------------------------------
+
+The three misses of the first reading have one cause each, read on r12-1's
+routed database with the flow's timer and the detailed routing's
+extraction:
+
+- The scan enable reaches 69 pins of the reorder unit's clock gate clones
+  and registers over 50 by 29 um from ``wire9014``, a BUFx16f, and 64 more
+  from ``wire9015``. The drivers are already the largest buffer in the
+  fastest flavour, and ``repair_design``, which times on the global
+  router's estimate, found no net to repair.
+- ``clkbuf_leaf_146_clk``, with the tree's delay buffers above it, stands at
+  x = 126 um, and its ten sinks at x = 166 to 182 um. The farthest pin,
+  ``u_reorder.verdict_data[27]``, reads 63 ps of slew at SS in the flow and
+  80 ps at every corner in sign-off, behind a BUFx24 in SLVT.
+- ``u_request.held_request[50]`` to ``[52]`` sit behind a clock gate clone,
+  a leaf buffer and a chain of three delay buffers, and arrive latest of the
+  1,109 port registers.
+
+The timing ECO gained three steps (commit c676c6e):
+
+- threshold-voltage swaps in the tree above the port register farthest
+  from the port registers' mean, until each lies within 5% of the period
+  less 8 ps of it, which needs no routing;
+- a move of a clock driver that its largest, fastest buffer leaves over the
+  clock-pin limit to the middle of its sinks, with the tree's dummy loads
+  on its net;
+- a split of each net still over the slew limit into groups of at most 24
+  loads, each group but the nearest driven by a BUFx4f at its centroid.
+
+Clock-pin slew and port skew now count among the failures that the stage
+mends on its extracted routing. The last two steps need routing, and that
+did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - Scratch folder, 8 threads, BUFx16f as the split buffer
+     - first pass left two shorts at (119.7, 105.4) um; the second pass
+       stopped with DRT-0218 and a DRT-0215 on every pin of the neighbour
+       net ``net6292``, both with only its wires destroyed and with the
+       global router given the net again
+   * - The same with a repair iteration that ripped up every net of its
+       workers
+     - 93 s, both shorts left
+   * - BUFx4f as the split buffer, in the scratch folder and then in
+       r12-1's clone (c676c6e, 14 threads)
+     - first pass clean (27 nets: 8 of the changed cells, 19 crossing
+       them); the router's checker then found 38 markers against held
+       nets, and the marker rounds of about 12 minutes each left 17 and then
+       25 markers, with 8 and then 18 router violations; stopped in the
+       third round
+   * - Nothing held as special wires (b976458)
+     - still in the first iteration after 77 minutes with no output past
+       guide processing; stopped, and reverted
+
+runs/closure.rst (Routing of the timing ECO) had already recorded for c5
+that routing with nothing held reported thousands of violations by 30% of
+the first iteration, and that marker rounds on rerouted nets did not
+converge. The move and the split now run only when ``eco_reroute_repairs``
+is set in flow/scripts/eco_timing.tcl, and it is not. A net that a later
+pass routes again gets back the guides that it had before the first pass,
+and four more repair iterations follow the first three. No run has reached
+a second pass since, so that path is untried.
+
+Two more faults of the stage showed on these runs. With no cell changed, it
+timed its output on the global router's estimate, which ``repair_design``
+had left in place, so run r12-1's first figures after the stage (setup
++11.6 ps, hold +0.9 ps at FF) were on that estimate. With the new failure
+kinds that estimate put 168 clock pins over the limit, and the swaps that
+mended them missed hold by 39.9 ps. The stage now reads the detailed
+routing's SPEF again in that case (commit b67d3a8).
+
+The timing ECO at b67d3a8 on r12-1, in its clone, 14 threads:
+
+.. code-block:: text
+
+   eco    90.9 s: timed the input, 55 pins over the slew limit; 20 register clock pins over 60.0 ps; 3 port registers beyond the port skew window
+   port skew: 3 tree cells swapped, 1109 port registers, mean 396.5 ps, farthest u_request.held_request[51]$_DFF_P_/CLK at 39.0 ps from it
+   after the timing ECO: setup at slow corner, worst slack 10.9 ps, total negative slack 0.0 ps
+   after the timing ECO: hold at slow corner, worst slack 13.9 ps, total negative slack 0.0 ps
+   after the timing ECO: hold at fast corner, worst slack 1.1 ps, total negative slack 0.0 ps
+   eco   234.5 s: timed the output, 51 pins over the slew limit; 18 register clock pins over 60.0 ps
+
+These figures are on the detailed routing's extraction. The 18 clock pins
+are over the stage's own 60 ps at SS; sign-off holds them to 60 ps at TT.
+
+Sign-off of r12-1 after the timing ECO
+--------------------------------------
+
+``signoff run signoff/sge.toml -j 8`` on that database, in the run's clone
+at b67d3a8, took 35 minutes and ended SIGNOFF OPEN (26 checks passed;
+clocks, electrical and record open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, size, structure, design, grid, crossings, parasitics,
+       equiv, slack, corners, lvs, bench, constrained, exceptions, sdc,
+       coverage, routing, macros, rtl, gatesim, power, ir, drc, mutants,
+       goals
+     - PASS: setup +10.9 ps at SS, hold +1.1 ps at FF, +7.7 ps at TT and
+       +13.9 ps at SS; port skew 30.2 ps; static drop 2.24% (limit 2.4%)
+       without the IR-drop ECO; drc on 95 of 475 windows
+   * - clocks
+     - OPEN, 14 of 16: the port skew items pass; clock-pin slew at TT
+       80.5 ps against 60 ps on ``u_reorder.verdict_data[27]``, 3 of 7,699
+       pins, in both modes
+   * - electrical
+     - OPEN, 7 of 13: 40 to 51 scan-enable pins over 320 ps in each mode
+       and corner, up to 344 ps at FF
+   * - faults
+     - PASS, 10 of 10, R32 among them
+   * - record
+     - OPEN: release 1.1's figures stand in runs/signoff.csv, and the
+       virus window and excepted endpoints differ from them
+
+Causes at the source
+--------------------
+
+The two open items were traced back to the clock tree stage in a scratch
+clone (flow/scripts/cts.tcl run from r12-1's placed database at 4 threads,
+not through make):
+
+- The tree builder reports ``CTS-0201 8 blockages from hard placement
+  blockages and placed macros``. With 13 memories and the notch, some
+  shapes were merged, and a merged box that spans the notch, the memories
+  of engines 0 and 1 and the protocol memory covers the strip where the
+  reorder unit's registers stand. In 7_cts.odb 26 clock drivers stand more
+  than 25 um from the centroid of their sinks, on the lines x = 126 um,
+  y = 38 um and x = 244 um, and ``clkbuf_leaf_146_clk`` is one of them.
+  That the merge moved them is inferred from the positions and was not
+  confirmed in the tool.
+- ``wire8770`` drives 70 scan-enable pins from placement on. The clock gate
+  clones of cts.tcl join their gate's scan-enable net, and the later slew
+  repair, with no fanout limit, split it into two repeaters of 69 and 64
+  pins. ``net9005`` reads 200.5 ps at placement, 252.8 ps on the global
+  router's estimate (under the 272 ps that its 15% margin allows) and
+  332.6 ps on the final SPEF.
+
+A change to cts.tcl alone, which moves each leaf farther than 25 um from its
+sinks to their centroid with its dummy loads, and splits every scan-enable
+net of more than 24 pins into groups within 25 um, each with a BUFx4, gave
+at global route, against r12-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12-1
+     - Trial
+   * - Clock drivers over 25 um from their sinks
+     - 26
+     - 2
+   * - ``clkbuf_leaf_146_clk``
+     - x = 126.0 um
+     - x = 176.4 um
+   * - Most scan-enable pins on a net
+     - 99
+     - 24
+   * - Worst scan-enable slew, global router's estimate
+     - 252.8 ps
+     - 150.7 ps
+   * - Setup at SS
+     - +29.1 ps
+     - +14.9 ps
+   * - Hold at SS and FF
+     - +22.2 and +7.0 ps
+     - +16.7 and +10.1 ps
+   * - Overflow
+     - 0
+     - 0
+
+The trial moved 170 leaves, since it measured from the cell's corner, and
+split 132 nets with 475 buffers, more than the two failing nets needed. The
+loss of 14 ps of setup was not explained, and the trial was not routed in
+detail, extracted or checked for shift-mode hold. The change is not in the
+flow yet; it needs a new run from the clock tree stage, about four hours on
+this machine.

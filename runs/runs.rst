@@ -441,11 +441,11 @@ the figure.
      - 
      - reset_eco.rst
    * - r12-1
-     - 7e1ce80
-     - release 1.2's RTL from an empty build at 14 threads: synthesis to detailed route and timing ECO
-     - +29.1 at global route, +11.6 after the timing ECO
+     - 7e1ce80, timing ECO at b67d3a8
+     - release 1.2's RTL from an empty build at 14 threads: synthesis to detailed route and timing ECO; ``sge`` sign-off fails electrical and clock-pin slew
+     - +29.1 at global route, +10.9 after the timing ECO
      - 0
-     - +0.9 at FF, +12.9 at SS after the timing ECO
+     - +1.1 at FF, +13.9 at SS after the timing ECO
      - 0
      - 0 router violations, 0 antenna
      - 41,454 at global route

@@ -59,13 +59,21 @@ What has landed: the RTL of both changes, the bench with its new cases
 coverage (99.1% of lines, 98.9% of branches) on it, the planted faults R6,
 R16 and R32, the sign-off configurations of both levels with the new
 crossings, and the documents. The first run of the new layout, r12-1 at
-commit 7e1ce80, routed with no violation and met setup by +11.6 ps and hold
-by +0.9 ps at FF after its timing ECO, on the flow's own extraction. Its
-`sge` sign-off passed setup and hold in both modes at every corner and
-failed electrical (up to 344 ps of slew on scan enable pins, against 320)
-and clocks (`clk` port skew 48.8 ps against 47.05, and three clock pins at
-80.5 ps of slew at TT); the rest of that run, the IR-drop ECO, the views
-and the `sge_eco` run did not run (runs/release_1_2.rst, signoff/pending). Release 1.2 is not signed off and has no
+commit 7e1ce80, routed with no violation. With the timing ECO of b67d3a8,
+which swaps tree cells for the port registers' skew, its `sge` sign-off
+passes setup (+10.9 ps) and hold (+1.1 ps at FF) in both modes at every
+corner, the `clk` port skew (30.2 ps) and 23 other checks, and leaves two
+items open:
+
+- electrical: 40 to 51 scan-enable pins of the reorder unit's clock gate
+  clones and registers over the 320 ps slew limit, at up to 344 ps;
+- clocks: the clock pin of `u_reorder.verdict_data[27]` at 80.5 ps of slew
+  at TT against 60 ps, because its leaf buffer stands 50 um from its sinks.
+
+Both need nets routed again, and the timing ECO's moves and splits for them
+did not converge in the router (runs/release_1_2.rst), so they are left off
+(`eco_reroute_repairs`). They are to be mended at their source in the clock
+tree and scan stages by a new run. Release 1.2 is not signed off and has no
 views. The views in views/ and the figures below are release 1.1's. Release
 1.1 below is the current release.
 
@@ -252,7 +260,7 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make bench` | the bench's runs under `signoff` |
 | `make synth` | synthesis in OpenROAD-flow-scripts |
 | `make floorplan`, `pdn`, `scan`, `global_place`, `detail_place` | the project's own stages |
-| `make cts`, `global_route`, `detail_route`, `eco_timing`, `final`, `gds` | clock trees to GDS, with a timing ECO on the routed database that changes it only where timing, slew or capacitance fails |
+| `make cts`, `global_route`, `detail_route`, `eco_timing`, `final`, `gds` | clock trees to GDS, with a timing ECO on the routed database that changes it only where timing, slew, capacitance, clock-pin slew or port skew fails |
 | `make views` | from the IR-drop ECO's database: GDS, LEF with the L outline, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, the SDC of each mode and the virus window's switching activity (SAIF) in build/views/ |
 | `make views-copy` | copies the LEF and the three Liberty views into views/, where they are committed and held to the rebuilt ones by the `sge_eco` level |
 | `make views-maps` | drop maps of both rails from the `sge_eco` level's sign-off run, in build/views/maps/ |
