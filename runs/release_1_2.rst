@@ -251,6 +251,15 @@ are over the stage's own 60 ps at SS; sign-off holds them to 60 ps at TT.
 Sign-off of r12-1 after the timing ECO
 --------------------------------------
 
+.. image:: routed_r12_1.png
+
+Run r12-1's final database after the timing ECO of b67d3a8, drawn by
+scripts/layout_picture.py: standard cells by unit, memories in blue, the
+notch shaded. The reorder unit's registers (brown) fill the strip between
+the protocol memory and the notch, where the clock leaves stood off to the
+west.
+
+
 ``signoff run signoff/sge.toml -j 8`` on that database, in the run's clone
 at b67d3a8, took 35 minutes and ended SIGNOFF OPEN (26 checks passed;
 clocks, electrical and record open):
