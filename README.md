@@ -61,14 +61,15 @@ R16 and R32, the sign-off configurations of both levels with the new
 crossings, and the documents. The first run of the new layout, r12-1 at
 commit 7e1ce80, routed with no violation. With the timing ECO of b67d3a8,
 which swaps tree cells for the port registers' skew, its `sge` sign-off
-passes setup (+10.9 ps) and hold (+1.1 ps at FF) in both modes at every
-corner, the `clk` port skew (30.2 ps) and 23 other checks, and leaves two
-items open:
+passes 26 checks, with setup (+10.9 ps) and hold (+1.1 ps at FF) in both
+modes at every corner, and the `clk` port skew (30.2 ps) within the clocks
+check. Three checks stay open:
 
 - electrical: 40 to 51 scan-enable pins of the reorder unit's clock gate
   clones and registers over the 320 ps slew limit, at up to 344 ps;
 - clocks: the clock pin of `u_reorder.verdict_data[27]` at 80.5 ps of slew
-  at TT against 60 ps, because its leaf buffer stands 50 um from its sinks.
+  at TT against 60 ps, because its leaf buffer stands 50 um from its sinks;
+- record: release 1.2's figures are not recorded yet.
 
 Both need nets routed again, and the timing ECO's moves and splits for them
 did not converge in the router (runs/release_1_2.rst), so they are left off
