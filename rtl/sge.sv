@@ -109,7 +109,6 @@ module sge
   logic [31:0]                      vector_read_data;
   logic [ENGINES-1:0]               engine_access_valid;
   logic [ENGINES-1:0]               engine_access_ready;
-  logic                             engine_access_commit;
   logic [1:0]                       engine_access_kind;
   logic [7:0]                       engine_access_address;
   logic [64*ENGINES-1:0]            engine_access_data;
@@ -275,7 +274,6 @@ module sge
       .next_full      (engine_next_full[e]),
       .access_valid   (engine_access_valid[e]),
       .access_ready   (engine_access_ready[e]),
-      .access_commit  (engine_access_commit),
       .access_kind    (engine_access_kind),
       .access_address (engine_access_address),
       .access_data    (engine_access_data[64*e +: 64]),
@@ -397,7 +395,6 @@ module sge
     .vector_read_data        (vector_read_data),
     .engine_access_valid     (engine_access_valid),
     .engine_access_ready     (engine_access_ready),
-    .engine_access_commit    (engine_access_commit),
     .engine_access_kind      (engine_access_kind),
     .engine_access_address   (engine_access_address),
     .engine_access_data      (engine_access_data),

@@ -46,7 +46,6 @@ module sge_config
   // Engine action and counter access
   output logic [ENGINES-1:0]          engine_access_valid,
   input  logic [ENGINES-1:0]          engine_access_ready,
-  output logic                        engine_access_commit,
   output logic [1:0]                  engine_access_kind,
   output logic [7:0]                  engine_access_address,
   output logic [64*ENGINES-1:0]       engine_access_data,
@@ -124,7 +123,6 @@ module sge_config
       port_vector_access <= 1'b0;
       protocol_vector_access <= 1'b0;
       engine_access_valid <= '0;
-      engine_access_commit <= 1'b0;
       engine_pending <= '0;
     end else begin
       access_done <= 1'b0;
@@ -133,13 +131,7 @@ module sge_config
       address_vector_access <= 1'b0;
       port_vector_access <= 1'b0;
       protocol_vector_access <= 1'b0;
-      // Each engine takes a read when it is ready. A write is committed to
-      // its engines on one edge, once each of them holds a free slot, so that
-      // it takes effect in all of them or, after a core reset, in none.
-      engine_access_valid <= engine_access_valid
-        & ~(engine_access_ready & {ENGINES{engine_access_commit || !access_write}});
-      engine_access_commit <= access_write && !engine_access_commit && engine_access_valid != '0
-        && (engine_access_ready | ~engine_access_valid) == '1;
+      engine_access_valid <= engine_access_valid & ~engine_access_ready;
       engine_pending <= engine_pending & ~engine_response_valid;
       case (state)
         IDLE: begin

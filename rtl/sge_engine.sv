@@ -20,7 +20,6 @@ module sge_engine
   // Action and counter access
   input  logic                     access_valid,
   output logic                     access_ready,
-  input  logic                     access_commit,
   input  logic [1:0]               access_kind,
   input  logic [7:0]               access_address,
   input  logic [63:0]              access_data,
@@ -149,19 +148,14 @@ module sge_engine
   logic       access_action;
   logic       access_counter;
   logic       access_waiting;
-  logic       access_write;
   logic [3:0] wait_count;
   logic       rule_valid;
 
-  // The engine is ready with a free slot. It takes a read at once, and a
-  // write when the configuration commits it: every engine that a write
-  // reaches commits on the same edge, so a core reset finds the write in all
-  // of them or in none.
+  // Take a read or a write in the engine's own free slot
   assign free_slot = pending_empty | stall;
   assign rule_valid = !free_slot;
   assign access_ready = running & !outstanding & free_slot;
-  assign access_write = access_kind == ACCESS_ACTION_WRITE || access_kind == ACCESS_COUNTER_WRITE;
-  assign access_accept = access_valid & access_ready & (access_commit | !access_write);
+  assign access_accept = access_valid & access_ready;
   assign access_action = access_kind == ACCESS_ACTION_READ || access_kind == ACCESS_ACTION_WRITE;
   assign access_counter = access_kind == ACCESS_COUNTER_READ || access_kind == ACCESS_COUNTER_WRITE;
   assign access_waiting = access_valid & running & !outstanding;
@@ -174,9 +168,7 @@ module sge_engine
     end
   end
 
-  // Force a free slot after 16 waiting cycles for a read, and at once for a
-  // write, until the write is committed. Every engine then holds a slot on
-  // the edge after the request, and a write costs a busy walk two cycles.
+  // Force a free slot after 16 waiting cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
@@ -187,8 +179,25 @@ module sge_engine
       end else begin
         wait_count <= '0;
       end
-      stall <= access_waiting && (access_write ? !access_commit : !free_slot && wait_count == 4'(STALL_WAIT - 1));
+      stall <= access_waiting && !free_slot && wait_count == 4'(STALL_WAIT - 1);
     end
+  end
+
+  // Finish a write that a core reset cut
+  // Each engine takes a write in its own slot, so a core reset can find it
+  // done in some engines and not in others. An engine that has not finished
+  // it writes it on the edge after the reset, from the address and data that
+  // the configuration unit still holds, and the write then takes effect in
+  // every engine.
+  logic access_unfinished;
+  logic cut_action;
+  logic cut_counter;
+
+  assign access_unfinished = !rst_n && (access_valid || outstanding);
+
+  always_ff @(posedge clk) begin
+    cut_action <= access_unfinished && access_kind == ACCESS_ACTION_WRITE;
+    cut_counter <= access_unfinished && access_kind == ACCESS_COUNTER_WRITE;
   end
 
   // Read the action of each rule
@@ -197,8 +206,8 @@ module sge_engine
   logic [7:0]  action_address;
   logic [63:0] action_word;
 
-  assign action_enable = rule_valid | (access_accept & access_action);
-  assign action_write = access_accept & (access_kind == ACCESS_ACTION_WRITE);
+  assign action_enable = rule_valid | (access_accept & access_action) | cut_action;
+  assign action_write = (access_accept & (access_kind == ACCESS_ACTION_WRITE)) | cut_action;
   assign action_address = rule_valid ? rule_index : access_address;
 
   sge_ram_256x64 u_action (
@@ -354,6 +363,8 @@ module sge_engine
   // Read and write the counter bank
   logic [63:0]             counter_word;
   logic                    bank_write;
+  logic [INDEX_BITS-1:0]   bank_index;
+  logic [COUNTER_BITS-1:0] bank_value;
   logic [63:0]             bank_mask;
   logic [63:0]             bank_data;
   logic                    stage1_valid;
@@ -376,8 +387,8 @@ module sge_engine
     .read_enable   (operation_increment | operation_read),
     .read_address  (operation_index[INDEX_BITS-1:1]),
     .read_data     (counter_word),
-    .write_enable  (bank_write),
-    .write_address (stage2_index[INDEX_BITS-1:1]),
+    .write_enable  (bank_write | cut_counter),
+    .write_address (bank_index[INDEX_BITS-1:1]),
     .write_mask    (bank_mask),
     .write_data    (bank_data)
   );
@@ -429,8 +440,10 @@ module sge_engine
 
   // Mask the write to the counter's half of the word, because the other counter can be in flight.
   assign bank_write = stage2_valid & !stage2_read;
-  assign bank_mask = stage2_index[0] ? {{COUNTER_BITS{1'b1}}, {COUNTER_BITS{1'b0}}} : {{COUNTER_BITS{1'b0}}, {COUNTER_BITS{1'b1}}};
-  assign bank_data = {stage2_result, stage2_result};
+  assign bank_index = cut_counter ? access_address : stage2_index;
+  assign bank_value = cut_counter ? access_data[COUNTER_BITS-1:0] : stage2_result;
+  assign bank_mask = bank_index[0] ? {{COUNTER_BITS{1'b1}}, {COUNTER_BITS{1'b0}}} : {{COUNTER_BITS{1'b0}}, {COUNTER_BITS{1'b1}}};
+  assign bank_data = {bank_value, bank_value};
 
   // Keep the last written value, because a read on the edge of a write returns the old word.
   always_ff @(posedge clk) begin
