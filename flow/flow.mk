@@ -6,7 +6,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 # Every stage runs at this thread count, because the router's result depends
 # on it and a rebuild must repeat the recorded run
-FLOW_THREADS ?= 14
+FLOW_THREADS ?= 8
 FLOW_DIR ?= build/flow
 FLOW_SETTINGS ?= flow/floorplan.yaml
 FLOW_RESULTS = $(FLOW_DIR)/sge

@@ -687,6 +687,62 @@ puts $file [json::write object cell_output [json::write string [dict get $record
 close $file
 estimate_parasitics -placement
 
+# Move each far leaf buffer to its loads
+# The tree builder merges the memories and the notch into one blockage, the
+# bounding box of them all, and moves a buffer that falls inside it to the
+# box's edge. The registers and gate copies between the protocol memory and
+# the notch lie inside that box, so in run r12-1 26 leaves stood 25 to 60 um
+# west or south of their loads, and the far clock pins broke sign-off's slew
+# limit. Once the trees are balanced, a leaf whose centre lies further than
+# the leaf radius from the middle of its loads moves there, with its dummy
+# loads.
+set offset [microns [dict get $closure clock_leaf_radius_um]]
+set moved 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set xs {}
+      break
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set box [$leaf getBBox]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $offset} {
+    continue
+  }
+  foreach inst [concat [list $leaf] $dummies] {
+    set inst_box [$inst getBBox]
+    $inst setLocation [expr {$x - [$inst_box getDX] / 2}] [expr {$y - [$inst_box getDY] / 2}]
+  }
+  incr moved
+}
+puts "clock tree: $moved leaf buffers moved to their loads"
+detailed_placement
+estimate_parasitics -placement
+
 # Report the widest clock nets
 set spans {}
 foreach net [[ord::get_db_block] getNets] {
@@ -717,6 +773,62 @@ foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner
 }
 report_corners "clock tree, before repair"
+
+# Split the widest scan enable nets
+# Repair buffers these nets for slew alone, so after the gate copies joined
+# them, two repeaters by the reorder buffer drove 69 and 64 pins over 50 um in
+# run r12-1. They read 253 ps at global route and 333 ps after detailed
+# routing, over the 320 ps limit. A net of more than twice the clock fanout
+# limit whose pins spread over more than twice the leaf radius is split into
+# groups of at most that limit within the radius, each behind a buffer of
+# its own.
+set enable_buffer BUFx4_ASAP7_75t_R
+set radius [dict get $closure clock_leaf_radius_um]
+set enable_group [dict get $closure clock_raise_fanout]
+set split 0
+foreach net [$block getNets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [um $x] [um $y] "[[$iterm getInst] getName]/SE"]
+    }
+  }
+  if {[llength $loads] <= 2 * $enable_group} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread <= 2 * $radius} {
+    continue
+  }
+  set remaining [lsort -real -index 0 $loads]
+  set group 0
+  while {[llength $remaining]} {
+    lassign [lindex $remaining 0] seed_x seed_y
+    set near {}
+    foreach load $remaining {
+      set distance [expr {abs([lindex $load 0] - $seed_x) + abs([lindex $load 1] - $seed_y)}]
+      if {$distance <= $radius} {
+        lappend near [list $distance $load]
+      }
+    }
+    set members [lmap item [lrange [lsort -real -index 0 $near] 0 [expr {$enable_group - 1}]] {lindex $item 1}]
+    set remaining [lmap load $remaining {expr {[lsearch -exact $members $load] < 0 ? $load : [continue]}}]
+    set centre_x [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]]] / [llength $members]}]
+    set centre_y [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]]] / [llength $members]}]
+    set pins [lmap m $members {get_pins [lindex $m 2]}]
+    insert_buffer -buffer_cell $enable_buffer -load_pins $pins -location [list $centre_x $centre_y] \
+      -buffer_name scan_enable_split_${split}_$group -net_name scan_enable_split_${split}_$group
+    incr group
+  }
+  puts [format "scan enable net %s: %d pins split into %d groups" [$net getName] [llength $loads] $group]
+  incr split
+}
+puts "scan enable: $split nets split"
+detailed_placement
+estimate_parasitics -placement
 
 # Repair the scan enable nets, which the gate copies joined
 repair_design_with_scan
