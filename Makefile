@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all signoff ci ci-steps cases check-cases model-test bench mutants coverage bump-map check-bump-map check-bump-map-bad signoff-early check-floorplan clean
+.PHONY: all signoff ci ci-steps cases check-cases model-test bench bench-engines mutants coverage bump-map check-bump-map check-bump-map-bad signoff-early check-floorplan clean
 
 all: ci
 
@@ -26,6 +26,10 @@ check-cases:
 # Sign-off checks on the sources
 bench:
 	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+# Bench runs at one and two engines, each built from a copy of the RTL with ENGINES changed
+bench-engines:
+	$(PYTHON) scripts/bench_engines.py --engines 1 2 --jobs $(JOBS) --work build/bench_engines
 
 mutants:
 	$(SIGNOFF) run signoff/sge.toml -j $(JOBS) --only mutants --out build/signoff/mutants
@@ -92,7 +96,7 @@ signoff: $(FLOW_RESULTS)/final.gds
 # Continuous integration, one step a target
 # The own checks run on the placed database here, because CI builds no clock tree.
 CI_CHECK_ODB = CHECKS_ODB=$(FLOW_RESULTS)/6_detail_place.odb VIEWS_ODB=$(FLOW_RESULTS)/6_detail_place.odb
-CI_STEPS = model-test check-cases bench mutants coverage detail_place check-floorplan check-floorplan-bad \
+CI_STEPS = model-test check-cases bench bench-engines mutants coverage detail_place check-floorplan check-floorplan-bad \
   check-bump-map check-bump-map-bad signoff-early ci-check-utilization ci-check-slvt ci-check-reset-x ci-check-scan-shift \
   ci-check-lef-bad
 

@@ -569,6 +569,48 @@ def throughput():
     return case
 
 
+# Lookups count only counters below this one, so the testbench can write the others
+# during the stream.
+STREAM_COUNTERS = 200
+
+
+def write_throughput():
+    case = Case("write_throughput", 11)
+    rng = case.random
+    plan = case.plan
+    counters = sorted(rng.sample(range(STREAM_COUNTERS), 24))
+
+    # Give eight intervals of one group seven counted rules each
+    group = rng.randrange(8)
+    intervals = [8 * group + count for count in range(8)]
+    request = single_path(case, 0)
+    for interval, vector in zip(intervals, exact_vectors(rng, 8, 7)):
+        plan.tables["address_vector"][interval] = vector
+    rules = [rule for interval in intervals for rule in rules_of(plan.tables["address_vector"][interval])]
+    fill_actions(plan, rng, rules, counters, deny=0.2, log=0.5, count=1.0)
+    for counter in counters:
+        plan.counter[counter] = rng.getrandbits(32)
+
+    # Write every action slice, so that the testbench knows each word it rewrites
+    requests = [request(rng.choice(intervals)) for _ in range(1200)]
+    actions = [("action", rule) for rule in rules]
+    case.comment("load tables and counters")
+    case.load(requests, skip=actions)
+    for rule in sorted(rules):
+        case.write_word("action", rule, plan.tables["action"][rule], reuse=False)
+    case.enable(0x1)
+
+    case.comment("measured stream, with counter and action writes from the testbench")
+    case.mark(1)
+    counted = set()
+    for item in requests:
+        _, result, _ = case.lookup(item)
+        counted.update(result.increments)
+    case.check_counters(counted)
+    case.finish()
+    return case
+
+
 def latency():
     case = Case("latency", 4)
     rng = case.random
@@ -1219,6 +1261,7 @@ CASES = {
     "directed": directed,
     "random": random_traffic,
     "throughput": throughput,
+    "write_throughput": write_throughput,
     "latency": latency,
     "virus": virus,
     "backpressure": backpressure,

@@ -157,3 +157,8 @@ fails = "bench:run/test=dispatch"
 [[fault]]
 patch = "tests/faults/r32_write_per_engine.patch"
 fails = "bench:run/test=core_reset"
+
+# Engine stall of the one-edge write commit
+[[fault]]
+patch = "tests/faults/write_stall.patch"
+fails = "bench:run/test=throughput"

@@ -1144,11 +1144,18 @@ module sge_tb;
     // Let the requests queued so far enter first, because REQUEST only queues
     wait_accepted();
     note($sformatf("mark %0d", number));
-    if (test_name == "throughput" && number == 1) begin
+    if (case_name == "throughput" && number == 1) begin
       window_first = accept_edges.size();
       polling = 1'b1;
       fork
         poll_counters();
+      join_none
+    end
+    if (case_name == "write_throughput" && number == 1) begin
+      window_first = accept_edges.size();
+      polling = 1'b1;
+      fork
+        write_during_stream();
       join_none
     end
     if (test_name == "virus" && number == 1) begin
@@ -1485,6 +1492,10 @@ module sge_tb;
       fail($sformatf("R3: %0.2f cycles a lookup with %0d engines while the counters are polled", interval, engines));
     end
     check("R3", $sformatf("%0.2f cycles a lookup with %0d engines while the counters are polled", interval, engines));
+
+    // Run a second stream while the bus writes
+    note("stream with counter and action writes");
+    run_write_stream();
   endtask
 
   // Latency run
@@ -2222,6 +2233,135 @@ module sge_tb;
     cut_action_commits();
     settle();
     check("R32", "one-cycle core resets swept across a counter write and an action commit with the engines freeing at different times, every engine old or every engine new");
+  endtask
+
+  // Write stream settings
+  localparam int STREAM_LOOKUPS = 1200;
+  localparam int STREAM_MARGIN = 120;
+  localparam int STREAM_COUNTER_FIRST = 200;
+
+  logic [63:0] stream_action [256];
+  int          stream_rules[$];
+  logic [31:0] stream_counter_value [256];
+  bit          stream_counter_written [256];
+  int          stream_counter_writes = 0;
+  int          stream_action_writes = 0;
+  bit          writer_done = 1'b0;
+
+  // Action words that the case writes slice 0 then slice 1
+  function automatic void find_case_actions();
+    stream_rules.delete();
+    for (int line = 1; line < case_length; line++) begin
+      logic [15:0] address;
+      logic [15:0] slice_address;
+      int          rule;
+
+      address = case_lines[line][143:128];
+      slice_address = case_lines[line - 1][143:128];
+      if (case_lines[line][159:152] == COMMAND_WRITE && case_lines[line - 1][159:152] == COMMAND_WRITE
+          && address >= ACTION_BASE && address < COUNTER_BASE && address[2] && slice_address == address - 16'd4) begin
+        rule = int'((address - ACTION_BASE) >> 3);
+        stream_action[rule] = {case_lines[line][31:0], case_lines[line - 1][31:0]};
+        if (!(rule inside {stream_rules})) begin
+          stream_rules.push_back(rule);
+        end
+      end
+    end
+  endfunction
+
+  // Bus writer
+  // Each pick is a write of a counter that no lookup counts, or a rewrite of
+  // a matching rule's action word with the value it holds, so that the
+  // verdicts and counted values stay those of the model.
+  task automatic write_during_stream();
+    note($sformatf("writing counters %0d to 255 and %0d action words during the measured stream",
+                   STREAM_COUNTER_FIRST, stream_rules.size()));
+    while (polling) begin
+      if ($urandom_range(1) == 0) begin
+        int          index;
+        logic [31:0] value;
+
+        index = int'($urandom_range(255, STREAM_COUNTER_FIRST));
+        value = $urandom();
+        bus_write(COUNTER_BASE + 16'(4 * index), value);
+        stream_counter_value[index] = value;
+        stream_counter_written[index] = 1'b1;
+        stream_counter_writes++;
+      end else begin
+        int rule;
+
+        rule = stream_rules[$urandom_range(stream_rules.size() - 1)];
+        bus_write(action_address(rule, 0), stream_action[rule][31:0]);
+        bus_write(action_address(rule, 1), stream_action[rule][63:32]);
+        stream_action_writes++;
+      end
+    end
+    writer_done = 1'b1;
+  endtask
+
+  // Seven-rule lookups back to back while the bus writes
+  task automatic run_write_stream();
+    real    interval;
+    longint span;
+    int     first;
+    int     last;
+    int     checked;
+
+    window_first = -1;
+    window_last = -1;
+    writer_done = 1'b0;
+    foreach (stream_counter_written[index]) begin
+      stream_counter_written[index] = 1'b0;
+    end
+    load_case("write_throughput");
+    find_case_actions();
+    if (stream_rules.size() == 0) begin
+      fail("the case writes no action word slice 0 then slice 1");
+    end
+    run_case(1'b0);
+    settle();
+    if (window_first < 0) begin
+      fail("the case has no mark 1");
+    end
+    wait (writer_done);
+
+    // Time the middle of the stream
+    // Each measured lookup counts its gap from the one before. The count is a
+    // multiple of every engine count, so the acceptance pattern of E lookups
+    // in 8 cycles fits the window whole and no edge adds a cycle.
+    if (window_last - window_first != STREAM_LOOKUPS) begin
+      fail($sformatf("%0d lookups in the stream, expected %0d", window_last - window_first, STREAM_LOOKUPS));
+    end
+    first = window_first + STREAM_MARGIN;
+    last = window_last - STREAM_MARGIN - 1;
+    span = accept_edges[last] - accept_edges[first - 1];
+    interval = real'(span) / real'(last - first + 1);
+    note($sformatf("%0d lookups measured, %0d counter writes and %0d action rewrites meanwhile",
+                   last - first + 1, stream_counter_writes, stream_action_writes));
+    if (stream_counter_writes == 0 || stream_action_writes == 0) begin
+      fail("the stream ran without both kinds of write");
+    end
+    note($sformatf("lookup interval %0.3f cycles with %0d engines while the bus writes, at most %0.3f allowed",
+                   interval, engines, 8.0 / real'(engines)));
+    if (span * engines > 8 * (last - first + 1)) begin
+      fail($sformatf("%0.3f cycles a lookup with %0d engines while counters and actions are written", interval, engines));
+    end
+
+    // Check the counters that the bus wrote
+    checked = 0;
+    foreach (stream_counter_written[index]) begin
+      logic [31:0] value;
+
+      if (stream_counter_written[index]) begin
+        bus_read(COUNTER_BASE + 16'(4 * index), value);
+        if (value !== stream_counter_value[index]) begin
+          fail($sformatf("counter %0d reads %h, last written %h", index, value, stream_counter_value[index]));
+        end
+        checked++;
+      end
+    end
+    note($sformatf("%0d written counters read back", checked));
+    check("R3", $sformatf("%0.3f cycles a lookup with %0d engines while counters and actions are written", interval, engines));
   endtask
 
   // Background traffic
@@ -3254,7 +3394,8 @@ module sge_tb;
       test_name = "directed";
     end
     if (!(test_name inside {"directed", "random", "throughput", "latency", "virus", "backpressure",
-                            "ahb", "collision", "core_reset", "ahb_reset", "dispatch", "clock_ratio"})) begin
+                            "ahb", "collision", "core_reset", "ahb_reset", "dispatch", "clock_ratio",
+                            "write_throughput"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     bring_up();
@@ -3286,6 +3427,14 @@ module sge_tb;
     wait (bench_up);
     if (test_name == "throughput") begin
       run_throughput();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : write_throughput_run
+    wait (bench_up);
+    if (test_name == "write_throughput") begin
+      run_write_stream();
       run_done = 1'b1;
     end
   end
