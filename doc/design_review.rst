@@ -441,11 +441,11 @@ mends it.
        took a write to every engine in its own free slot, and the reset
        cleared the access in the engines that had not yet taken it.
      - high
-     - Release 1.2: every engine stalls its walk on the edge after a
-       counter or action write's request, and the configuration unit
-       commits the write to every engine on one ``clk`` edge once all of
-       them hold a free slot. A write costs a busy engine's walk two
-       cycles. Reads are taken as before.
+     - Release 1.2: each engine still takes a counter or action write in
+       its own free slot. An engine that has not finished the write when a
+       core reset comes writes it on the edge after the reset, from the
+       address and data that the configuration unit still holds, so the
+       write takes effect in every engine.
        Releases 1.0 and 1.1 keep the fault.
      - ``+test=core_reset``: a counter write and an action write, each cut
        by a one-cycle core reset swept cycle by cycle across the write

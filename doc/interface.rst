@@ -210,12 +210,10 @@ high, no AHB-Lite access and a free engine.
    * - Latency from acceptance to verdict transfer, ``m`` matching rules
      - at most 14 + ``m`` cycles
    * - Sustained lookup interval with ``E`` engines and at most 7 matching rules
-     - at most 8 / ``E`` cycles, also while counters are polled
+     - at most 8 / ``E`` cycles, also while counters are polled and
+       action words and counters are written
    * - Lookups between acceptance and verdict transfer
      - at most 16
-   * - Delay that a counter or action write adds to each lookup being
-       enumerated
-     - 2 cycles
    * - Requests accepted
      - at most one every two cycles
 

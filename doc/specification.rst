@@ -15,8 +15,8 @@ the 64-bit verdicts in request order, and an AHB-Lite slave on its own
 implemented in ASAP7 as one flat level, ``sge``, at a core clock period of
 941 ps. An ECO level, ``sge_eco``, clears IR-drop hot spots on the routed
 ``sge`` database. Release 1.2 changes the restart of the AHB-Lite handshake
-after a core reset (section Four-phase handshake) and commits each counter
-and action write to every engine on one edge (section Engine access). Its
+after a core reset (section Four-phase handshake) and finishes a counter or
+action write that a core reset cuts in every engine (section Engine access). Its
 RTL is laid out by a new run of the flow at level ``sge``, followed by the
 IR-drop ECO at level ``sge_eco``.
 
@@ -172,17 +172,18 @@ which holds the walk for one cycle and makes that cycle a free slot. A
 counter access enters the same read-modify-write pipeline as the increments,
 so in each bank it is ordered with them.
 
-Reads (counter reads and action reads) are taken by each engine in its own
-free slot. A counter write or an action write goes to every engine and is
-committed to all of them on one ``clk`` edge. On the edge after the
-configuration unit raises its request (edge V), every engine sets the stall
-flag and holds it until the commit, whether or not its pending register is
-empty. The configuration unit registers the commit once every engine has a
-free slot: on edge V + 2, or on edge V + 1 when every pending register was
-empty before it. Every engine takes the write in the cycle after the commit
-edge C. The action memories are written on edge C + 1 and the counter banks
-on edge C + 4. A core reset therefore finds the write in every engine or in
-none. A write costs a busy engine's walk exactly two cycles.
+Each engine takes reads and writes alike in its own free slot, so an access
+never holds a walk except through the stall flag above. A counter write or
+an action write goes to every engine, and a core reset can find it finished
+in some engines and not in others. An engine has not finished the write
+while the configuration unit still requests it, and after taking it until
+the memory is written, which is on the edge that takes an action write and
+three edges later for a counter write. Such an engine sets a flag on the
+reset edge and writes its memory on the next edge, from the address and
+data that the configuration unit still holds. They stay valid because the
+handshake copies no new transfer before the recovery has ended. A write that
+the configuration unit has raised therefore takes effect in every engine,
+and one cut before that edge takes effect in none.
 
 Reorder: ``sge_reorder``
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,12 +412,12 @@ register is not reset.
 
 An access to a boundary or vector memory takes the memory's single port for
 one cycle and stalls the lookup stage that uses it. An action word is written
-into the action memory of every engine on one edge (section Engine access),
-and read from engine 0. A counter read reads counter ``k`` from each bank and
+into the action memory of every engine (section Engine access), and read
+from engine 0. A counter read reads counter ``k`` from each bank and
 returns the sum modulo 2\ :sup:`32`. The sum is formed in two cycles, the low
 16 bits first and the high 16 bits with their carry next, because a 32-bit
 sum over three banks does not fit in one cycle. A counter write writes the
-value into bank 0 and zero into the other banks, all on one edge. An engine
+value into bank 0 and zero into the other banks. An engine
 access finishes when all engines addressed have answered.
 
 ``SET_BUSY`` is kept as one count for each set, from 0 to 16, and one flag
@@ -525,14 +526,16 @@ two cycles or faster, so there the front end sets the rate at one lookup
 every two cycles. The required rate of one lookup every 8/E cycles at seven
 matches has no margin in the engines. Any cycle lost between lookups would
 miss it, which is why the next vector waits in the engine's next-vector
-register and the engine does not stall for configuration reads. With up
-to 15 matching rules a read waits at most 15 cycles for a free slot, so
-polling the counters does not stall an engine. A counter or action write
-holds the walk of every busy engine for two cycles (section Engine access),
-so the rate holds while the counters are polled but not while action words
-or counters are written. The testbench measures
+register and the engine does not stall for configuration accesses. With up
+to 15 matching rules an access waits at most 15 cycles for a free slot, so
+neither polling the counters nor writing action words and counters stalls
+an engine. The testbench measures
 ``FIGURE lookup_interval_cycles`` at 2.66 with three engines and the
-counters polled, which is 7.98 against the limit of 8.
+counters polled, which is 7.98 against the limit of 8. The same run then
+offers 1,200 lookups of seven matches while the AHB-Lite slave writes
+counters and action words back to back, and measures 2.667 cycles a lookup
+over the middle 960. ``make bench-engines`` repeats it with one and two
+engines (8.000 and 4.000 cycles).
 
 The reorder buffer limits the block to 16 lookups between acceptance and the
 return of the credit. At one request every two cycles with no matches a
@@ -1144,7 +1147,7 @@ Verification figures
 
 The self-checking testbench ``sge_tb`` prints the figures that the sign-off
 goals use. The results below are from release 1.2's RTL with E = 3, where
-all twelve runs passed (``make bench`` at commit 7e1ce80).
+all twelve runs passed (``make bench`` at commit a507b42).
 
 .. list-table::
    :header-rows: 1
@@ -1155,9 +1158,10 @@ all twelve runs passed (``make bench`` at commit 7e1ce80).
      - Result
    * - ``+test=throughput``
      - ``FIGURE lookup_interval_cycles``, ``FIGURE engines``
-     - Interval times E at most 8, with seven matches a lookup and the
-       counters polled
-     - 2.66 cycles, 3 engines (7.98)
+     - Interval times E at most 8, with seven matches a lookup, first with
+       the counters polled and then with counters and action words
+       written
+     - 2.66 cycles polled and 2.667 written, 3 engines (7.98 and 8.0)
    * - ``+test=latency``
      - ``FIGURE latency_base_cycles``
      - At most 14 (largest latency less matching rules, without contention)
@@ -1165,7 +1169,7 @@ all twelve runs passed (``make bench`` at commit 7e1ce80).
    * - ``+test=virus``
      - ``FIGURE virus_start_ns``, ``FIGURE virus_end_ns``
      - Window of the power-virus activity
-     - 9,570 to 14,063 ns
+     - 9,537.5 to 14,030 ns
 
 The virus run sends back-to-back lookups with 44 counted matches each, keeps
 every engine enumerating in every cycle, and alternates the vectors between

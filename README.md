@@ -37,12 +37,12 @@ Release 1.2 changes two behaviours of the core side, both at a core reset.
   checks the request on the two edges after it copies the hold registers
   (doc/specification.rst, Four-phase handshake). Every transfer takes two
   `clk` cycles longer.
-- A counter write or an action write, which goes to every engine, is
-  committed to all engines on one `clk` edge once each holds a free slot, so
-  a core reset leaves every engine with the old value or every engine with
-  the new one. In releases 1.0 and 1.1 each engine took the write in its own
-  slot, and a core reset between the slots left the engines disagreeing
-  (doc/design_review.rst, R32).
+- A counter write or an action write goes to every engine, and each engine
+  takes it in its own free slot, so writes cost the lookups nothing. An
+  engine that has not finished the write when a core reset comes writes it
+  on the edge after the reset, so the write takes effect in every engine.
+  In releases 1.0 and 1.1 a core reset between the engines' slots left the
+  engines disagreeing (doc/design_review.rst, R32).
 
 The outcomes at the ports are in doc/interface.rst, Resets. Release 1.2 is
 laid out by a new run of the flow on its RTL, at levels `sge` and `sge_eco`
