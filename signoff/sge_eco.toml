@@ -14,7 +14,7 @@ gds = "build/eco/sge_eco.gds"
 start = "build/flow/sge/final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 layers = ["M9"]
-reason = "the ECO moves leaf clock buffers out of the hot spots and legalises them, repairs timing with buffers and sizes, reroutes the nets of every moved, new or resized cell, and adds straps and vias on M7, M8 and V6 to V8, so the netlist, the clock tree's places, the placement and the routing below M9 change"
+reason = "the ECO moves leaf clock buffers out of the hot spots and legalises them, repairs timing with buffers and sizes, reroutes the nets of every moved, new or resized cell, adds straps and vias on M7, M8 and V6 to V8, and adds V2 to V4 via stacks where a rail crosses its lowest straps without one, so the netlist, the clock tree's places, the placement and the routing below M9 change"
 
 # The committed text abstracts, held to the ones that make views builds from
 # this level's database

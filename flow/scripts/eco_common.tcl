@@ -53,6 +53,32 @@ proc via_rects {shape layers} {
   return $rects
 }
 
+# Place a box of a cell's master in the die, as {xMin yMin xMax yMax}
+# The odb transform takes no Rect built in Tcl, so the orientation is applied
+# here.
+proc placed_box {inst box} {
+  lassign [$inst getOrigin] origin_x origin_y
+  set xs {}
+  set ys {}
+  foreach x [list [$box xMin] [$box xMax]] {
+    foreach y [list [$box yMin] [$box yMax]] {
+      lassign [switch [$inst getOrient] {
+        R0 {list $x $y}
+        R90 {list [expr {-$y}] $x}
+        R180 {list [expr {-$x}] [expr {-$y}]}
+        R270 {list $y [expr {-$x}]}
+        MY {list [expr {-$x}] $y}
+        MX {list $x [expr {-$y}]}
+        MXR90 {list $y $x}
+        MYR90 {list [expr {-$y}] [expr {-$x}]}
+      }] placed_x placed_y
+      lappend xs [expr {$placed_x + $origin_x}]
+      lappend ys [expr {$placed_y + $origin_y}]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 # Collect the shapes on some layers that overlap a box
 # Returns a dict from layer name to a list of {xMin yMin xMax yMax net}, in
 # database units. Signal wires, their vias, supply wires and vias, and the
@@ -129,7 +155,6 @@ proc layer_shapes {layers box} {
     if {![boxes_overlap [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $box]} {
       continue
     }
-    set transform [$inst getTransform]
     set master [$inst getMaster]
     set owned {}
     foreach obstruction [$master getObstructions] {
@@ -153,10 +178,7 @@ proc layer_shapes {layers box} {
       if {$layer ni $layers} {
         continue
       }
-      set rect [odb::Rect]
-      $geometry getBox $rect
-      $transform apply $rect
-      set rect [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      set rect [placed_box $inst $geometry]
       if {[boxes_overlap $rect $box]} {
         dict lappend shapes $layer [concat $rect $name]
       }

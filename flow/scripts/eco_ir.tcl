@@ -61,8 +61,10 @@ puts [format "%s straps of each net stand %.2f um apart" $strap [um $grid_pitch]
 # New upper straps also take vias to the grid's own vertical straps. The via
 # arrays keep the cut pitches that the power grid uses (78 nm on V6 and V7,
 # 114 nm on V8), which meet the deck's cut spacing.
+lassign [rail_layers [$block findNet VDD]] rail feed
+puts "rails on $rail, fed by via stacks to the $feed straps"
 set grid [dict create strap $strap lower $lower upper $upper top $top pitch $pitch \
-  strap_width [microns [dict get [settings] power m7_width_um]] strap_step [expr {$grid_pitch / 4}]]
+  strap_width [microns [dict get [settings] power m7_width_um]] strap_step [expr {$grid_pitch / 4}] rail $rail feed $feed]
 set core [$block getCoreArea]
 set added [dict create]
 foreach layer [list $strap $upper] {
@@ -71,6 +73,7 @@ foreach layer [list $strap $upper] {
 foreach cut [list [[$strap_layer getLowerLayer] getName] [[$strap_layer getUpperLayer] getName] [[$upper_layer getUpperLayer] getName]] {
   dict set added $cut [dict create arrays 0 cuts 0]
 }
+dict set added rail_stacks [dict create stacks 0 blocked 0]
 
 # Clear the design target in passes
 # Places over the threshold within one upper strap pitch of each other form one
@@ -118,16 +121,35 @@ for {set pass 1} {1} {incr pass} {
       are over $threshold%, worst VDD [dict get $record VDD worst_pct]% and VSS [dict get $record VSS worst_pct]%, see $folder/ir_hotspots.json"
   }
 
-  # Add straps and vias in each region
+  # Add stacks, straps and vias in each region
+  # Where the worst place's rail had crossings without a stack, its drop sits in
+  # the rail, which upper straps do not relieve, so that region gets no upper
+  # straps in this pass and the next analysis shows what is left.
   set pass_straps [dict create $strap 0 $upper 0]
   set pass_vias [dict create]
+  set pass_stacks 0
   foreach region [dict get $hotspots regions] {
     set name p${pass}_[dict get $region name]
     set net [$block findNet [dict get $region net]]
     lassign [dict get $region box] x0 y0 x1 y1
     set box [list [expr {max([microns $x0], [$core xMin])}] [expr {max([microns $y0], [$core yMin])}] \
       [expr {min([microns $x1], [$core xMax])}] [expr {min([microns $y1], [$core yMax])}]]
-    set drawn [draw_straps $net $box $grid]
+    set fed [feed_rails $net $box $grid]
+    dict set added rail_stacks stacks [expr {[dict get $added rail_stacks stacks] + [dict get $fed stacks]}]
+    dict set added rail_stacks blocked [expr {[dict get $added rail_stacks blocked] + [dict get $fed blocked]}]
+    incr pass_stacks [dict get $fed stacks]
+    set worst_y [microns [lindex [dict get $region worst_at] 1]]
+    set worst_rail_fed 0
+    foreach y [dict get $fed rails] {
+      if {abs($y - $worst_y) <= [microns 0.1]} {
+        set worst_rail_fed 1
+      }
+    }
+    if {$worst_rail_fed} {
+      set drawn [dict create $upper {} $strap {} extensions 0 gaps 0 vias {}]
+    } else {
+      set drawn [draw_straps $net $box $grid]
+    }
     foreach layer [list $upper $strap] {
       set length 0.0
       foreach piece [dict get $drawn $layer] {
@@ -145,9 +167,9 @@ for {set pass 1} {1} {incr pass} {
       dict incr pass_vias $cut $arrays
     }
     lappend regions [list $name [$net getName] $box]
-    eco_step [format "pass %d, %s (%s, %d places, worst %.2f mV): %d %s extensions, %d %s gap straps, %d %s straps, via arrays %s" \
-      $pass $name [$net getName] [dict get $region places] [dict get $region worst_mv] [dict get $drawn extensions] $upper \
-      [dict get $drawn gaps] $upper [llength [dict get $drawn $strap]] $strap [dict get $drawn vias]]
+    eco_step [format "pass %d, %s (%s, %d places, worst %.2f mV): %d rail stacks (%d crossings blocked), %d %s extensions, %d %s gap straps, %d %s straps, via arrays %s" \
+      $pass $name [$net getName] [dict get $region places] [dict get $region worst_mv] [dict get $fed stacks] [dict get $fed blocked] \
+      [dict get $drawn extensions] $upper [dict get $drawn gaps] $upper [llength [dict get $drawn $strap]] $strap [dict get $drawn vias]]
   }
   foreach net {VDD VSS} {
     check_power_grid -net $net
@@ -171,11 +193,12 @@ for {set pass 1} {1} {incr pass} {
   dict set record regions [lmap region [dict get $hotspots regions] {
     list p${pass}_[dict get $region name] [dict get $region net] [dict get $region places] [dict get $region worst_mv]
   }]
+  dict set record rail_stacks $pass_stacks
   dict set record straps $pass_straps
   dict set record via_arrays $pass_vias
   dict set record clock_buffers_moved [lmap move $pass_moves {[lindex $move 0] getName}]
   lappend passes $record
-  eco_step "pass $pass: [llength [dict get $hotspots regions]] hot spots, [llength $pass_moves] clock buffers moved"
+  eco_step "pass $pass: [llength [dict get $hotspots regions]] hot spots, $pass_stacks rail stacks, [llength $pass_moves] clock buffers moved"
 
   # Analyse the drop again
   write_db $folder/sge.odb
@@ -360,7 +383,8 @@ proc pass_json {record} {
       lassign $region name net places worst
       json::write object name [json::write string $name] net [json::write string $net] places $places worst_mv $worst
     }]]
-    lappend pairs straps [json_dict [dict get $record straps]] via_arrays [json_dict [dict get $record via_arrays]]
+    lappend pairs rail_stacks [dict get $record rail_stacks] straps [json_dict [dict get $record straps]] \
+      via_arrays [json_dict [dict get $record via_arrays]]
     lappend pairs clock_buffers_moved [json::write array {*}[lmap name [dict get $record clock_buffers_moved] {json::write string $name}]]
   }
   return [json::write object {*}$pairs]

@@ -77,6 +77,235 @@ proc draw_straps {net box grid} {
     gaps [llength $gaps] vias $placed]
 }
 
+# Name a net's rail layer and the strap layer that its via stacks reach
+# The rails are the highest follow-pin layer, and the stacks end on the lowest
+# strap layer above it.
+proc rail_layers {net} {
+  set rails {}
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      switch [$sbox getWireShapeType] {
+        FOLLOWPIN { dict set rails [$layer getRoutingLevel] [$layer getName] }
+        STRIPE { dict set straps [$layer getRoutingLevel] [$layer getName] }
+      }
+    }
+  }
+  set rail_level [tcl::mathfunc::max {*}[dict keys $rails]]
+  foreach level [lsort -integer [dict keys $straps]] {
+    if {$level > $rail_level} {
+      return [list [dict get $rails $rail_level] [dict get $straps $level]]
+    }
+  }
+  utl::error FLW 150 "[$net getName] has no straps above its rails"
+}
+
+# Feed the rails that reach no strap within a box
+# A rail takes its current from a via stack at each crossing with the lowest
+# straps. Where such a strap ends a few nm short of the stack's box, as at the
+# edge of a memory's grid halo, the grid builder leaves that crossing without
+# a stack, and the rail carries its row's current sideways to the next stack.
+# In run r12-1 such a VDD rail under the protocol memory had none for 43 um
+# and read 14.3 mV where the next VDD rail below read 4.3 mV, and four passes
+# of upper straps took 0.1 mV off it. Each such crossing gets a copy of the
+# nearest stack on the same strap, and the strap is drawn on to it, unless a
+# box of the copy comes within a pitch of another net's shape. Returns the
+# stacks added, the crossings left blocked and the y of each rail fed.
+proc feed_rails {net box grid} {
+  dict with grid {}
+  set tech [ord::get_db_tech]
+  set rail_level [[$tech findLayer $rail] getRoutingLevel]
+  set feed_level [[$tech findLayer $feed] getRoutingLevel]
+  set result [dict create stacks 0 blocked 0 rails {}]
+  if {[[$tech findLayer $feed] getDirection] ne "VERTICAL"} {
+    return $result
+  }
+
+  # Collect the net's rails, lowest straps and stack shapes around the box
+  set reach_box [bloat $box $pitch]
+  set rails {}
+  set straps {}
+  set parts {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set rect [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {![boxes_overlap $rect $reach_box]} {
+        continue
+      }
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+        if {$bottom >= $rail_level && $top <= $feed_level} {
+          lappend parts [list via $via {*}[$sbox getViaXY]]
+        }
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      set level [$layer getRoutingLevel]
+      set type [$sbox getWireShapeType]
+      if {[$layer getName] eq $rail && $type eq "FOLLOWPIN"} {
+        lappend rails $rect
+      } elseif {[$layer getName] eq $feed && $type eq "STRIPE"} {
+        lappend straps $rect
+      } elseif {$level > $rail_level && $level < $feed_level} {
+        lappend parts [list shape $layer $type {*}$rect]
+      }
+    }
+  }
+  set centres [lsort -integer -unique [lmap rail_box $rails {expr {([lindex $rail_box 1] + [lindex $rail_box 3]) / 2}}]]
+  set steps [lmap low [lrange $centres 0 end-1] high [lrange $centres 1 end] {expr {$high - $low}}]
+  if {![llength $steps]} {
+    return $result
+  }
+  set reach [expr {[tcl::mathfunc::min {*}$steps] / 2}]
+
+  # Sort the crossings into fed and unfed
+  lassign $box bx0 by0 bx1 by1
+  set fed [dict create]
+  set unfed {}
+  foreach strap_box $straps {
+    lassign $strap_box sx0 sy0 sx1 sy1
+    set strap_parts {}
+    foreach part $parts {
+      if {[lindex $part 0] eq "via"} {
+        lassign $part kind via x y
+      } else {
+        lassign $part kind layer type px0 py0 px1 py1
+        set x [expr {($px0 + $px1) / 2}]
+        set y [expr {($py0 + $py1) / 2}]
+      }
+      if {$x >= $sx0 && $x <= $sx1} {
+        lappend strap_parts [list $y $part]
+      }
+    }
+    foreach rail_box $rails {
+      lassign $rail_box rx0 ry0 rx1 ry1
+      set y [expr {($ry0 + $ry1) / 2}]
+      if {$sx0 < $rx0 || $sx1 > $rx1 || $y < $sy0 - $reach || $y > $sy1 + $reach} {
+        continue
+      }
+      set stack {}
+      foreach item $strap_parts {
+        if {abs([lindex $item 0] - $y) <= $reach / 2} {
+          lappend stack [lindex $item 1]
+        }
+      }
+      if {[llength $stack]} {
+        dict set fed $strap_box $y $stack
+      } elseif {$y >= $by0 && $y <= $by1 && $sx0 >= $bx0 && $sx1 <= $bx1} {
+        lappend unfed [list $strap_box $y]
+      }
+    }
+  }
+  if {![llength $unfed]} {
+    return $result
+  }
+
+  # Copy the nearest stack of the same strap to each unfed crossing
+  set layers {}
+  for {set level $rail_level} {$level <= $feed_level} {incr level} {
+    lappend layers [[$tech findRoutingLayer $level] getName]
+  }
+  set others [layer_shapes $layers [bloat $box $pitch]]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach crossing $unfed {
+    lassign $crossing strap_box y
+    lassign $strap_box sx0 sy0 sx1 sy1
+    if {![dict exists $fed $strap_box]} {
+      dict incr result blocked
+      continue
+    }
+    set nearest ""
+    dict for {fed_y stack} [dict get $fed $strap_box] {
+      if {$nearest eq "" || abs($fed_y - $y) < abs($nearest - $y)} {
+        set nearest $fed_y
+        set copy $stack
+      }
+    }
+    set shift [expr {$y - $nearest}]
+
+    # List the copy's metal boxes, and the strap's piece to the copy
+    set boxes {}
+    foreach part $copy {
+      if {[lindex $part 0] eq "via"} {
+        lassign $part kind via x part_y
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          if {[$layer getType] eq "ROUTING"} {
+            lappend boxes [list [$layer getName] [expr {$x + [$via_box xMin]}] [expr {$part_y + $shift + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$part_y + $shift + [$via_box yMax]}]]
+          }
+        }
+      } else {
+        lassign $part kind layer type px0 py0 px1 py1
+        lappend boxes [list [$layer getName] $px0 [expr {$py0 + $shift}] $px1 [expr {$py1 + $shift}]]
+      }
+    }
+    set low ""
+    set high ""
+    foreach item $boxes {
+      if {[lindex $item 0] eq $feed} {
+        set low [expr {$low eq "" ? [lindex $item 2] : min($low, [lindex $item 2])}]
+        set high [expr {$high eq "" ? [lindex $item 4] : max($high, [lindex $item 4])}]
+      }
+    }
+    set piece {}
+    if {$low > $sy1} {
+      set piece [list $sx0 $sy1 $sx1 $high]
+    } elseif {$high < $sy0} {
+      set piece [list $sx0 $low $sx1 $sy0]
+    }
+    if {[llength $piece]} {
+      lappend boxes [list $feed {*}$piece]
+    }
+
+    # Keep a pitch from every other net's shape, except inside the rail
+    set clear 1
+    foreach item $boxes {
+      lassign $item layer_name x0 y0 x1 y1
+      if {$layer_name eq $rail} {
+        continue
+      }
+      set margin [[$tech findLayer $layer_name] getPitch]
+      foreach shape [dict get $others $layer_name] {
+        if {[lindex $shape 4] ne [$net getName] && [boxes_overlap [lrange $shape 0 3] [bloat [list $x0 $y0 $x1 $y1] $margin]]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        break
+      }
+    }
+    if {!$clear} {
+      dict incr result blocked
+      continue
+    }
+
+    # Draw the copy
+    foreach part $copy {
+      if {[lindex $part 0] eq "via"} {
+        lassign $part kind via x part_y
+        odb::dbSBox_create $swire $via $x [expr {$part_y + $shift}] STRIPE
+      } else {
+        lassign $part kind layer type px0 py0 px1 py1
+        odb::dbSBox_create $swire $layer $px0 [expr {$py0 + $shift}] $px1 [expr {$py1 + $shift}] $type
+      }
+    }
+    if {[llength $piece]} {
+      odb::dbSBox_create $swire [$tech findLayer $feed] {*}$piece STRIPE
+    }
+    dict incr result stacks
+    dict lappend result rails $y
+  }
+  return $result
+}
+
 # Move the clock leaf buffers out of the hot places of a drop map
 # A leaf buffer that stands where the map is over the threshold moves to the
 # coolest map cell within reach that no other moved buffer has taken. Its leaf
