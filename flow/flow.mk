@@ -5,8 +5,11 @@ OPENROAD ?= openroad
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 # Every stage runs at this thread count, because the router's result depends
-# on it and a rebuild must repeat the recorded run
+# on it and a rebuild must repeat the recorded run. Detailed routing has a
+# count of its own, because at 8 threads its second iteration ran at half the
+# speed of 14 on this machine.
 FLOW_THREADS ?= 8
+DETAIL_ROUTE_THREADS ?= 14
 FLOW_DIR ?= build/flow
 FLOW_SETTINGS ?= flow/floorplan.yaml
 FLOW_RESULTS = $(FLOW_DIR)/sge
@@ -66,7 +69,7 @@ FORCE:
 
 # Run one stage, keeping its log and run time
 stage_command = mkdir -p $(FLOW_LOGS); echo "== $(1)"; start=$$(date +%s); \
-  $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+  $(FLOW_ENV) $(OPENROAD) -no_init -no_splash -threads $(or $(3),$(FLOW_THREADS)) \
     -log $(FLOW_LOGS)/$(1).log -exit flow/scripts/$(2).tcl; \
   status=$$?; \
   echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time; \
@@ -162,7 +165,7 @@ $(FLOW_RESULTS)/8_global_route.odb: $(FLOW_RESULTS)/7_cts.odb flow/scripts/globa
 	$(call run_stage,8_global_route,global_route)
 
 $(FLOW_RESULTS)/9_detail_route.odb: $(FLOW_RESULTS)/8_global_route.odb flow/scripts/detail_route.tcl flow/scripts/closure.tcl $(FLOW_COMMON) FORCE
-	$(call run_stage,9_detail_route,detail_route)
+	$(call when_changed,$(call stage_command,9_detail_route,detail_route,$(DETAIL_ROUTE_THREADS)),OPENROAD DETAIL_ROUTE_THREADS FLOW_ENV)
 
 # Repair the timing that fails after detailed routing, on that stage's extraction
 $(FLOW_RESULTS)/reports/9_detail_route.spef: $(FLOW_RESULTS)/9_detail_route.odb
