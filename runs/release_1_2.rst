@@ -351,3 +351,160 @@ loss of 14 ps of setup was not explained, and the trial was not routed in
 detail, extracted or checked for shift-mode hold. The change is not in the
 flow yet; it needs a new run from the clock tree stage, about four hours on
 this machine.
+
+Writes without a stall
+----------------------
+
+The commit of 7e1ce80 held every busy engine's walk for two cycles a write.
+At seven matches a walk has no spare cycle, so lookups fell below one per
+8/E cycles while action words or counters were written. A second stream in
+``+test=throughput`` (``+test=write_throughput`` alone) now offers 1,200
+lookups of seven counted matches with ``request_valid`` high in every cycle,
+while the AHB-Lite slave writes counters 200 to 255 or rewrites a matching
+rule's action word with its current value, each transfer started as soon as
+the previous one ends. It measures the interval over the middle 960
+lookups. On cf30d55's RTL:
+
+.. code-block:: text
+
+   throughput: lookup interval 2.768 cycles with 3 engines while the bus writes, at most 2.667 allowed
+   (ENGINES = 1: 8.291 cycles, at most 8)
+
+In 46f5f78 each engine takes a write in its own free slot again, as
+release 1.1 did, so no walk is held. An engine that has not finished a write
+when a core reset comes (still requested, or taken and not yet in its
+memory) sets a flag on the reset edge and writes the memory on the next
+edge, from the address and data that the configuration unit still holds.
+The handshake copies no new transfer before the recovery ends, so they are
+still valid then. A write that reached the engines therefore takes effect in
+every engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, at a507b42
+     - Result
+   * - ``make bench``
+     - PASS, 12 of 12 runs; interval 2.66 cycles polled and 2.667 written
+       with 3 engines, base latency 12, virus window 9,537.5 to 14,030 ns
+   * - ``make bench-engines``
+     - PASS: throughput, write_throughput and core_reset at 1 and 2
+       engines; written stream 8.000 and 4.000 cycles
+   * - ``make mutants``
+     - PASS, 96.7%, 90% in control logic; survivors 100 and 108
+   * - ``make coverage``
+     - PASS, 99.2% of lines, 98.9% of branches
+   * - R32's patch (the completion removed), ``write_stall.patch``
+       (cf30d55's stall put back) and R2's patch, rewritten for the new
+       bank write port
+     - each caught by its run (core_reset, throughput, collision) in a
+       scratch copy with sign-off's faults check
+
+Survivor 100 sticks bit 30 of engine 1's counter increment at 0. A counter
+write sets bank 1 to zero, so the bit is reached only after 2^30 increments
+in that engine, which no bench run can make. Survivor 108 sticks
+``stage2_read`` at 0 in engine 0's forwarding from stage 2. A read in stage 2
+holds the value that the bank and the stage 3 register already give, so by
+reasoning the mutant changes no result. Neither was settled by a test.
+
+The throughput run's polled stream counts 287 gaps between its first and
+last measured acceptance, so an edge of its window can add a cycle. It
+passes at three engines where its window happens to start, and was left as
+it is. ``make bench-engines`` uses its own latch model of the kit's clock
+gate and does not make sign-off's checks of clock periods and reset timing.
+
+The clock tree change
+---------------------
+
+The change to cts.tcl measured above was reworked before the new run. A
+leaf is now measured from its centre, and it moves only after the trees
+are balanced and the scan chains ordered, so that the tree builder's own
+far leaves are the ones taken. A scan enable net is split only when it has
+more than 48 pins and spreads over more than 50 um, into groups of at most
+24 pins within 25 um, each behind a BUFx4, ahead of the slew repair.
+``wire8770``'s net of 202 pins, which the gate clones had joined, is one of
+them. Run from r12-1's placed database at 4 threads in a scratch clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12-1
+     - Reworked change
+   * - Leaves moved
+     - 
+     - 26
+   * - Scan enable nets split
+     - 
+     - 19
+   * - Clock drivers over 25 um from their sinks, after the stage
+     - 26
+     - 0
+   * - Most scan-enable pins on a net, after the stage
+     - 124
+     - 75
+   * - Setup at SS after the stage
+     - +0.1 ps
+     - +1.5 ps
+   * - Hold at SS and FF after the stage
+     - +10.5 and -6.2 ps
+     - +10.9 and -7.0 ps
+   * - Setup at SS after global route
+     - +29.1 ps
+     - +22.5 ps
+   * - Hold at SS and FF after global route
+     - +22.2 and +7.0 ps
+     - +18.4 and +0.4 ps
+
+Run r12-2
+---------
+
+Run r12-2 takes 46f5f78's RTL with the flow of c07b001 (the clock tree
+change, 8 threads) through make in the working build, and routes in detail
+at 14 threads from 3676d4c. The other commits of this record change only
+the ECO stages, the bench and documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis
+     - 142 s
+     - 35,370 cells, 4,886.3 um2 of standard cells (r12-1: 35,196 and
+       4,872.2 um2)
+   * - Floorplan to detailed placement
+     - 341 s
+     - die, notch and L core as r12-1
+   * - Clock trees
+     - 535 s
+     - 26 leaves moved, 18 scan enable nets split; 41,327 cells; setup
+       +0.9 ps at SS, hold +20.6 ps at SS and +9.5 ps at FF (r12-1: +0.1,
+       +10.5 and -6.2)
+   * - Global route
+     - 962 s
+     - overflow 0, 41,662 cells, 6,358.4 um2; setup +14.6 ps, hold
+       +19.5 ps at SS and +6.8 ps at FF (r12-1: +29.1, +22.2 and +7.0); no
+       clock driver over 25 um from its sinks, at most 82 scan-enable pins
+       on a net
+
+The worst setup path at global route runs from the ``request_valid`` port
+to ``u_request.fresh`` (+14.6 ps). The next, in engine 1's walk, has
++30.0 ps. The loss against r12-1 was not traced further. Detailed routing
+started from this database.
+
+Detailed routing first ran at 8 threads, beside CI (4 jobs) and the bench
+checks. Its first iteration took 61 minutes and left 19,493 violations,
+and its second reached 30% after 44 minutes, with the faults check beside
+it. r12-1's second iteration took 63 minutes in all at 14 threads, so 8
+threads routed at about half the speed on this machine, and the estimate
+for the whole stage rose to about seven hours. The stage was stopped and
+restarted from the same global route database at 14 threads
+(``DETAIL_ROUTE_THREADS``, 3676d4c), which keeps the other stages at 8.
+
+.. code-block:: text
+
+   iteration   0       1 (stopped at 30%)
+   8 threads   19,493  14,814
+   minutes     61      44

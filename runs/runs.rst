@@ -451,6 +451,17 @@ the figure.
      - 41,454 at global route
      - 6,338 at global route
      - release_1_2.rst
+   * - r12-2
+     - 46f5f78 RTL, 3676d4c flow
+     - release 1.2's RTL with the writes taken in each engine's own slot, at 8 threads and detailed routing at 14: synthesis to global route; detailed routing still running at this record
+     - +14.6 at global route
+     - 0
+     - +6.8 at FF, +19.5 at SS at global route
+     - 0
+     - 
+     - 41,662 at global route
+     - 6,358 at global route
+     - release_1_2.rst
 
 The attempt to hold each engine in a region beside its memories stopped in
 global placement (GPL-0305) and is recorded in engine_regions.rst.

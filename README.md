@@ -55,28 +55,25 @@ signoff/sge_reset_eco.toml, scripts/def_patches.py) stay in the tree and run
 at commit 36547de.
 
 What has landed: the RTL of both changes, the bench with its new cases
-(twelve runs, all passing), mutants (96.7%, 95% in control logic) and
-coverage (99.1% of lines, 98.9% of branches) on it, the planted faults R6,
-R16 and R32, the sign-off configurations of both levels with the new
-crossings, and the documents. The first run of the new layout, r12-1 at
-commit 7e1ce80, routed with no violation. With the timing ECO of b67d3a8,
-which swaps tree cells for the port registers' skew, its `sge` sign-off
-passes 26 checks, with setup (+10.9 ps) and hold (+1.1 ps at FF) in both
-modes at every corner, and the `clk` port skew (30.2 ps) within the clocks
-check. Three checks stay open:
+(twelve runs, all passing, and `make bench-engines` at one and two engines),
+mutants (96.7%, 90% in control logic) and coverage (99.2% of lines, 98.9% of
+branches) on it, the planted faults R2, R6, R16 and R32 and the write stall
+of the earlier commit, the sign-off configurations of both levels, and the
+documents. The first layout, run r12-1 of an earlier RTL (7e1ce80), ended
+`sge` sign-off OPEN on scan-enable slew and on one clock pin's slew, whose
+causes lay in the clock tree stage (runs/release_1_2.rst). The clock tree
+stage now moves far leaf buffers to their loads and splits the widest scan
+enable nets, and the IR-drop ECO feeds rails that cross their lowest straps
+without a via stack, which stopped r12-1's ECO after four passes.
 
-- electrical: 40 to 51 scan-enable pins of the reorder unit's clock gate
-  clones and registers over the 320 ps slew limit, at up to 344 ps;
-- clocks: the clock pin of `u_reorder.verdict_data[27]` at 80.5 ps of slew
-  at TT against 60 ps, because its leaf buffer stands 50 um from its sinks;
-- record: release 1.2's figures are not recorded yet.
-
-Both need nets routed again, and the timing ECO's moves and splits for them
-did not converge in the router (runs/release_1_2.rst), so they are left off
-(`eco_reroute_repairs`). They are to be mended at their source in the clock
-tree and scan stages by a new run. Release 1.2 is not signed off and has no
-views. The views in views/ and the figures below are release 1.1's. Release
-1.1 below is the current release.
+Run r12-2 lays out the current RTL (46f5f78) with those flow changes. It
+reached global route with no overflow, setup +14.6 ps and hold +6.8 ps at
+FF. Its detailed routing, restarted at 14 threads after 8 proved half as
+fast, was running when this was written. Its
+sign-off, the IR-drop ECO, the views and the `sge_eco` level have not run,
+so release 1.2 is not signed off and has no views. The views in views/ and
+the figures below are release 1.1's. Release 1.1 below is the current
+release.
 
 ## Release 1.1
 
@@ -194,9 +191,9 @@ The RTL is frozen at commit 90600ea. Its last change registers `rst_n` on
 from the port missed its 941 ps bound by 216 ps after the clock trees (run
 record Routing the full-size block). Changes after the freeze come only from
 a failing test or a sign-off report, and each needs its own record. Release
-1.2's two changes came from the failing runs `+test=clock_ratio` and
-`+test=core_reset` (runs/reset_eco.rst, runs/release_1_2.rst); its RTL is
-commit 7e1ce80.
+1.2's changes came from the failing runs `+test=clock_ratio`,
+`+test=core_reset` and the written stream of `+test=throughput`
+(runs/reset_eco.rst, runs/release_1_2.rst); its RTL is commit 46f5f78.
 
 The outline follows from the areas measured on the frozen RTL's synthesis
 (the floorplan stage's log, run route-f5):
@@ -253,8 +250,8 @@ database a stamp (`NAME.inputs`) holds the hashes of the stage's inputs and
 of the make variables it reads, the thread count among them. make reruns a
 stage only when that content changes, so a fresh checkout over a kept build/
 or a touched but unchanged settings file reruns nothing (runs/rebuilds.rst).
-Keep `FLOW_THREADS` the same for every target of one build, or every stage
-reruns. A new tool or kit version is not seen: remove the stamps by hand.
+Keep `FLOW_THREADS` and `DETAIL_ROUTE_THREADS` the same for every target of
+one build, or the stages from the first that reads the changed one rerun. A new tool or kit version is not seen: remove the stamps by hand.
 
 | Target | Result |
 |---|---|
@@ -274,9 +271,10 @@ reruns. A new tool or kit version is not seen: remove the stamps by hand.
 | `make drc-region-bad` | the region DRC on its bad inputs: a marker of a judged rule, one more marker of a stock rule, and inputs that cannot be read |
 | `make eco-ir-maps` | drop maps of both rails from the sign-off run named by `ECO_MAP_IR` (default build/signoff/sge/ir) |
 
-On main the flow runs at 14 threads (`FLOW_THREADS`, flow/flow.mk), the
-count of release 1.2's run r12-1; release 1.1 was routed at 8 and builds
-from its tag. In a checkout of `release-1.1`,
+On main the flow runs at 8 threads (`FLOW_THREADS`, flow/flow.mk) and
+routes in detail at 14 (`DETAIL_ROUTE_THREADS`), the counts of release
+1.2's run r12-2. Release 1.1 was routed at 8 and builds from its tag, where
+`FLOW_THREADS` sets every stage. In a checkout of `release-1.1`,
 `make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
 rebuilds and signs off release 1.1 from a clean checkout in about 4 h 25 min
 on this machine (runs/signoff_c7.rst, Whole run of release 1.1). A fresh
