@@ -399,6 +399,8 @@ every engine.
        bank write port
      - each caught by its run (core_reset, throughput, collision) in a
        scratch copy with sign-off's faults check
+   * - ``signoff run signoff/sge.toml --only faults``
+     - PASS, 11 of 11 planted faults caught
 
 Survivor 100 sticks bit 30 of engine 1's counter increment at 0. A counter
 write sets bank 1 to zero, so the bit is reached only after 2^30 increments
