@@ -458,6 +458,39 @@ them. Run from r12-1's placed database at 4 threads in a scratch clone:
      - +22.2 and +7.0 ps
      - +18.4 and +0.4 ps
 
+The IR-drop ECO on r12-1
+------------------------
+
+After the ``sge`` reading above, ``make eco`` on r12-1's database stopped:
+
+.. code-block:: text
+
+   [ERROR FLW-0112] after 4 passes 7 VDD and 0 VSS places are over 1.97%,
+   worst VDD 2.028% and VSS 1.822%
+
+Each pass drew M7 straps over the same seven places, and the worst moved
+from 14.20 to 14.19 mV. The places lie on one cell row's VDD rail at
+y = 38.61 um, x = 171.1 to 178.7 um, under the protocol vector memory. The
+memories' grid halo ends the M5 straps at y = 38.632 um, 1 nm short of the
+box of a via stack to that rail, so pdngen gave the rail's seven crossings
+with M5 no stack over 43 um. The next rail down, fed normally, read 4.3 mV
+at the same x, so about 10 of the 14.3 mV lay in the M1 and M2 rail, which
+upper straps do not reach. Across the die 7 VDD and 7 VSS crossings lack a
+stack, out of about 6,300 a net.
+
+The ECO (0abb1e2) now copies the nearest existing V2-to-V4 stack onto each
+unfed crossing of a hot region's rails, and a region whose worst rail got
+stacks takes no upper straps in that pass. Run on r12-1's database in a
+scratch clone at 4 threads (by the stage command, without ``make eco``'s
+GDS and second region DRC), pass 1 added 2 stacks, with 2 crossings
+blocked by M4 wires, and the other regions' straps. The next analysis read
+VDD 1.894% and VSS 1.822%, and the stage ended, with the rail at 7.1 mV,
+six rerouted nets clean and the region DRC passing. The ``sge_eco``
+sign-off was not run on it. If every unfed crossing of a hot rail is
+blocked, the ECO falls back to straps and can stop again. The cause lies in
+the grid script's halo, which a later floorplan should make a multiple of
+the rail pitch; that was left, because it changes every stage.
+
 Run r12-2
 ---------
 
@@ -510,3 +543,20 @@ restarted from the same global route database at 14 threads
    iteration   0       1 (stopped at 30%)
    8 threads   19,493  14,814
    minutes     61      44
+
+At 14 threads the router's violations after each iteration were, with
+r12-1's for comparison:
+
+.. code-block:: text
+
+   iteration   0       1      2      3     4
+   r12-2       19,493  3,226  2,585  157   (66 at 60% of the iteration)
+   minutes     37      60     51     28
+   r12-1       20,876  3,384  2,516  278   19
+
+This record was written while the fifth iteration ran, at 3 h 3 min into
+the restarted stage. The rest of the run (the remaining iterations, the
+timing ECO, the final stage, the GDS, the ``sge`` sign-off, the IR-drop
+ECO, the views and the ``sge_eco`` sign-off) had not run when it was
+committed, so this record gives no routed, extracted or signed-off figure
+of r12-2.

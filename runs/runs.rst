@@ -453,7 +453,7 @@ the figure.
      - release_1_2.rst
    * - r12-2
      - 46f5f78 RTL, 3676d4c flow
-     - release 1.2's RTL with the writes taken in each engine's own slot, at 8 threads and detailed routing at 14: synthesis to global route; detailed routing still running at this record
+     - release 1.2's RTL with the writes taken in each engine's own slot, at 8 threads and detailed routing at 14: synthesis to global route; detailed routing in its fifth iteration (66 violations) at this record
      - +14.6 at global route
      - 0
      - +6.8 at FF, +19.5 at SS at global route
