@@ -836,18 +836,28 @@ proc route_held {reports} {
 # alone are left out: on the first ECO's database the checker found five on
 # one net's own M3 shapes where sign-off's check, which reads the wires back
 # from DEF, found none, and 604 markers over the whole die against sign-off's
-# nine. Returns the markers' text.
+# nine. Above eco_check_box_nets nets the die is checked once instead, and the
+# markers between a routed net and another are kept alike: on run r12-2 the
+# boxes of 1,129 nets took about 7 s each (345 in 39 minutes), where the whole
+# die took 230 s at 8 threads and its markers held every marker of those 345
+# boxes. Returns the markers' text.
+set ::eco_check_box_nets 30
 proc check_routed_nets {nets report} {
   set margin [microns 1.0]
   set jobs {}
+  set names [dict create]
   set index 0
   foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
     }
+    dict set names "net:[$net getName]" 1
     lappend jobs [$net getName] [bloat [wire_box $wire] $margin] $report.part$index
     incr index
+  }
+  if {[llength $jobs] / 3 > $::eco_check_box_nets} {
+    set jobs [list "" "" $report.part0]
   }
   set script [file rootname $report].tcl
   set odb [file rootname $report].odb
@@ -855,7 +865,11 @@ proc check_routed_nets {nets report} {
   set handle [open $script w]
   puts $handle "read_db $odb"
   foreach {name box part} $jobs {
-    puts $handle [list drt::check_drc -box $box -output_file $part -marker_name eco_check]
+    if {$box eq ""} {
+      puts $handle [list drt::check_drc -output_file $part -marker_name eco_check]
+    } else {
+      puts $handle [list drt::check_drc -box $box -output_file $part -marker_name eco_check]
+    }
   }
   close $handle
   exec [auto_execok openroad] -no_init -no_splash -threads [ord::thread_count] \
@@ -870,10 +884,20 @@ proc check_routed_nets {nets report} {
     file delete $part
     foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^\n]*} $text] {
       set sources [lsort -unique [regexp -all -inline {net:\S+} $marker]]
-      if {"net:$name" ni $sources || [llength $sources] < 2} {
+      if {[llength $sources] < 2} {
         continue
       }
-      if {![dict exists $seen $marker]} {
+      if {$name ne ""} {
+        set ours [expr {"net:$name" in $sources}]
+      } else {
+        set ours 0
+        foreach other $sources {
+          if {[dict exists $names $other]} {
+            set ours 1
+          }
+        }
+      }
+      if {$ours && ![dict exists $seen $marker]} {
         dict set seen $marker 1
         puts $handle $marker
       }
@@ -1091,6 +1115,9 @@ proc repair_resuming {command args} {
     }
     $net setDoNotTouch 1
     lappend held $net
+  }
+  if {$failed} {
+    puts "repair: $command stopped with RSZ-0074 on each of [llength $held] nets in turn, and did not finish"
   }
   foreach net $held {
     $net setDoNotTouch 0
@@ -1452,16 +1479,15 @@ proc repair_violations {} {
     set_dont_use $delay_cells
   }
 
-  # Repair slew and capacitance on the global router's estimate
+  # Slew and capacitance are not repaired here
   # On extracted parasitics, or on the placement estimate, repair_design filled
   # the memory of a small routed test design without repairing a net. On the
-  # global router's estimate it took seconds, as in the global routing stage.
-  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-    estimate_parasitics -global_routing
-    repair_resuming repair_design
-  }
+  # global router's estimate it found nothing to repair on run r12-1, and on
+  # r12-2 it stopped with RSZ-0074 on 50 nets in turn, and left the timer on
+  # that estimate, where 364 endpoints then read as hold misses. The slew
+  # limit is met by split_slow_nets ahead of this step.
 
-  # Mend the leftovers with delay cells
+  # Mend the leftovers with delay cells, on the same parasitics as the repair
   # The smallest delay cell adds about 25 ps at SS, so an endpoint needs twice
   # that of setup slack to take one.
   set delay_cell [lindex [lsort [lmap cell $delay_cells {get_name $cell}]] 0]
@@ -1760,6 +1786,7 @@ proc relocate_clock_drivers {} {
 # it.
 set ::eco_split_loads 24
 set ::eco_split_buffer BUFx4f
+set ::eco_split_flavour _ASAP7_75t_SL
 set ::eco_split_count 0
 
 # Split the nets that still break the slew limit after the swaps
@@ -1794,8 +1821,25 @@ proc split_slow_nets {} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      puts "slew: [$net getName] has no buffer as its driver, left as it is"
+    if {$driver eq ""} {
+      puts "slew: [$net getName] has no driver, left as it is"
+      continue
+    }
+    # A weak driver that is no buffer, such as a hold delay cell, gets a buffer
+    # beside it for all its loads
+    # In run r12-2 the hold cell on the request_valid input, an HB4xp67, drove
+    # an AND3 58 um away, and the AND3's input read 359 ps of slew at SS.
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set master $::eco_split_buffer$::eco_split_flavour
+      lassign [$driver getAvgXY] ok dx dy
+      set name eco_split_$::eco_split_count
+      insert_buffer -buffer_cell $master \
+        -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list [um $dx] [um $dy]] -buffer_name $name -net_name eco_split_net_$::eco_split_count
+      incr ::eco_split_count
+      lappend added [$block findInst $name]
+      puts [format "slew: %s buffered, %d loads behind %s beside driver %s" [$net getName] [llength $loads] \
+        $master [[$driver getInst] getName]]
       continue
     }
     set groups [expr {([llength $loads] + $::eco_split_loads - 1) / $::eco_split_loads}]

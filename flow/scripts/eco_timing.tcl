@@ -3,8 +3,9 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
-# Whether clock drivers are moved and slow nets split (see below)
-set ::eco_reroute_repairs 0
+# Whether clock drivers are moved, and whether slow nets are split (see below)
+set ::eco_relocate_clock_drivers 0
+set ::eco_split_slow_nets 1
 load_corners $::env(SGE_RESULTS)/9_detail_route.odb
 set reports $::env(SGE_RESULTS)/reports
 file mkdir $reports
@@ -48,18 +49,22 @@ set snapshot [cell_snapshot]
 start_incremental_route
 set resized [repair_clock_pin_slew 0]
 eco_step "resized [llength $resized] clock buffers for the slew at clock pins"
-# Moving clock drivers and splitting slow nets needs routing, and on run
-# r12-1 the marker rounds after it went from 38 to 17 and 25 markers in three
-# rounds of 12 minutes and had not converged when the stage was stopped
-# (runs/release_1_2.rst). The steps
-# run only when eco_reroute_repairs is set.
+# Moving clock drivers needs routing, and on run r12-1 the marker rounds
+# after it and the splits went from 38 to 17 and 25 markers in three rounds of
+# 12 minutes and had not converged when the stage was stopped
+# (runs/release_1_2.rst), so that step runs only when
+# eco_relocate_clock_drivers is set. The slow nets are split on the detailed
+# routing's extraction, ahead of repair_violations. On run r12-2 repair_design
+# stood in for the split: on the global router's estimate it stopped with
+# RSZ-0074 on 50 nets in turn and repaired nothing, and the hold leftovers
+# that were then timed on that estimate took 364 delay cells.
 set moved {}
 set added {}
-if {$::eco_reroute_repairs} {
+if {$::eco_relocate_clock_drivers} {
   set moved [relocate_clock_drivers]
   eco_step "moved [llength $moved] clock cells for the slew at clock pins"
-  # The slow nets are split on the detailed routing's extraction, ahead of
-  # repair_violations, which times on the global router's estimate.
+}
+if {$::eco_split_slow_nets} {
   set added [split_slow_nets]
   eco_step "split slow nets with [llength $added] buffers"
 }
