@@ -1139,6 +1139,15 @@ proc repair_resuming {command args} {
 # moved it by 2.7 ps in run c5. Returns the swapped cells.
 set ::swap_reserve 25.0
 set ::swap_margins {max 10.0 min 2.0}
+
+# Hold margin of the timing ECO's repair, in ps
+# The stages before routing repair hold to the closure's margin of 10 ps. On
+# the routed database that margin took 63 hold buffers for one endpoint at
+# -2.3 ps in run r12-2, and their 253 rerouted nets left 114 markers of the
+# router's checker, which the marker rounds did not clear. Sign-off read
+# r12-1's fast-corner hold as the flow did (+1.1 ps), and the swaps' margin is
+# 2 ps too.
+set ::eco_hold_margin 2.0
 proc repair_by_vt_swap {} {
   set swapped [dict create]
   for {set count 0} {$count < 400} {incr count} {
@@ -1475,7 +1484,7 @@ proc repair_violations {} {
   }
   if {[worst_slack fast min] < 0 || [worst_slack slow min] < 0} {
     unset_dont_use $delay_cells
-    repair_resuming repair_timing -hold -hold_margin [dict get $closure hold_margin_ps] -skip_buffer_removal
+    repair_resuming repair_timing -hold -hold_margin $::eco_hold_margin -skip_buffer_removal
     set_dont_use $delay_cells
   }
 
