@@ -30,13 +30,43 @@ close $handle
 set handle [open $reports/eco_route_check.rpt]
 set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^\n]*} [read $handle]]
 close $handle
+# A held net of at most eco_partner_pins pins on a cell that one of the
+# marker's own nets also reaches is routed again with it. In run r12-2's
+# timing ECO the markers that stayed lay between the pins of one OA211x2 (A1
+# on a split net, B on a two-pin net from the NAND2 beside it), and routing
+# the split net alone around growing obstructions went from 6 to 9 and 12
+# violations in three rounds.
+set eco_partner_pins 4
+proc net_instances {net} {
+  return [lmap iterm [$net getITerms] {$iterm getInst}]
+}
 set handle [open $reports/eco_keepouts.txt a]
 set names [dict create]
+set partners {}
 foreach marker $markers {
   set pair [lmap name [lsort -unique [regexp -all -inline {net:\S+} $marker]] {string range $name 4 end}]
   set own [lmap name $pair {expr {[dict exists $routed $name] ? $name : [continue]}}]
   foreach name [expr {[llength $own] ? $own : $pair}] {
     dict set names $name 1
+  }
+  foreach name $pair {
+    if {$name in $own || ![llength $own]} {
+      continue
+    }
+    set other [$block findNet $name]
+    if {$other eq "NULL" || [$other isSpecial] || [llength [$other getITerms]] > $eco_partner_pins} {
+      continue
+    }
+    set cells [net_instances $other]
+    foreach own_name $own {
+      set own_net [$block findNet $own_name]
+      if {$own_net ne "NULL" && [llength [lmap inst [net_instances $own_net] {expr {$inst in $cells ? $inst : [continue]}}]]} {
+        dict set names $name 1
+        dict set routed $name 1
+        lappend partners $name
+        break
+      }
+    }
   }
   if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
           -> x0 y0 x1 y1 layer]} {
@@ -45,6 +75,13 @@ foreach marker $markers {
   puts $handle [list $layer $x0 $y0 $x1 $y1]
 }
 close $handle
+if {[llength $partners]} {
+  set handle [open $reports/eco_routed_nets.txt a]
+  foreach name [lsort -unique $partners] {
+    puts $handle $name
+  }
+  close $handle
+}
 set nets {}
 foreach name [dict keys $names] {
   set net [$block findNet $name]
@@ -56,22 +93,45 @@ foreach name [dict keys $names] {
 if {![llength $nets]} {
   utl::error FLW 121 "no marker in $reports/eco_route_check.rpt"
 }
-eco_step "read $odb, [llength $markers] markers, [llength $nets] nets to route again"
+eco_step "read $odb, [llength $markers] markers, [llength $nets] nets to route again, [llength [lsort -unique $partners]] of them held nets on a cell of the markers' own nets"
 
 # Put the obstructions in place
+# An obstruction over a pin of a net to be routed leaves the pin no access,
+# and the router then shorts the net to it: in r12-2's timing ECO such shorts
+# were most of the violations after the second round. Those keepouts are left
+# out in this round.
 set handle [open $reports/eco_keepouts.txt]
 set keepouts [split [string trim [read $handle]] \n]
 close $handle
+set pins {}
+foreach net $nets {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set obstructions {}
+set skipped 0
 foreach keepout $keepouts {
   lassign $keepout name x0 y0 x1 y1
   set layer [[ord::get_db_tech] findLayer $name]
   set grow [$layer getPitch]
-  lappend obstructions [odb::dbObstruction_create $block $layer \
-    [expr {[microns $x0] - $grow}] [expr {[microns $y0] - $grow}] \
-    [expr {[microns $x1] + $grow}] [expr {[microns $y1] + $grow}]]
+  set box [list [expr {[microns $x0] - $grow}] [expr {[microns $y0] - $grow}] \
+             [expr {[microns $x1] + $grow}] [expr {[microns $y1] + $grow}]]
+  set on_pin 0
+  foreach pin $pins {
+    if {[boxes_overlap $box $pin]} {
+      set on_pin 1
+      break
+    }
+  }
+  if {$on_pin} {
+    incr skipped
+    continue
+  }
+  lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
 }
-eco_step "[llength $obstructions] obstructions at the markers of this round and the ones before"
+eco_step "[llength $obstructions] obstructions at the markers of this round and the ones before, $skipped left out over pins of the nets to route"
 
 # Give the nets new guides and route them with the rest held
 # One routing pass only: routed again in the same session, a net that kept
