@@ -40,6 +40,17 @@ set eco_partner_pins 4
 proc net_instances {net} {
   return [lmap iterm [$net getITerms] {$iterm getInst}]
 }
+# A marker at the same place as in an earlier round also routes its held
+# partner of at most eco_persistent_pins pins again. In r12-2's timing ECO
+# three markers between nets routed over the new cells and held neighbours
+# stood through rounds 2 to 4 with their own nets routed alone.
+set eco_persistent_pins 8
+set handle [open $reports/eco_keepouts.txt]
+set earlier [dict create]
+foreach line [split [string trim [read $handle]] \n] {
+  dict set earlier $line 1
+}
+close $handle
 set handle [open $reports/eco_keepouts.txt a]
 set names [dict create]
 set partners {}
@@ -49,12 +60,27 @@ foreach marker $markers {
   foreach name [expr {[llength $own] ? $own : $pair}] {
     dict set names $name 1
   }
+  set persistent 0
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
+         -> x0 y0 x1 y1 layer]} {
+    set persistent [dict exists $earlier [list $layer $x0 $y0 $x1 $y1]]
+  }
   foreach name $pair {
     if {$name in $own || ![llength $own]} {
       continue
     }
     set other [$block findNet $name]
-    if {$other eq "NULL" || [$other isSpecial] || [llength [$other getITerms]] > $eco_partner_pins} {
+    if {$other eq "NULL" || [$other isSpecial] || [$other getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set count [llength [$other getITerms]]
+    if {$persistent && $count <= $eco_persistent_pins} {
+      dict set names $name 1
+      dict set routed $name 1
+      lappend partners $name
+      continue
+    }
+    if {$count > $eco_partner_pins} {
       continue
     }
     set cells [net_instances $other]
@@ -93,7 +119,7 @@ foreach name [dict keys $names] {
 if {![llength $nets]} {
   utl::error FLW 121 "no marker in $reports/eco_route_check.rpt"
 }
-eco_step "read $odb, [llength $markers] markers, [llength $nets] nets to route again, [llength [lsort -unique $partners]] of them held nets on a cell of the markers' own nets"
+eco_step "read $odb, [llength $markers] markers, [llength $nets] nets to route again, [llength [lsort -unique $partners]] of them held partners"
 
 # Put the obstructions in place
 # An obstruction over a pin of a net to be routed leaves the pin no access,
