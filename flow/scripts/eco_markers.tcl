@@ -41,10 +41,19 @@ proc net_instances {net} {
   return [lmap iterm [$net getITerms] {$iterm getInst}]
 }
 # A marker at the same place as in an earlier round also routes its held
-# partner of at most eco_persistent_pins pins again. In r12-2's timing ECO
-# three markers between nets routed over the new cells and held neighbours
-# stood through rounds 2 to 4 with their own nets routed alone.
-set eco_persistent_pins 8
+# partner again, unless the partner reaches a clock pin. In r12-2's timing
+# ECO three markers between nets routed over the new cells and held
+# neighbours stood through rounds 2 to 4 with their own nets routed alone (at
+# 4ccf214), and at 78ae1b8, which took such partners up to 8 pins, two stood
+# through rounds 2 to 4 beside partners of 20 and 21 pins.
+proc reaches_clock_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set handle [open $reports/eco_keepouts.txt]
 set earlier [dict create]
 foreach line [split [string trim [read $handle]] \n] {
@@ -74,7 +83,7 @@ foreach marker $markers {
       continue
     }
     set count [llength [$other getITerms]]
-    if {$persistent && $count <= $eco_persistent_pins} {
+    if {$persistent && ![reaches_clock_pin $other]} {
       dict set names $name 1
       dict set routed $name 1
       lappend partners $name
