@@ -554,9 +554,70 @@ r12-1's for comparison:
    minutes     37      60     51     28
    r12-1       20,876  3,384  2,516  278   19
 
-This record was written while the fifth iteration ran, at 3 h 3 min into
-the restarted stage. The rest of the run (the remaining iterations, the
-timing ECO, the final stage, the GDS, the ``sge`` sign-off, the IR-drop
-ECO, the views and the ``sge_eco`` sign-off) had not run when it was
-committed, so this record gives no routed, extracted or signed-off figure
-of r12-2.
+The stage ended with 0 violations and 0 antenna violations after
+13,540 s. On its own extraction setup read -5.1 ps at SS and hold +2.6 ps
+at SS and -4.3 ps at FF.
+
+The timing ECO of r12-2
+-----------------------
+
+The worst setup path at global route and after detailed routing runs from
+``request_valid`` through the hold cell ``hold10873`` (HB4xp67), which the
+global routing stage's hold repair put beside the port's input buffer, to an
+AND3 58 um away in front of ``u_request.fresh``. The AND3's input read
+359 ps of slew at SS. The other 46 pins over the 320 ps slew limit are the
+loads of ``net8576``: 94 NAND2 and OA211 inputs within 20 by 9 um, driven
+by a BUFx10 at the end of a chain of three placement buffers from the
+configuration register ``u_config.table_set[0]``. Its routed tree on M2 and
+M3 gave 376 ps at the far pins, with 63 ps at the driver.
+
+The stage ran three times on the routed database; the first two were
+stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - What the stage did
+     - Outcome
+   * - d6316e8
+     - swaps (58 clock tree cells, 11 for port skew, 2 slew drivers, 1 data
+       cell), then hold repair to the closure's 10 ps margin: 63 hold
+       buffers; repair_design on the global router's estimate stopped with
+       RSZ-0074 on 50 nets in turn and repaired nothing, and the hold
+       leftovers, timed on that estimate, took 364 delay cells; 1,129 nets
+       routed again, 0 router violations after 1,861 s
+     - the router's checker ran on each net's box at about 7 s a net (345
+       of 1,129 in 39 minutes); stopped by the end of the session
+   * - b3fe9ab
+     - the same swaps; ``net8576`` split into four groups of at most 24
+       loads, three behind a BUFx4f; no repair_design; hold buffers and
+       leftovers on the extraction: 66 new or resized cells, 253 nets
+     - 0 router violations, then 114 checker markers over the whole die
+       (99 corner spacing), and the first marker round, on 64 nets, stood
+       at 25 router violations after 11 minutes; stopped
+   * - 897b82c
+     - hold repaired to 2 ps: 3 hold buffers and the split, 6 cells, 23
+       nets; FF hold +2.1 ps before routing
+     - 0 router violations, 14 markers; the rounds left 6, 9 and then 12
+       violations, most of them shorts to the rounds' own obstructions
+       over the pins of one OA211x2; stopped in the third round
+   * - 4ccf214
+     - a marker's held partner of at most 4 pins on a cell of the marker's
+       own net is routed again with it, and no obstruction lies over a pin
+       of a net being routed
+     - 14, 6, 3, 3 and 3 markers after the first pass and rounds 1 to 4,
+       each round with 0 router violations; the three that stood lay
+       between nets routed over the new cells and held neighbours that
+       share no cell with them. The fourth round's session read
+       eco_markers.tcl while it was being edited, and after its check
+       stopped on a command that the edit had cut, which ended the stage
+   * - 78ae1b8
+     - a marker seen in an earlier round also routes its held partner of
+       at most 8 pins again
+     - 14, 6, 2, 2 and 2 markers; the two partners left had 20 and 21
+       pins; stopped in the fourth round
+   * - 5139371
+     - such a partner is routed again whatever its size, unless it reaches
+       a clock pin
+     - see below

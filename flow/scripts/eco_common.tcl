@@ -14,7 +14,10 @@ proc eco_step {text} {
 # They stand here and not among the flow's settings, whose file is an input of
 # every stage.
 # Rounds that route the nets of the router checker's markers again
-set ::eco_marker_rounds 6
+# In r12-2's timing ECO at 5139371 six rounds left 6, 7, 3, 4, 2 and 5 of the
+# first pass's 14 markers, each in about 4 minutes, with the keepouts of
+# every round in place for the next.
+set ::eco_marker_rounds 12
 # Read a JSON file
 proc read_json {path} {
   package require json
