@@ -41,11 +41,16 @@ proc net_instances {net} {
   return [lmap iterm [$net getITerms] {$iterm getInst}]
 }
 # A marker at the same place as in an earlier round also routes its held
-# partner again, unless the partner reaches a clock pin. In r12-2's timing
-# ECO three markers between nets routed over the new cells and held
-# neighbours stood through rounds 2 to 4 with their own nets routed alone (at
-# 4ccf214), and at 78ae1b8, which took such partners up to 8 pins, two stood
-# through rounds 2 to 4 beside partners of 20 and 21 pins.
+# partner of at most eco_persistent_pins pins again, unless the partner
+# reaches a clock pin, and its keepout stays even over a pin of a net being
+# routed. In r12-2's timing ECO three markers between nets routed over the
+# new cells and held neighbours stood through rounds 2 to 4 with their own
+# nets routed alone (at 4ccf214). At 78ae1b8, which took such partners up to
+# 8 pins, two stood through rounds 2 to 4 beside partners of 20 and 21 pins,
+# and at 5139371, which took partners of any size, the rerouted partners
+# brought markers of their own: 14 markers went to 6, 7, 3, 4, 2, 5, and on
+# a copy of the last database to 2, 4 and 3, moving west with the partners.
+set eco_persistent_pins 8
 proc reaches_clock_pin {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -83,7 +88,7 @@ foreach marker $markers {
       continue
     }
     set count [llength [$other getITerms]]
-    if {$persistent && ![reaches_clock_pin $other]} {
+    if {$persistent && $count <= $eco_persistent_pins && ![reaches_clock_pin $other]} {
       dict set names $name 1
       dict set routed $name 1
       lappend partners $name
@@ -134,7 +139,7 @@ eco_step "read $odb, [llength $markers] markers, [llength $nets] nets to route a
 # An obstruction over a pin of a net to be routed leaves the pin no access,
 # and the router then shorts the net to it: in r12-2's timing ECO such shorts
 # were most of the violations after the second round. Those keepouts are left
-# out in this round.
+# out in this round, unless their marker came back from an earlier round.
 set handle [open $reports/eco_keepouts.txt]
 set keepouts [split [string trim [read $handle]] \n]
 close $handle
@@ -145,6 +150,10 @@ foreach net $nets {
     lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set seen [dict create]
+foreach keepout $keepouts {
+  dict incr seen $keepout
+}
 set obstructions {}
 set skipped 0
 foreach keepout $keepouts {
@@ -154,7 +163,12 @@ foreach keepout $keepouts {
   set box [list [expr {[microns $x0] - $grow}] [expr {[microns $y0] - $grow}] \
              [expr {[microns $x1] + $grow}] [expr {[microns $y1] + $grow}]]
   set on_pin 0
-  foreach pin $pins {
+  if {[dict get $seen $keepout] > 1} {
+    set pins_here {}
+  } else {
+    set pins_here $pins
+  }
+  foreach pin $pins_here {
     if {[boxes_overlap $box $pin]} {
       set on_pin 1
       break
