@@ -37,6 +37,11 @@ close $handle
 # the split net alone around growing obstructions went from 6 to 9 and 12
 # violations in three rounds.
 set eco_partner_pins 4
+proc boxes_overlap_or_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
 proc net_instances {net} {
   return [lmap iterm [$net getITerms] {$iterm getInst}]
 }
@@ -155,6 +160,7 @@ foreach keepout $keepouts {
   dict incr seen $keepout
 }
 set obstructions {}
+set obstruction_boxes {}
 set skipped 0
 foreach keepout $keepouts {
   lassign $keepout name x0 y0 x1 y1
@@ -179,6 +185,7 @@ foreach keepout $keepouts {
     continue
   }
   lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
+  lappend obstruction_boxes [list $name {*}$box]
 }
 eco_step "[llength $obstructions] obstructions at the markers of this round and the ones before, $skipped left out over pins of the nets to route"
 
@@ -214,14 +221,36 @@ if {[info exists ::env(ECO_MARKER_DEF)]} {
 
 # Check the same nets again, and add the router's own violations
 set left [check_routed_nets $nets $reports/eco_route_check.rpt]
+set kept 0
 if {$violations} {
   set handle [open $reports/eco_route_drc.rpt]
   set found [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*bbox[^\n]*} [read $handle]]
   close $handle
   set handle [open $reports/eco_route_check.rpt a]
+  # A short to one of this round's own obstructions is left out: the
+  # obstruction is gone from the written database, and the checker above,
+  # which runs on that database, judges the wire against every other net. In
+  # r12-2's timing ECO at bcba1c9 round 3 ended with no checker marker and
+  # two such shorts, which then stood as markers for the next rounds.
+  set found [lmap marker $found {
+    set ours 0
+    if {[string match "*obstruction:*" $marker] &&
+        [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
+           -> x0 y0 x1 y1 layer]} {
+      set box [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+      foreach obstruction $obstruction_boxes {
+        if {[lindex $obstruction 0] eq $layer && [boxes_overlap_or_touch $box [lrange $obstruction 1 end]]} {
+          set ours 1
+          break
+        }
+      }
+    }
+    expr {$ours ? [continue] : $marker}
+  }]
   foreach marker $found {
     puts $handle $marker
   }
   close $handle
+  set kept [llength $found]
 }
-eco_step "[llength $left] markers of the router's checker and $violations router violations left"
+eco_step "[llength $left] markers of the router's checker and $violations router violations left, $kept of them kept as markers"
