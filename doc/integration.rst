@@ -24,8 +24,9 @@ and route-f5 stand where c7 has not renewed them. Release 1.1 keeps c7's
 routed ``sge`` database and renews only its IR-drop ECO, so its figures are
 c7's except for the IR drop below, nine M8 obstructions in the LEF and
 changes of at most 0.26 ps or fF in any value of the timing views. Release
-1.2 changes the RTL and is laid out by a new run of the flow at both levels,
-which has not been made yet, so the layout figures below are release 1.1's.
+1.2 changes the RTL and is laid out by a new run of the flow at both levels.
+That run, r12-2, is not signed off yet, so the layout figures below are
+release 1.1's.
 Take the exact positions and delays of the release that you integrate from
 its views.
 

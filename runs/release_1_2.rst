@@ -620,4 +620,50 @@ stopped.
    * - 5139371
      - such a partner is routed again whatever its size, unless it reaches
        a clock pin
-     - see below
+     - 14, 6, 7, 3, 4, 2 and 5 markers; the rerouted partners of 20 and 21
+       pins brought markers of their own; FLW-0103 after round 6, 2,062 s
+       into the stage
+   * - 65da825
+     - 12 marker rounds
+     - stopped in its first pass: on a copy of 5139371's last database, three
+       more rounds at 6 threads (the stage's eco_markers.tcl run by hand)
+       left 2, 4 and 3 markers, each between a newly rerouted partner and
+       its own neighbours, further west each round
+   * - bcba1c9
+     - partners up to 8 pins again; a marker that comes back keeps its
+       obstruction even over a pin of a net being routed; 12 rounds
+     - 14, 6, 2 and 2 markers; round 3 left no checker marker, only two
+       shorts of ``_06780_`` to the round's own obstructions, which the
+       round put back among the markers; stopped in round 4
+   * - fce3cf4
+     - a short to one of the round's own obstructions is no marker for the
+       next round
+     - 14, 6, 2 and 0 markers; the stage ended after 1,508 s
+
+The stage at fce3cf4, 8 threads, from the routed database of 13,540 s:
+
+.. code-block:: text
+
+   eco    90.8 s: timed the input, setup at the slow corner -5.1 ps; hold at the fast corner -4.3 ps; 47 pins over the slew limit; 40 port registers beyond the port skew window
+   after the swaps: hold at fast corner, worst slack -2.3 ps, total negative slack -2.3 ps
+   slew: net8576 split, 94 loads in 4 groups, driver place8576
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   eco   143.1 s: repaired with 6 new or resized cells
+   eco route: 10 nets of changed cells, 13 nets over them
+   eco   664.4 s: the router's checker found 14 markers between 23 routed nets and their neighbours
+   eco  1400.0 s: marker round 3: 0 markers left
+   after the timing ECO: setup at slow corner, worst slack 14.6 ps, total negative slack 0.0 ps
+   after the timing ECO: hold at slow corner, worst slack 14.3 ps, total negative slack 0.0 ps
+   after the timing ECO: hold at fast corner, worst slack 2.1 ps, total negative slack 0.0 ps
+   eco  1494.0 s: timed the output, 6 port registers beyond the port skew window
+
+The figures after the ECO are on its own extraction of the changed
+database. No pin is over the slew limit there. The port skew window is the
+stage's own (5% of the period less 8 ps, 39.05 ps), under sign-off's
+47.05 ps. The final stage took 144 s and the GDS 10 s.
+
+.. image:: routed_r12_2.png
+
+Run r12-2's final database, drawn by scripts/layout_picture.py: standard
+cells by unit, memories in blue, the notch shaded.
+

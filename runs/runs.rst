@@ -452,13 +452,13 @@ the figure.
      - 6,338 at global route
      - release_1_2.rst
    * - r12-2
-     - 46f5f78 RTL, 3676d4c flow
-     - release 1.2's RTL with the writes taken in each engine's own slot, at 8 threads and detailed routing at 14: synthesis to global route; detailed routing in its fifth iteration (66 violations) at this record
-     - +14.6 at global route
+     - 46f5f78 RTL, 3676d4c flow; timing ECO fce3cf4
+     - release 1.2's RTL with the writes taken in each engine's own slot, at 8 threads and detailed routing at 14: synthesis to GDS, the timing ECO's seventh version clean after three marker rounds (release_1_2.rst, The timing ECO of r12-2)
+     - +14.6 at global route, -5.1 after detailed route, +14.6 after the timing ECO
      - 0
-     - +6.8 at FF, +19.5 at SS at global route
+     - +6.8 at FF, +19.5 at SS at global route; -4.3 at FF after detailed route; +2.1 at FF, +14.3 at SS after the timing ECO
      - 0
-     - 
+     - 0 router violations, 0 antenna after detailed route; 0 checker markers after the ECO's third marker round
      - 41,662 at global route
      - 6,358 at global route
      - release_1_2.rst

@@ -64,16 +64,29 @@ documents. The first layout, run r12-1 of an earlier RTL (7e1ce80), ended
 causes lay in the clock tree stage (runs/release_1_2.rst). The clock tree
 stage now moves far leaf buffers to their loads and splits the widest scan
 enable nets, and the IR-drop ECO feeds rails that cross their lowest straps
-without a via stack, which stopped r12-1's ECO after four passes.
+without a via stack, which stopped r12-1's ECO after four passes. The timing
+ECO splits nets over the slew limit where it ran repair_design, repairs hold
+to 2 ps rather than the stages' 10 ps, checks a reroute of more than 30 nets
+over the whole die at once, and in its marker rounds routes a marker's small
+held partner again with its own net.
 
-Run r12-2 lays out the current RTL (46f5f78) with those flow changes. It
-reached global route with no overflow, setup +14.6 ps and hold +6.8 ps at
-FF. Its detailed routing, restarted at 14 threads after 8 proved half as
-fast, was running when this was written. Its
-sign-off, the IR-drop ECO, the views and the `sge_eco` level have not run,
-so release 1.2 is not signed off and has no views. The views in views/ and
-the figures below are release 1.1's. Release 1.1 below is the current
-release.
+Run r12-2 lays out the current RTL (46f5f78) with those flow changes.
+Global route ended with no overflow, setup +14.6 ps and hold +6.8 ps at FF.
+Detailed routing at 14 threads ended with 0 violations and 0 antenna
+violations in 3 h 46 min; on its own extraction setup read -5.1 ps at SS
+and hold -4.3 ps at FF. The timing ECO's threshold-voltage swaps bring
+setup to +14.6 ps and FF hold to -2.3 ps, and the routed database then
+needs new cells: three hold buffers for that endpoint, and a split of
+`net8576`, whose 94 loads read 376 ps of slew at SS against the limit of
+320 ps. The nets that the ECO routes again for them left corner-spacing
+markers of the router's checker against held neighbours, which the stage's
+marker rounds cleared in three rounds from fce3cf4 on (runs/release_1_2.rst,
+The timing ECO of r12-2). On the ECO's own extraction setup reads +14.6 ps
+at SS and hold +2.1 ps at FF, with no pin over the slew limit. The `sge`
+sign-off of that database had not ended when this was written; the IR-drop
+ECO, the views and the `sge_eco` level have not run, so release 1.2 is not
+signed off and has no views. The views in views/ and the figures below are
+release 1.1's. Release 1.1 below is the current release.
 
 ## Release 1.1
 
