@@ -25,8 +25,9 @@ routed ``sge`` database and renews only its IR-drop ECO, so its figures are
 c7's except for the IR drop below, nine M8 obstructions in the LEF and
 changes of at most 0.26 ps or fF in any value of the timing views. Release
 1.2 changes the RTL and is laid out by a new run of the flow at both levels.
-That run, r12-2, is not signed off yet, so the layout figures below are
-release 1.1's.
+That run, r12-2, has passed the checks of the ``sge`` level, but its IR-drop
+ECO and the ``sge_eco`` level are not signed off yet, so the layout figures
+below are release 1.1's.
 Take the exact positions and delays of the release that you integrate from
 its views.
 

@@ -667,3 +667,55 @@ stage's own (5% of the period less 8 ps, 39.05 ps), under sign-off's
 Run r12-2's final database, drawn by scripts/layout_picture.py: standard
 cells by unit, memories in blue, the notch shaded.
 
+
+Sign-off of r12-2
+-----------------
+
+``signoff run signoff/sge.toml -j 14 --record`` on r12-2's final database
+(build/signoff/sge, commit fce3cf4 with the documents of 372359a) took
+25 minutes. Every check that judges the design passed: 27 passed, and
+frozen, antenna, rebuilt and levels were not applicable. The verdict was
+SIGNOFF FAIL only because the pending rows ``sge:clocks``,
+``sge:electrical`` and ``sge:record``, written for r12-1 and for the
+unrecorded layout, no longer covered a failure ("nothing fails under the
+pending row: remove the row"). The rows are removed, and the run wrote
+r12-2's ``sge`` figures to runs/signoff.csv; the ``sge_eco`` rows there are
+still release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r12-2
+     - r12-1 (for comparison)
+   * - slack, both modes
+     - setup +14.6 ps at SS; hold +2.1 ps at FF, +9.9 ps at TT, +14.3 ps
+       at SS
+     - +10.9 ps; +1.1, +7.7 and +13.9 ps
+   * - clocks
+     - clock-pin slew 38.5 ps at TT (at most 60 ps); port skew of ``clk``
+       45.3 ps at SS (at most 47.05 ps)
+     - 80.5 ps, failed; 30.2 ps
+   * - electrical
+     - no pin over the slew limit; worst 316.9 ps at SS on
+       ``g_engine[0].u_engine.next_vector[223]``, 274.5 ps at TT and FF on
+       a scan-enable split buffer
+     - 40 to 51 scan-enable pins over, up to 344 ps, failed
+   * - ir (``sge``, before the IR-drop ECO)
+     - VDD 2.105% at ``clkbuf_leaf_125_clk`` (234.1, 88.3) um, VSS 1.652%
+       (at most 2.4%)
+     - VDD 2.24%
+   * - power, routing, drc, lvs
+     - 40.32 mW at TT on the virus window; 0 router violations, opens or
+       shorts, 481,551 um of wire; DRC clean on the 95 of 475 windows that
+       sign-off draws; LVS by metal trace to pins
+     - 
+   * - bench, faults, mutants, coverage, goals
+     - twelve runs pass; 11 of 11 faults caught; mutants 96.7% and 90% in
+       control logic; 99.15% of lines and 98.9% of branches; 7.98 lookups
+       interval times engines, base latency 12
+     - 
+
+The port skew passes by 1.75 ps and the worst pin slew by 3.1 ps; the
+timing ECO's own port skew window is 8 ps under sign-off's, and its slew
+step judges against the full limit.

@@ -2,22 +2,22 @@ name,figure,value
 sge,bench_engines,3
 sge,bench_latency_base_cycles,12
 sge,bench_lookup_interval_cycles,2.66
-sge,bench_virus_end_ns,13252.6
-sge,bench_virus_start_ns,8760.24
-sge,cell_area_um2,6316
+sge,bench_virus_end_ns,14029.8
+sge,bench_virus_start_ns,9537.51
+sge,cell_area_um2,6359.1
 sge,core_area_um2,44024.3
 sge,die_area_um2,45875.4
-sge,excepted_endpoints,332
+sge,excepted_endpoints,344
 sge,exceptions,10
-sge,hold_slack_ns,0.002193
+sge,hold_slack_ns,0.00206
 sge,lookup_interval_engines,7.98
 sge,max_delays_ns,0.941
 sge,period_ns,0.941
-sge,power_mw,40.1352
-sge,setup_slack_ns,0.010486
-sge,synth_cells,35408
-sge,timed_endpoints,36602
-sge,wire_length_um,480154
+sge,power_mw,40.3249
+sge,setup_slack_ns,0.014584
+sge,synth_cells,35370
+sge,timed_endpoints,36682
+sge,wire_length_um,481551
 sge_eco,bench_engines,3
 sge_eco,bench_latency_base_cycles,12
 sge_eco,bench_lookup_interval_cycles,2.66

@@ -83,10 +83,18 @@ markers of the router's checker against held neighbours, which the stage's
 marker rounds cleared in three rounds from fce3cf4 on (runs/release_1_2.rst,
 The timing ECO of r12-2). On the ECO's own extraction setup reads +14.6 ps
 at SS and hold +2.1 ps at FF, with no pin over the slew limit. The `sge`
-sign-off of that database had not ended when this was written; the IR-drop
-ECO, the views and the `sge_eco` level have not run, so release 1.2 is not
-signed off and has no views. The views in views/ and the figures below are
-release 1.1's. Release 1.1 below is the current release.
+sign-off of that database (`--record`, runs/release_1_2.rst, Sign-off of
+r12-2) passed every check that judges the design: setup +14.6 ps at SS,
+hold +2.1 ps at FF, clock-pin slew 38.5 ps, port skew 45.3 ps against
+47.05 ps, no pin over the slew limit, routing and the drawn DRC windows
+clean, and a static drop of VDD 2.105% and VSS 1.652% before the IR-drop
+ECO. Its verdict was SIGNOFF FAIL only because three pending rows written
+for r12-1 no longer covered a failure; they are removed. A second whole run
+with those rows gone, the IR-drop ECO, the views and the `sge_eco` level
+had not ended when this was written, so release 1.2 is not signed off and
+has no views. The views in views/ and the figures below are release 1.1's,
+and runs/signoff.csv holds r12-2's `sge` figures beside release 1.1's
+`sge_eco` ones. Release 1.1 below is the current release.
 
 ## Release 1.1
 
