@@ -719,3 +719,24 @@ still release 1.1's.
 The port skew passes by 1.75 ps and the worst pin slew by 3.1 ps; the
 timing ECO's own port skew window is 8 ps under sign-off's, and its slew
 step judges against the full limit.
+
+Weaknesses noticed on r12-2
+---------------------------
+
+- The margins are slim: hold +2.1 ps at FF, port skew 1.75 ps under its
+  limit, and the worst pin slew 3.1 ps under its limit. The timing ECO
+  repairs hold to 2 ps on its own extraction.
+- The ECO's marker rounds cleared r12-2's markers only in their seventh
+  version, with rules read off this run: a held partner is routed again
+  when it shares a cell with the marker's net and has at most 4 pins, or
+  when the marker comes back and it has at most 8; a returning marker keeps
+  its obstruction over pins; a short to a round's own obstruction is no
+  marker. Other databases may need more rounds, or none of these rules may
+  suffice.
+- The slow nets that the ECO meets (``net8576``, the hold cell on
+  ``request_valid``) come from the stages before routing, whose slew repair
+  left no margin for the routed wires. A slew margin there would spare the
+  ECO its routing; it changes every stage from global route on, and was
+  not tried.
+- The grid's memory halo leaves 7 VDD and 7 VSS rail crossings without a via
+  stack; the IR-drop ECO patches them where hot.
