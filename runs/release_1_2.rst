@@ -716,6 +716,11 @@ still release 1.1's.
        interval times engines, base latency 12
      - 
 
+With the three rows removed, a second whole run (``signoff run
+signoff/sge.toml -j 10``, build/signoff/sge_r2, beside the IR-drop ECO)
+ended ``SIGNOFF PASS sge: 30 passed; not applicable: frozen, antenna,
+rebuilt, levels``, the record compared (21 of 21 items).
+
 The port skew passes by 1.75 ps and the worst pin slew by 3.1 ps; the
 timing ECO's own port skew window is 8 ps under sign-off's, and its slew
 step judges against the full limit.

@@ -90,9 +90,10 @@ hold +2.1 ps at FF, clock-pin slew 38.5 ps, port skew 45.3 ps against
 clean, and a static drop of VDD 2.105% and VSS 1.652% before the IR-drop
 ECO. Its verdict was SIGNOFF FAIL only because three pending rows written
 for r12-1 no longer covered a failure; they are removed. A second whole run
-with those rows gone, the IR-drop ECO, the views and the `sge_eco` level
-had not ended when this was written, so release 1.2 is not signed off and
-has no views. The views in views/ and the figures below are release 1.1's,
+with those rows gone ended SIGNOFF PASS (30 passed), so the `sge` level of
+release 1.2 is signed off. The IR-drop ECO, the views and the `sge_eco`
+level had not ended when this was written, so release 1.2 is not signed off
+as a whole and has no views. The views in views/ and the figures below are release 1.1's,
 and runs/signoff.csv holds r12-2's `sge` figures beside release 1.1's
 `sge_eco` ones. Release 1.1 below is the current release.
 
