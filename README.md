@@ -40,62 +40,36 @@ Release 1.2 changes two behaviours of the core side, both at a core reset.
 - A counter write or an action write goes to every engine, and each engine
   takes it in its own free slot, so writes cost the lookups nothing. An
   engine that has not finished the write when a core reset comes writes it
-  on the edge after the reset, so the write takes effect in every engine.
-  In releases 1.0 and 1.1 a core reset between the engines' slots left the
-  engines disagreeing (doc/design_review.rst, R32).
+  on the edge after the reset, so the write takes effect in every engine or
+  in none. In releases 1.0 and 1.1 a core reset between the engines' slots
+  left the engines disagreeing (doc/design_review.rst, R32); the core-reset
+  sweeps of `+test=core_reset` catch that.
 
-The outcomes at the ports are in doc/interface.rst, Resets. Release 1.2 is
-laid out by a new run of the flow on its RTL, at levels `sge` and `sge_eco`
-as release 1.1 was. The functional ECO level `sge_reset_eco`, which was to
-put the handshake change into release 1.1's database, is no longer built:
-its stage did not produce a routed database (runs/reset_eco.rst), and the
-new run carries both changes. Its stage, patches and configuration
-(flow/reset_eco.mk, flow/scripts/eco_reset*.tcl, eco/,
-signoff/sge_reset_eco.toml, scripts/def_patches.py) stay in the tree and run
-at commit 36547de.
+The outcomes at the ports are in doc/interface.rst, Resets. The RTL of
+release 1.2 is commit 46f5f78. Run r12-2 lays it out with the flow of commit
+fce3cf4 at levels `sge` and `sge_eco` (runs/release_1_2.rst).
 
-What has landed: the RTL of both changes, the bench with its new cases
-(twelve runs, all passing, and `make bench-engines` at one and two engines),
-mutants (96.7%, 90% in control logic) and coverage (99.2% of lines, 98.9% of
-branches) on it, the planted faults R2, R6, R16 and R32 and the write stall
-of the earlier commit, the sign-off configurations of both levels, and the
-documents. The first layout, run r12-1 of an earlier RTL (7e1ce80), ended
-`sge` sign-off OPEN on scan-enable slew and on one clock pin's slew, whose
-causes lay in the clock tree stage (runs/release_1_2.rst). The clock tree
-stage now moves far leaf buffers to their loads and splits the widest scan
-enable nets, and the IR-drop ECO feeds rails that cross their lowest straps
-without a via stack, which stopped r12-1's ECO after four passes. The timing
-ECO splits nets over the slew limit where it ran repair_design, repairs hold
-to 2 ps rather than the stages' 10 ps, checks a reroute of more than 30 nets
-over the whole die at once, and in its marker rounds routes a marker's small
-held partner again with its own net.
+- Level `sge` is signed off: the whole run of r12-2's routed database ended
+  SIGNOFF PASS (30 passed, the record compared) at commit 5041445, with the
+  figures in runs/signoff.csv and in runs/release_1_2.rst, Sign-off of
+  r12-2.
+- Level `sge_eco` is not signed off: the IR-drop ECO with its region DRC,
+  the views and their drop maps, `make check-ir-target` and the own checks
+  on the ECO's database, and the whole `sge_eco` sign-off have not ended on
+  r12-2, and the pending row `sge_eco:*` stands for them.
 
-Run r12-2 lays out the current RTL (46f5f78) with those flow changes.
-Global route ended with no overflow, setup +14.6 ps and hold +6.8 ps at FF.
-Detailed routing at 14 threads ended with 0 violations and 0 antenna
-violations in 3 h 46 min; on its own extraction setup read -5.1 ps at SS
-and hold -4.3 ps at FF. The timing ECO's threshold-voltage swaps bring
-setup to +14.6 ps and FF hold to -2.3 ps, and the routed database then
-needs new cells: three hold buffers for that endpoint, and a split of
-`net8576`, whose 94 loads read 376 ps of slew at SS against the limit of
-320 ps. The nets that the ECO routes again for them left corner-spacing
-markers of the router's checker against held neighbours, which the stage's
-marker rounds cleared in three rounds from fce3cf4 on (runs/release_1_2.rst,
-The timing ECO of r12-2). On the ECO's own extraction setup reads +14.6 ps
-at SS and hold +2.1 ps at FF, with no pin over the slew limit. The `sge`
-sign-off of that database (`--record`, runs/release_1_2.rst, Sign-off of
-r12-2) passed every check that judges the design: setup +14.6 ps at SS,
-hold +2.1 ps at FF, clock-pin slew 38.5 ps, port skew 45.3 ps against
-47.05 ps, no pin over the slew limit, routing and the drawn DRC windows
-clean, and a static drop of VDD 2.105% and VSS 1.652% before the IR-drop
-ECO. Its verdict was SIGNOFF FAIL only because three pending rows written
-for r12-1 no longer covered a failure; they are removed. A second whole run
-with those rows gone ended SIGNOFF PASS (30 passed), so the `sge` level of
-release 1.2 is signed off. The IR-drop ECO, the views and the `sge_eco`
-level had not ended when this was written, so release 1.2 is not signed off
-as a whole and has no views. The views in views/ and the figures below are release 1.1's,
-and runs/signoff.csv holds r12-2's `sge` figures beside release 1.1's
-`sge_eco` ones. Release 1.1 below is the current release.
+Release 1.1 (commit 073bd5a) is therefore the last release signed off at
+both levels with views, and it keeps fault R32: a counter or action write
+that a core reset cuts can take effect in some engines and not in others.
+The views in views/ and the table of targets below are release 1.1's.
+
+The functional ECO level `sge_reset_eco`, which was to put the handshake
+change into release 1.1's database, is no longer built: its stage did not
+produce a routed database (runs/reset_eco.rst), and r12-2 carries both
+changes. Its stage, patches and configuration (flow/reset_eco.mk,
+flow/scripts/eco_reset*.tcl, eco/, signoff/sge_reset_eco.toml,
+scripts/def_patches.py) stay in the tree, outside the build and CI, and run
+at commit 36547de; the pending row `sge_reset_eco:*` stands for that level.
 
 ## Release 1.1
 
@@ -171,21 +145,38 @@ runs/runs.rst holds the table of every run and links to its record.
 
 Closed: the specification, the interface specification and the design review
 table (doc/), the reference model and its cases (model/, tests/cases/), the
-full RTL, frozen (rtl/), the self-checking testbench (tb/), the constraints by
+RTL of release 1.2 (rtl/), the self-checking testbench (tb/), the constraints by
 mode (constraints/), the flow from synthesis to GDS (flow/) with a timing ECO
-on the routed database that repairs by threshold-voltage swaps, the IR-drop
-ECO level `sge_eco` (`make eco`) to the design target of 2.0% with its region
-DRC, the hand-off views (`make views`, and views/), the notes for chip
-integration (doc/integration.rst) and the project's own checks (`make
-check-*`). Both levels signed off with SIGNOFF PASS in both modes at SS, TT
-and FF, every own check passed on the ECO's database, the design target
-among them, and no row is pending.
+on the routed database, the IR-drop ECO level `sge_eco` (`make eco`) to the
+design target of 2.0% with its region DRC, the hand-off views (`make views`),
+the notes for chip integration (doc/integration.rst) and the project's own
+checks (`make check-*`).
+
+Signed off: release 1.1 at both levels, with SIGNOFF PASS in both modes at
+SS, TT and FF, its views in views/ and every own check passed on its ECO's
+database; release 1.2 at level `sge` only (run r12-2, commit 5041445).
+
+Pending (signoff/pending): `sge_eco:*`, release 1.2's `sge_eco` level, which
+has not ended on r12-2; `sge_reset_eco:*`, the functional ECO level, which is
+no longer built.
 
 Open, and noticed:
 
-- Hold at FF is +2.1 ps and setup +10.5 ps: the margins are small, and the
-  top's own wires will move them (doc/integration.rst).
-- VDD stands 0.13 points under the design target, at the clock leaf buffer
+- Release 1.1: hold at FF is +2.1 ps and setup +10.5 ps: the margins are
+  small, and the top's own wires will move them (doc/integration.rst).
+- Release 1.2's `sge` level (r12-2): hold at FF is +2.1 ps, the port skew of
+  `clk` 1.75 ps under its limit and the worst pin slew 3.1 ps under its
+  limit.
+- The timing ECO's marker rounds cleared r12-2's router markers with rules
+  read off that run (runs/release_1_2.rst, Weaknesses noticed on r12-2);
+  other databases may need more rounds or other rules.
+- The stages before routing leave no slew margin for the routed wires, so
+  the timing ECO had to split `net8576` and buffer `request_valid` on
+  r12-2. A slew margin there changes every stage from global route on and
+  was not tried.
+- The grid's memory halo leaves 7 VDD and 7 VSS rail crossings without a via
+  stack; the IR-drop ECO patches them where the drop is high.
+- Release 1.1: VDD stands 0.13 points under the design target, at the clock leaf buffer
   `clkbuf_leaf_120_clk` and the buffer `place8186` at the east edge of the
   south arm. The first pass left `clkbuf_leaf_120_clk` in place, because the
   coolest free map cell within reach stood at 0.91 of the threshold, over
