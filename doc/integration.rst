@@ -18,16 +18,12 @@ in ``build/views/maps/``. The LEF and the three Liberty views are also
 committed in ``views/``, and the ``sge_eco`` level holds them to the rebuilt
 ones.
 
-Figures named with a run belong to the database of that run. Run c7 is
-release 1.0, signed off at both levels, and figures of the earlier runs c5
-and route-f5 stand where c7 has not renewed them. Release 1.1 keeps c7's
-routed ``sge`` database and renews only its IR-drop ECO, so its figures are
-c7's except for the IR drop below, nine M8 obstructions in the LEF and
-changes of at most 0.26 ps or fF in any value of the timing views. Release
-1.2 changes the RTL and is laid out by a new run of the flow at both levels.
-That run, r12-2, has passed the checks of the ``sge`` level, but its IR-drop
-ECO and the ``sge_eco`` level are not signed off yet, so the layout figures
-below are release 1.1's.
+Figures named with a run belong to the database of that run. Release 1.2,
+the current release, is run r12-2, signed off at both levels; its views are
+in ``views/``. Figures named with run c7 (release 1.0, whose routed
+database release 1.1 kept) or the earlier runs c5 and route-f5 describe
+those databases and stand where r12-2 has not renewed them here; the
+outline, the pin sides and the bump map are the same in every release.
 Take the exact positions and delays of the release that you integrate from
 its views.
 
@@ -186,7 +182,7 @@ IR drop
 The requirements allow a static drop of 3% per rail at 1.25 times the virus
 power. Static drop is linear in current, which makes this 2.4% at the virus
 power, and sign-off holds each rail to 2.4% (16.8 mV at the typical 0.7 V).
-Power on the virus window was 40.1 mW at TT in run c7. This power and
+Power on the virus window was 40.33 mW at TT in run r12-2 (release 1.2). This power and
 every drop computed from it rest on the specified SRAM power numbers and are
 estimates.
 
@@ -200,15 +196,16 @@ block.
 The block's own design target is 2.0% per rail at the ``sge_eco`` level
 (Salzwedel-SGE specification, section Power), which holds 0.4 points of the
 limit for the estimated memory power and for your level. In the ``sge_eco`` sign-off run
-of release 1.1, the block's own worst static drop at the virus power is
-1.87% (13.1 mV) on VDD, on the M1 rail at (234.1, 89.9) µm beside the clock
-leaf buffer ``clkbuf_leaf_120_clk`` at the east edge of the south arm, and
-1.82% (12.7 mV) on VSS, beside the clock tree's delay buffer
-``clock_delay_845`` at (148.6, 38.3) µm. The IR-drop ECO took VDD there from
-the 2.29% of the routed ``sge`` database by 12 M7 straps, 9 M8 straps and
-three moved clock buffers (run record IR-drop ECO). With the block at these
-figures, the drop that your level causes at the bumps of ``sge`` must stay
-within 0.53% on VDD and 0.58% on VSS. ``make views-maps`` draws the
+of release 1.2 (run r12-2), the block's own worst static drop at the virus
+power is 1.943% (13.6 mV) on VDD, on the M1 rail at (234.1, 88.3) µm beside
+the clock leaf buffer ``clkbuf_leaf_125_clk`` at the east edge of the south
+arm, and 1.495% (10.5 mV) on VSS, beside ``memory_clock_buffer_5`` at
+(135.2, 41.6) µm. The IR-drop ECO took VDD there from the 2.105% of the
+routed ``sge`` database by 12 M7 straps, 8 M8 extensions and three moved
+clock leaf buffers (run record Release 1.2 laid out by a new run, The
+IR-drop ECO of r12-2). With the block at these figures, the drop that your
+level causes at the bumps of ``sge`` must stay within 0.45% on VDD and
+0.90% on VSS. ``make views-maps`` draws the
 drop of both rails.
 
 Clocks and resets
@@ -222,19 +219,19 @@ Clocks and resets
      - Period, shift
      - Setup uncertainty
      - Pin
-     - Mean register arrival at SS, run c7
+     - Mean register arrival at SS, run r12-2
    * - ``clk``
      - 941 ps (1.0625 GHz)
      - 10 ns
      - 28.3 ps (3%)
      - West edge
-     - 397.7 ps (371.3 to 457.8 ps)
+     - 400.7 ps (379.4 to 467.0 ps)
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - 75 ps (3%)
      - South edge
-     - 112.4 ps (107.9 to 118.1 ps)
+     - 104.8 ps (94.8 to 117.5 ps)
 
 Hold uncertainty is 8 ps on both clocks. The two clocks are asynchronous and
 need no phase relation, and in release 1.2 any ratio of their periods

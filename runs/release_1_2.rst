@@ -745,3 +745,136 @@ Weaknesses noticed on r12-2
   not tried.
 - The grid's memory halo leaves 7 VDD and 7 VSS rail crossings without a via
   stack; the IR-drop ECO patches them where hot.
+
+Rebuild of r12-2 from an empty build
+------------------------------------
+
+The build folder of r12-2 was lost with its machine before the IR-drop ECO
+had been recorded. ``make gds`` at fbfc786, whose flow inputs are those of
+r12-2 (the ECO's limit of 12 marker rounds, set after r12-2's timing ECO,
+was not reached there), rebuilt it from an empty build at 8 threads and
+detailed routing at 14, with nothing else running beside the router:
+
+.. code-block:: text
+
+   stage            time      result
+   synthesis        109 s     35,370 cells
+   floorplan to
+   detail place     267 s
+   clock trees      416 s
+   global route     761 s     hold +19.5 ps at SS, +6.8 ps at FF, as r12-2
+   detail route     8,730 s   19,493 violations after the first iteration,
+                              0 at the end, as r12-2 (13,540 s beside other jobs)
+   timing ECO       1,266 s   setup -5.1 / hold -4.3 ps on entry; 3 hold buffers,
+                              net8576 split; markers 14, 6, 2, 0; setup +14.6 ps,
+                              hold +2.1 ps at FF
+   final, GDS       145 s     41,668 cells, 6,359.1 um2
+
+Every figure that the logs print matches r12-2's. A whole ``signoff run
+signoff/sge.toml -j 14`` on the rebuilt final database (build/signoff/sge,
+19 minutes) ended ``SIGNOFF PASS sge: 30 passed; not applicable: frozen,
+antenna, rebuilt, levels``, with the record of r12-2 compared and equal
+(21 of 21 items). That run is the input of the IR-drop ECO below.
+
+The IR-drop ECO of r12-2
+------------------------
+
+``make eco`` (4 threads, 23 minutes with its GDS and region DRC) read the
+``sge`` run's drop, parasitics and instance power and cleared every place
+over the target less its guard (1.97%) in two passes:
+
+.. code-block:: text
+
+   own analysis      VDD               VSS
+   before            14.73 mV 2.10%    11.56 mV 1.65%    30 VDD places over 1.97%
+   after pass 1      13.97 mV 2.00%    11.62 mV 1.66%    7 over
+   after pass 2      13.56 mV 1.94%    10.44 mV 1.49%    0 over
+
+Pass 1 drew 5 M7 straps and 8 M8 extensions over the hot spot at the east
+edge of the south arm; pass 2 drew 7 M7 straps and moved the clock leaf
+buffers ``clkbuf_leaf_160_clk``, ``clkbuf_leaf_161_clk`` and
+``clkbuf_leaf_248_clk`` out of the hot spot at (152, 38) um. No rail stack
+was needed: no hot place lay on an unfed rail crossing. The 13 nets of the
+moved cells and of their neighbours were routed again with 0 router
+violations; the router's checker then found one marker, which the marker
+rounds cleared in their third round. The region DRC of the three regions
+that the ECO changed found no marker of a judged rule and no stock rule that
+rose.
+
+Drop of VDD at the virus load at the ``sge`` level and after the ECO, the
+colour running from no drop to the target of 14.0 mV (``make eco-ir-maps
+ECO_MAP_WIDTH=480``, with ``ECO_MAP_IR`` set to build/signoff/sge/ir and
+build/signoff/sge_eco/ir):
+
+.. image:: ir_r12_2_sge_VDD.png
+
+.. image:: ir_r12_2_eco_VDD.png
+
+VSS at both levels:
+
+.. image:: ir_r12_2_sge_VSS.png
+
+.. image:: ir_r12_2_eco_VSS.png
+
+The ECO's database, drawn by scripts/layout_picture.py as above:
+
+.. image:: routed_r12_2_eco.png
+
+``make views`` then took 5 minutes, ``make views-copy`` put the LEF and the
+three Liberty views into views/, and ``make views-maps`` drew the maps of
+the ``sge_eco`` run.
+
+Sign-off of level ``sge_eco`` and release 1.2
+---------------------------------------------
+
+``signoff run signoff/sge_eco.toml -j 11 --record`` on the ECO's database
+(build/signoff/sge_eco, 18 minutes, with the pending row ``sge_eco:*``
+removed before it) ended ``SIGNOFF PASS sge_eco: 30 passed; not
+applicable: antenna, levels, faults, record`` and wrote the level's figures
+to runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``sge_eco``, r12-2
+   * - slack, both modes
+     - setup +14.6 ps at SS; hold +2.1 ps at FF, +9.9 ps at TT, +14.3 ps
+       at SS
+   * - clocks
+     - clock-pin slew 38.5 ps at TT (at most 60 ps); port skew of ``clk``
+       45.3 ps at SS (at most 47.05 ps)
+   * - electrical
+     - no pin over the slew limit; worst 316.9 ps at SS (at most 320 ps)
+   * - ir
+     - VDD 1.943% (13.6 mV at ``clkbuf_leaf_125_clk``, 234.1, 88.3 um), VSS
+       1.495% (10.5 mV at ``memory_clock_buffer_5``, 135.2, 41.6 um), at
+       most 2.4%
+   * - power
+     - 40.33 mW at TT on the virus window (macros 25.06 mW, clock 10.58 mW)
+   * - routing, drc, lvs
+     - 0 router violations, opens or shorts, 481,566 um of wire; DRC clean
+       on the windows that sign-off draws; LVS by metal trace to pins
+   * - rebuilt
+     - the committed LEF and Liberty views equal the rebuilt ones
+   * - bench, mutants, coverage, goals
+     - twelve runs pass; mutants 96.7% and 90% in control logic; 99.15% of
+       lines and 98.9% of branches; 7.98 lookups interval times engines,
+       base latency 12
+
+Beside that run the own checks ran on the ECO's database, each with its bad
+input: floorplan, bump map, utilization (55.3% of the L core), SLVT share
+(1,787 of 41,668 cells, 4.3%), clocks (``clk`` insertion at SS 379.4 to
+467.0 ps against 470.5 ps, spread 87.7 ps against 94.1 ps), the four-state
+reset run, the scan shift through every chain, the LEF check and the region
+DRC's bad inputs; then ``make check-ir-target`` on the ``sge_eco`` run (VDD
+1.943%, VSS 1.495%, target 2.0%) and its bad twin on the ``sge`` run (VDD
+2.105%, rejected). All passed.
+
+The views, the ``sge_eco`` figures and the removal of the pending row were
+committed as 4f53f1b. In that commit's checkout, clean but for the build
+folder of the runs above, ``make gds eco views`` found every stage up to
+date by its stamps, and ``signoff run signoff/sge_eco.toml -j 14 --release``
+(build/signoff/sge_eco_rel, 15 minutes) ended ``SIGNOFF PASS sge_eco: 31
+passed; not applicable: antenna, levels, faults``, the record compared (21
+of 21 items). Release 1.2 is that commit's content with these records.

@@ -458,7 +458,7 @@ the figure.
      - 0
      - +6.8 at FF, +19.5 at SS at global route; -4.3 at FF after detailed route; +2.1 at FF, +14.3 at SS after the timing ECO
      - 0
-     - 0 router violations, 0 antenna after detailed route; 0 checker markers after the ECO's third marker round; ``sge`` sign-off: every judging check passed (SIGNOFF FAIL on three stale pending rows only), then SIGNOFF PASS with the rows removed
+     - 0 router violations, 0 antenna after detailed route; 0 checker markers after the ECO's third marker round; ``sge`` sign-off: every judging check passed (SIGNOFF FAIL on three stale pending rows only), then SIGNOFF PASS with the rows removed; rebuilt from an empty build with the same figures (``sge`` SIGNOFF PASS, record equal); IR-drop ECO VDD 2.105% to 1.943%, VSS 1.652% to 1.495%; ``sge_eco`` SIGNOFF PASS with ``--record`` and ``--release``: release 1.2
      - 41,662 at global route
      - 6,358 at global route
      - release_1_2.rst

@@ -11,14 +11,14 @@ clock. The block is one flat level, `sge`, in ASAP7 at a 1.0625 GHz core
 clock (941 ps), with three enumeration engines and 13 SRAMs, on an L-shaped
 outline.
 
-![sge after the IR-drop ECO](runs/routed.png)
+![sge after the IR-drop ECO](runs/routed_r12_2_eco.png)
 
 The picture is the routed, filled database of level `sge_eco` in release
-1.1 (build/eco/sge_eco.odb, run eco-t1: c7's routed database with the
-IR-drop ECO of cc6e75f): the notch is shaded, SRAMs are blue, and standard
-cells are coloured by unit. The ECO's straps are not drawn.
+1.2 (build/eco/sge_eco.odb of run r12-2, drawn by scripts/layout_picture.py):
+the notch is shaded, SRAMs are blue, and standard cells are coloured by
+unit. The ECO's straps are not drawn.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 changes two behaviours of the core side, both at a core reset.
 
@@ -47,21 +47,24 @@ Release 1.2 changes two behaviours of the core side, both at a core reset.
 
 The outcomes at the ports are in doc/interface.rst, Resets. The RTL of
 release 1.2 is commit 46f5f78. Run r12-2 lays it out with the flow of commit
-fce3cf4 at levels `sge` and `sge_eco` (runs/release_1_2.rst).
+fce3cf4, and both levels end SIGNOFF PASS (runs/release_1_2.rst):
 
-- Level `sge` is signed off: the whole run of r12-2's routed database ended
-  SIGNOFF PASS (30 passed, the record compared) at commit 5041445, with the
-  figures in runs/signoff.csv and in runs/release_1_2.rst, Sign-off of
-  r12-2.
-- Level `sge_eco` is not signed off: the IR-drop ECO with its region DRC,
-  the views and their drop maps, `make check-ir-target` and the own checks
-  on the ECO's database, and the whole `sge_eco` sign-off have not ended on
-  r12-2, and the pending row `sge_eco:*` stands for them.
+- `sge`: the whole run of r12-2's routed database, 30 passed, the record
+  compared, first at commit 5041445 and again on the rebuild of r12-2 from
+  an empty build, which matched the record in every figure.
+- `sge_eco`: the IR-drop ECO of r12-2 took VDD from 2.105% to 1.943% with
+  12 M7 straps, 8 M8 extensions and three moved clock leaf buffers, its
+  region DRC clean; the whole `--record` run passed (30 passed), and
+  `signoff run signoff/sge_eco.toml --release` on the clean checkout of
+  commit 4f53f1b over that build ended SIGNOFF PASS. `make
+  check-ir-target` and every own check passed on the ECO's database.
 
-Release 1.1 (commit 073bd5a) is therefore the last release signed off at
-both levels with views, and it keeps fault R32: a counter or action write
-that a core reset cuts can take effect in some engines and not in others.
-The views in views/ and the table of targets below are release 1.1's.
+Release 1.2 is the current release. Its views are in views/, and the table
+of targets below holds its figures. Its code and views are commit 4f53f1b.
+Release 1.2 is the commit after it, tagged `release-1.2`, which adds only
+these records; where the tag did not travel, `git tag release-1.2` on the
+child of 4f53f1b that holds this paragraph makes it again.
+Release 1.1 (commit 073bd5a) keeps fault R32.
 
 The functional ECO level `sge_reset_eco`, which was to put the handshake
 change into release 1.1's database, is no longer built: its stage did not
@@ -108,36 +111,39 @@ was, with its ECO to the limit of 2.4%.
 
 ## Targets and results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-locked uncertainty, hold also at TT and FF. They come from the whole
-sign-off run of `sge` on build/flow/sge/final.odb in c7 (runs/signoff_c7.rst,
-Second pass), from the whole `sge_eco` run on the IR-drop ECO's database in
-eco-t1 (runs/ir_eco.rst), and from the own checks on that database. Rows
-that name only c7 read the same at both levels.
+Figures are release 1.2's, at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV and the locked uncertainty, hold also at TT and FF. They come from the
+whole sign-off runs of run r12-2: `sge` on build/flow/sge/final.odb
+(recorded at commit 72dddb4, and the same on the rebuild), `sge_eco` on the
+IR-drop ECO's database (recorded at commit 4f53f1b), and from the own checks
+on the ECO's database (runs/release_1_2.rst). Rows that name no level read
+the same at both.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup (func and shift) | 941 ps, no violation | +10.5 ps | c7 `sge`, babb07f; eco-t1 `sge_eco`, cc6e75f |
-| Hold (func and shift) | no violation | `sge_eco`: +2.1 ps at FF, +7.8 ps at TT, +12.9 ps at SS (`sge`: +2.2 ps at FF) | eco-t1, cc6e75f; c7, babb07f |
-| Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, c7 |
-| Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, c7 |
+| Core clock, setup (func and shift) | 941 ps, no violation | +14.6 ps | r12-2 `sge` and `sge_eco`, 4f53f1b |
+| Hold (func and shift) | no violation | +2.1 ps at FF, +9.9 ps at TT, +14.3 ps at SS | r12-2 `sge` and `sge_eco`, 4f53f1b |
+| Lookup interval times engines, seven matches | at most 8 | 2.66 x 3 = 7.98 | bench +test=throughput, r12-2 |
+| Base latency (latency minus matches) | at most 14 cycles | 12 | bench +test=latency, r12-2 |
 | Engines | 1 to 3 | 3 | runs/synthesis_engines.rst |
-| Cells | about 48,000 (ceiling 96,000) | 35,408 at synthesis, 41,376 routed | c7 |
-| Die area | 45,400 to 46,350 um2 | 45,875 um2 | c7 |
-| Utilization over the L core | 53% +/- 3 | 55.2% | `make check-utilization`, c7 |
-| SLVT share | at most 25% | 4.8% of cells (4.0% of area) | `make check-slvt`, c7 |
-| Mutants caught | 85% over all, 70% in control logic | 93.3% and 95% | c7 |
-| RTL coverage | 90% of lines and branches | 99.4% and 98.8% | c7, and CI |
-| Clock-pin slew at TT | at most 60 ps | 56.6 ps | c7 |
-| Port skew of `clk` | at most 47.1 ps | 33.6 ps | c7 |
-| Pin slew | at most 320 ps | 304.4 ps | c7 |
-| `clk` insertion and spread at SS (the project's own) | 470.5 ps and 94.1 ps | 457.8 ps, spread 86.5 ps (FF: 285.5 ps, 66.9 ps) | `make check-clocks`, c7 |
-| Power at the virus load | | 40.1 mW at TT | c7 |
-| Static IR drop at the virus load | at most 2.4% per rail | `sge`: VDD 2.29%, VSS 1.82%; `sge_eco`: VDD 1.87%, VSS 1.82% | c7 `sge`, babb07f; eco-t1 `sge_eco`, cc6e75f |
-| IR-drop design target (the project's own) | at most 2.0% per rail at `sge_eco` | VDD 1.87%, VSS 1.82% | `make check-ir-target`, eco-t1, cc6e75f |
-| Routing | clean | 0 violations, 0 opens, 0 shorts | c7 |
-| DRC | clean | clean on the 95 of 475 windows that sign-off draws | c7 |
-| Antennas, LVS | clean | clean (no antenna rules in asap7; LVS traces metal to pins) | c7 |
+| Cells | about 48,000 (ceiling 96,000) | 35,370 at synthesis, 41,668 routed | r12-2 |
+| Die area | 45,400 to 46,350 um2 | 45,875 um2 | r12-2 |
+| Utilization over the L core | 53% +/- 3 | 55.3% | `make check-utilization`, r12-2 `sge_eco` |
+| SLVT share | at most 25% | 4.3% of cells (3.4% of area) | `make check-slvt`, r12-2 `sge_eco` |
+| Mutants caught | 85% over all, 70% in control logic | 96.7% and 90% | r12-2 |
+| RTL coverage | 90% of lines and branches | 99.15% and 98.9% | r12-2, and CI |
+| Clock-pin slew at TT | at most 60 ps | 38.5 ps | r12-2 |
+| Port skew of `clk` | at most 47.05 ps | 45.3 ps | r12-2 |
+| Pin slew | at most 320 ps | 316.9 ps | r12-2 |
+| `clk` insertion and spread at SS (the project's own) | 470.5 ps and 94.1 ps | 467.0 ps, spread 87.7 ps (FF: 279.8 ps, 55.0 ps) | `make check-clocks`, r12-2 `sge_eco` |
+| Power at the virus load | | 40.33 mW at TT | r12-2 `sge_eco` |
+| Static IR drop at the virus load | at most 2.4% per rail | `sge`: VDD 2.105%, VSS 1.652%; `sge_eco`: VDD 1.943%, VSS 1.495% | r12-2 |
+| IR-drop design target (the project's own) | at most 2.0% per rail at `sge_eco` | VDD 1.943%, VSS 1.495% | `make check-ir-target`, r12-2, 4f53f1b |
+| Routing | clean | 0 violations, 0 opens, 0 shorts | r12-2 |
+| DRC | clean | clean on the 95 of 475 windows that sign-off draws | r12-2 |
+| Antennas, LVS | clean | clean (no antenna rules in asap7; LVS traces metal to pins) | r12-2 |
+
+Release 1.1's figures are in runs/signoff_c7.rst and runs/ir_eco.rst.
 
 runs/runs.rst holds the table of every run and links to its record.
 
@@ -148,25 +154,23 @@ table (doc/), the reference model and its cases (model/, tests/cases/), the
 RTL of release 1.2 (rtl/), the self-checking testbench (tb/), the constraints by
 mode (constraints/), the flow from synthesis to GDS (flow/) with a timing ECO
 on the routed database, the IR-drop ECO level `sge_eco` (`make eco`) to the
-design target of 2.0% with its region DRC, the hand-off views (`make views`),
-the notes for chip integration (doc/integration.rst) and the project's own
-checks (`make check-*`).
+design target of 2.0% with its region DRC, the hand-off views (`make views`,
+and views/), the notes for chip integration (doc/integration.rst) and the
+project's own checks (`make check-*`).
 
-Signed off: release 1.1 at both levels, with SIGNOFF PASS in both modes at
-SS, TT and FF, its views in views/ and every own check passed on its ECO's
-database; release 1.2 at level `sge` only (run r12-2, commit 5041445).
+Signed off: release 1.2 at both levels, with SIGNOFF PASS in both modes at
+SS, TT and FF, the `sge_eco` level also with `--release`, and every own
+check passed on the ECO's database, the design target among them.
 
-Pending (signoff/pending): `sge_eco:*`, release 1.2's `sge_eco` level, which
-has not ended on r12-2; `sge_reset_eco:*`, the functional ECO level, which is
-no longer built.
+Pending (signoff/pending): only `sge_reset_eco:*`, the functional ECO level,
+which is no longer built.
 
 Open, and noticed:
 
-- Release 1.1: hold at FF is +2.1 ps and setup +10.5 ps: the margins are
-  small, and the top's own wires will move them (doc/integration.rst).
-- Release 1.2's `sge` level (r12-2): hold at FF is +2.1 ps, the port skew of
-  `clk` 1.75 ps under its limit and the worst pin slew 3.1 ps under its
-  limit.
+- The margins of release 1.2 are small: hold at FF +2.1 ps, the port skew
+  of `clk` 1.75 ps under its limit, the worst pin slew 3.1 ps under its
+  limit and the largest `clk` insertion at SS 3.5 ps under the project's own
+  bound. The top's own wires will move them (doc/integration.rst).
 - The timing ECO's marker rounds cleared r12-2's router markers with rules
   read off that run (runs/release_1_2.rst, Weaknesses noticed on r12-2);
   other databases may need more rounds or other rules.
@@ -175,15 +179,14 @@ Open, and noticed:
   r12-2. A slew margin there changes every stage from global route on and
   was not tried.
 - The grid's memory halo leaves 7 VDD and 7 VSS rail crossings without a via
-  stack; the IR-drop ECO patches them where the drop is high.
-- Release 1.1: VDD stands 0.13 points under the design target, at the clock leaf buffer
-  `clkbuf_leaf_120_clk` and the buffer `place8186` at the east edge of the
-  south arm. The first pass left `clkbuf_leaf_120_clk` in place, because the
-  coolest free map cell within reach stood at 0.91 of the threshold, over
-  the ceiling of 0.9, and after that pass no place was over the threshold.
+  stack. The IR-drop ECO feeds such a crossing only where a hot place lies
+  on it; on r12-2 none did, and the crossings stay unfed.
+- VDD stands 0.057 points under the design target, at the clock leaf buffer
+  `clkbuf_leaf_125_clk` at the east edge of the south arm.
 - The ECO's own drop analysis runs on the database before routing and fill,
-  with the `sge` run's instance power. On eco-t1 it read VDD 0.013 points
-  above sign-off. The guard of 0.03 points under the target covers a rise
+  with the `sge` run's instance power. On r12-2 it read VDD 1.94%, as
+  sign-off did (1.943%); on release 1.1's eco-t1 it read 0.013 points above
+  sign-off. The guard of 0.03 points under the target covers a rise
   of sign-off's figure after the ECO up to that much, and no more.
 - The region DRC takes the rules that sign-off does not judge from the
   installed tool's list of rules that stock blocks break. It reports the
@@ -249,7 +252,10 @@ to the floorplan and scan targets, runs `signoff run --early` on it, and runs
 the own checks on it (utilization, SLVT share, the four-state reset run, the
 scan shift through every chain, and the LEF check's bad input), each check
 also on a bad input that it must reject. Each step is a make target of its
-own, 16 in all. A clean clone of 39a9bff passed all 16 steps in 13 minutes on this
+own, 17 in all since `make bench-engines` joined them; on 2026-12-25 a clean
+clone of fbfc786 passed all 17 in 45 minutes at `JOBS=1 FLOW_THREADS=1`
+under nice, beside detailed routing on 14 threads. Before that step was
+added, a clean clone of 39a9bff passed all 16 steps in 13 minutes on this
 machine (`JOBS=4 FLOW_THREADS=4`, with an empty HOME), beside detailed
 routing on 8 threads, and a clean clone of the tag `release-1.0` passed all
 16 in 12 minutes; on 2026-12-24 a clean clone of `release-1.1` passed all 16
@@ -286,7 +292,13 @@ one build, or the stages from the first that reads the changed one rerun. A new 
 
 On main the flow runs at 8 threads (`FLOW_THREADS`, flow/flow.mk) and
 routes in detail at 14 (`DETAIL_ROUTE_THREADS`), the counts of release
-1.2's run r12-2. Release 1.1 was routed at 8 and builds from its tag, where
+1.2's run r12-2. From an empty build, `make gds` rebuilt r12-2 in 3 h 15 min
+on this machine with nothing running beside it (detailed routing 2 h 26
+min). The sign-off steps then took 66 minutes: the `sge` run 19 minutes on
+14 jobs, the IR-drop ECO 23, the views 5 and the `sge_eco` run 18 on 11
+jobs, with the own checks beside it (runs/release_1_2.rst, Rebuild of r12-2
+from an empty build). `make JOBS=14 SIGNOFF_ECO_FLAGS=--record signoff`
+runs the same steps one after another. Release 1.1 was routed at 8 and builds from its tag, where
 `FLOW_THREADS` sets every stage. In a checkout of `release-1.1`,
 `make JOBS=8 FLOW_THREADS=8 SIGNOFF_SGE_FLAGS=--record SIGNOFF_ECO_FLAGS=--record signoff`
 rebuilds and signs off release 1.1 from a clean checkout in about 4 h 25 min
